@@ -256,6 +256,16 @@ Request handling
      visit starts only when the queue has room for four more. The count of
      every tenant then always equals its stored entries plus its
      reservations.
+   - A request's checks are taken in this order: in-flight key match
+     (reason 5), bad flags (8), then the SYN or ACK rules. A SYN that hits
+     an entry (valid, not expired, same fingerprint and tenant) still takes a
+     token, reserves nothing and is answered with reason 3.
+   - Only unexpired entries count as a tenant's own entries, and an expired
+     entry is free for an insert. An insert that overwrites another tenant's
+     valid entry (expired or not) queues a decrement for that tenant.
+   - The secret, generation and time slot of a SYN's cookie are those at the
+     start of its MAC. The entry's stamp is ``now`` at its second pass.
+   - A full in-flight table stalls the ingress until an entry is freed.
    - The SYN's verdict leaves with its second pass. An ACK's verdict leaves
      when its MAC is compared. The in-flight entry is freed with the
      verdict.
@@ -280,7 +290,7 @@ Cookie and MAC
    by the current secret for a SYN, over a 42-byte message: ``src_addr``
    (bytes 0 to 15, least significant byte first), ``dst_addr`` (16 to 31),
    ``src_port`` (32, 33), ``dst_port`` (34, 35), tenant (36, 37), the 16-bit
-   time slot (38, 39), proto (40), and ``{5'b0, sack_ok, mss_index}`` (41).
+   time slot (38, 39), proto (40), and ``{4'b0, v6, sack_ok, mss_index}`` (41).
    That is five full blocks and a last block, so 2 x 6 compression rounds
    and 4 final rounds make 16 SipRounds. An ACK's cookie is ``ack - 1``. It
    verifies when its generation names a valid secret (the current one, or
