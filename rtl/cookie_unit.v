@@ -1,0 +1,200 @@
+// ENGINES SipHash-2-4 cookie engines behind a two-entry job queue. The lowest
+// numbered engine that can load takes the queue head, either when idle or at the
+// end of its last round. Finished MACs are served round robin into one result
+// register. An engine keeps its MAC until the result register takes it, and it
+// neither loads nor ends another job before then.
+module cookie_unit #(
+    parameter ENGINES = 2
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         job_valid,
+    output wire         job_ready,
+    input  wire [3:0]   job_id,
+    input  wire [127:0] job_key,
+    input  wire [335:0] job_message,
+    output reg          result_valid,
+    input  wire         result_ready,
+    output reg  [3:0]   result_id,
+    output reg  [63:0]  result_mac
+);
+
+    localparam INDEX_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
+    localparam [INDEX_BITS-1:0] LAST_ENGINE = ENGINES[INDEX_BITS-1:0] - 1'b1;
+
+    reg                   head_valid;
+    reg  [3:0]            head_id;
+    reg  [127:0]          head_key;
+    reg  [335:0]          head_message;
+    reg                   tail_valid;
+    reg  [3:0]            tail_id;
+    reg  [127:0]          tail_key;
+    reg  [335:0]          tail_message;
+    reg  [INDEX_BITS-1:0] last_served;
+    reg  [ENGINES-1:0]    load;
+    reg  [ENGINES-1:0]    grant;
+    reg  [INDEX_BITS-1:0] grant_index;
+    reg  [63:0]           grant_mac;
+    reg  [3:0]            grant_id;
+    reg                   engine_claimed;
+    reg                   engine_granted;
+    integer               engine;
+    integer               candidate;
+    integer               source;
+
+    wire                  accept;
+    wire                  pop;
+    wire                  head_load;
+    wire                  tail_load;
+    wire                  output_free;
+    wire                  deliver;
+    wire [ENGINES-1:0]    can_load;
+    wire [ENGINES-1:0]    finished;
+    wire [ENGINES-1:0]    taken;
+    wire [4*ENGINES-1:0]  engine_id;
+    wire [64*ENGINES-1:0] engine_mac;
+    wire                  head_clk;
+    wire                  tail_clk;
+    wire                  result_clk;
+
+    // Job queue
+    assign job_ready = ~(head_valid & tail_valid);
+    assign accept = job_valid & job_ready;
+    assign pop = |load;
+    assign head_load = (pop & (tail_valid | accept)) | (accept & ~head_valid);
+    assign tail_load = accept & head_valid & ~pop;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            tail_valid <= 1'b0;
+        end else if (pop) begin
+            head_valid <= tail_valid | accept;
+            tail_valid <= 1'b0;
+        end else begin
+            head_valid <= head_valid | accept;
+            tail_valid <= tail_valid | (accept & head_valid);
+        end
+    end
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_id <= tail_valid ? tail_id : job_id;
+        head_key <= tail_valid ? tail_key : job_key;
+        head_message <= tail_valid ? tail_message : job_message;
+    end
+
+    clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always @(posedge tail_clk) begin
+        tail_id <= job_id;
+        tail_key <= job_key;
+        tail_message <= job_message;
+    end
+
+    // Job to the lowest engine that can load
+    always @(*) begin
+        load = {ENGINES{1'b0}};
+        engine_claimed = 1'b0;
+        for (engine = 0; engine < ENGINES; engine = engine + 1) begin
+            if (head_valid && can_load[engine] && !engine_claimed) begin
+                load[engine] = 1'b1;
+                engine_claimed = 1'b1;
+            end
+        end
+    end
+
+    // Engines
+    genvar index;
+    generate
+        for (index = 0; index < ENGINES; index = index + 1) begin : g_engine
+            cookie_engine u_engine (
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .scan_en      (scan_en),
+                .load         (load[index]),
+                .job_key      (head_key),
+                .job_message  (head_message),
+                .job_id       (head_id),
+                .result_taken (taken[index]),
+                .can_load     (can_load[index]),
+                .finished     (finished[index]),
+                .result_id    (engine_id[4*index +: 4]),
+                .result_mac   (engine_mac[64*index +: 64])
+            );
+        end
+    endgenerate
+
+    // Result arbitration, round robin after the engine served last
+    always @(*) begin
+        grant = {ENGINES{1'b0}};
+        grant_index = last_served;
+        engine_granted = 1'b0;
+        for (candidate = 0; candidate < ENGINES; candidate = candidate + 1) begin
+            if (finished[candidate] && candidate[INDEX_BITS-1:0] > last_served && !engine_granted) begin
+                grant[candidate] = 1'b1;
+                grant_index = candidate[INDEX_BITS-1:0];
+                engine_granted = 1'b1;
+            end
+        end
+        for (candidate = 0; candidate < ENGINES; candidate = candidate + 1) begin
+            if (finished[candidate] && !engine_granted) begin
+                grant[candidate] = 1'b1;
+                grant_index = candidate[INDEX_BITS-1:0];
+                engine_granted = 1'b1;
+            end
+        end
+    end
+
+    always @(*) begin
+        grant_mac = 64'd0;
+        grant_id = 4'd0;
+        for (source = 0; source < ENGINES; source = source + 1) begin
+            if (grant[source]) begin
+                grant_mac = grant_mac | engine_mac[64*source +: 64];
+                grant_id = grant_id | engine_id[4*source +: 4];
+            end
+        end
+    end
+
+    assign output_free = ~result_valid | result_ready;
+    assign deliver = output_free & (|finished);
+    assign taken = grant & {ENGINES{output_free}};
+
+    // Result register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            last_served <= LAST_ENGINE;
+        end else if (output_free) begin
+            result_valid <= |finished;
+            if (deliver)
+                last_served <= grant_index;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (deliver),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_id <= grant_id;
+        result_mac <= grant_mac;
+    end
+
+endmodule
