@@ -16,8 +16,8 @@ secrets, the hash key, tenant limits and timers) is loaded over a
 daisy-chained byte ring on its own clock.
 
 This document is the plan of record. Ports and ring-visible registers are
-tabulated in the interface specification (doc/interface.rst), and the review
-of this plan is in the design review table (doc/design_review.rst).
+tabulated in the interface specification, and the review of this plan is
+kept in the design review table.
 
 .. contents::
    :local:
@@ -319,24 +319,26 @@ it is taken, and the taking node forwards it with ``done = 1``, so the command
 returns on ``ring_out`` marked as applied. A broadcast header is forwarded
 unchanged, and ``done`` stays 0.
 
-====  ==============  ======================  ===============================
-op    command         payload bytes           taken by
-====  ==============  ======================  ===============================
+====  ==============  =======================  ===============================
+op    command         payload bytes            taken by
+====  ==============  =======================  ===============================
 0     config write    register (1), value (4)  shard, addressed or broadcast
-1     secret load     16, key bit 7:0 first   shard, addressed or broadcast
-2     limits write    tenant (2), quota (2),  shard, addressed or broadcast
+1     secret load     16, key bit 7:0 first    shard, addressed or broadcast
+2     limits write    tenant (2), quota (2),   shard, addressed or broadcast
                       burst (2), rate (2)
-3     hash key load   16, key bit 7:0 first   head node, addressed only
-====  ==============  ======================  ===============================
+3     hash key load   16, key bit 7:0 first    head node, addressed only
+====  ==============  =======================  ===============================
 
 Multi-byte fields are sent least significant byte first. The registers of
 config write are in the interface specification. A node passes a taken
 command to the core through a handshake whose data register is held while
 the request toggles. The core applies a config write or a secret load in the
 cycle it sees the toggle, and a limits write as a maintenance operation
-within 64 slots. Commands to one node must be at least 16 ring cycles apart
-from header to header; a command that arrives while the previous one is
-still held is ignored.
+within 64 slots. A command to a node must start at least 32 ring cycles
+after the last byte of the previous command that the node took, which covers
+the crossing, a limits write's wait for its slot and the acknowledgment. A
+node that still holds a command when the header of another one for it
+arrives forwards the new one as if it were not its target.
 
 Clocks, resets and test
 -----------------------
@@ -396,3 +398,452 @@ verdict output register               12
 A plain verdict therefore leaves at edge 12, or 13 when the read must wait
 for its slot. A MAC adds an engine start, 16 rounds and the compare, and a
 SYN's second pass adds one more pass; both stay under 40 edges.
+
+Floorplan
+---------
+
+The top is near-square, 508.7 by 514.1 um (estimate, recomputed from the
+first placement). Requests flow west to east. The head column (input
+register, skid buffer, keyed mixer, dispatch register and ring head node)
+therefore lies along the west edge, and the tail column (east merge, verdict
+output register and its skid buffer) along the east edge. The eight shards
+sit between them in two rows of four, north and south of a central spine. The
+ring, the clocks, the resets and the test ports enter on the south edge.
+
+::
+
+                                              north
+                 +------+---------+--+---------+--+---------+--+---------+------+
+                 |      | shard 0 |  | shard 1 |  | shard 2 |  | shard 3 |      |
+                 | head |    R0   |  |    R0   |  |    R0   |  |    R0   | tail |
+                 |      +---------+--+---------+--+---------+--+---------+      |
+      request -> |      |                     spine                      |      | -> verdict
+                 |      +---------+--+---------+--+---------+--+---------+      |
+                 |      | shard 4 |  | shard 5 |  | shard 6 |  | shard 7 |      |
+                 |      |    MX   |  |    MX   |  |    MX   |  |    MX   |      |
+                 +------+---------+--+---------+--+---------+--+---------+------+
+                          ring, clocks, resets and test under the middle channel
+
+==================  ================  ================
+region              x (um)            y (um)
+==================  ================  ================
+head column         2.2 to 29.4       2.2 to 511.9
+south row           29.4 to 479.6     2.2 to 236.3
+spine               29.4 to 479.6     236.3 to 277.8
+north row           29.4 to 479.6     277.8 to 511.9
+tail column         479.6 to 506.6    2.2 to 511.9
+shards 0 and 4      29.4 to 137.0     in the rows
+channel             137.0 to 143.9    in the rows
+shards 1 and 5      143.9 to 251.5    in the rows
+channel             251.5 to 257.9    in the rows
+shards 2 and 6      257.9 to 365.5    in the rows
+channel             365.5 to 372.0    in the rows
+shards 3 and 7      372.0 to 479.6    in the rows
+==================  ================  ================
+
+Top level
+   Shards 0 to 3 form the north row, west to east, in orientation R0.
+   Shards 4 to 7 form the south row in MX. Shard n + 4 then faces shard n
+   across the spine, and the pin edges of both rows face the spine. Each
+   shard origin is rounded up to a 0.432 um grid, which puts the M3 and M5
+   pins of both orientations on the routing tracks of the top. The core keeps
+   a margin of 2.16 um inside the die.
+
+   The channels between neighbouring shards in a row are 6.48 um wide before
+   that rounding and 6.43 to 6.86 um after it, inside the 12 um that the
+   requirements allow. The row keep-out beside each shard (3.78 um) is more
+   than half a channel, so the channels hold no cells, only the wires of the
+   south ports. The spine is not a channel. It is the logic and bus region of
+   the top, and its height of 41.58 um (154 rows) is derived from its buses
+   under Sizes and margins. It holds the request bus and its repeaters, the
+   four pair FIFOs and pair registers (each in front of the result pins of
+   its pair), the clock muxes and the root of the clock tree, the reset
+   synchronizers and the reset pipeline. The head logic may spill into the
+   west end of the spine, where only the request bus and the shed verdicts
+   run.
+
+   =====  ======  =========================================================
+   edge   layers  pins
+   =====  ======  =========================================================
+   west   M4, M6  ``req_valid``, ``req_data`` and ``req_ready``, within the
+                  height of the spine
+   east   M4, M6  ``verdict_ready``, ``verdict_valid`` and
+                  ``verdict_data``, within the height of the spine
+   south  M3, M5  all other ports, within 5 um under the middle channel:
+                  ``clk``, ``ring_clk`` and ``scan_clk`` at its centre,
+                  ``ring_in_*``, ``rst_n``, ``ring_rst_n``, ``test_mode``,
+                  ``scan_en`` and ``scan_in`` to the west, ``scan_out`` and
+                  ``ring_out_*`` to the east
+   =====  ======  =========================================================
+
+   The shards route on M1 to M6. The top routes signals on M2 to M7 and
+   crosses the shards on M7 only. M8 and M9 carry power. A third of the M7
+   tracks are kept for the chip as routing blockages. The M7 power straps
+   come in pairs at a pitch of 192 tracks (12.288 um), and the 64 tracks
+   (4.096 um) halfway between two pairs are blocked over the whole outline.
+   The M7 wires and pins of the top and the M7 via stacks of the power grid
+   stay in the other 128 tracks of each period. Where the outline ends in a
+   part period, the stripe there is widened to keep the share at a third or
+   more.
+
+Shard
+   The shard core is 105.46 by 231.93 um (1,953 sites by 859 rows) inside a
+   margin of 1.08 um, and the outline is 107.62 by 234.09 um (estimate). It
+   is described here as placed in the north row (R0), with its pin edge on the
+   south. The SRAMs fill the northern part against the far wall, and the logic
+   that talks to the top fills a strip along the pin edge. Coordinates are
+   from the outline's lower left corner.
+
+   ==============  ===========  ================  =================
+   SRAM            orientation  x (um)            y (um)
+   ==============  ===========  ================  =================
+   table way 0     R180         1.08 to 17.80     64.96 to 148.96
+   table way 1     MX           36.80 to 53.52    64.96 to 148.96
+   table way 2     MY           1.08 to 17.80     149.01 to 233.01
+   table way 3     R0           36.80 to 53.52    149.01 to 233.01
+   tenant SRAM 0   MX           89.82 to 106.54   64.96 to 148.96
+   tenant SRAM 1   R0           89.82 to 106.54   149.01 to 233.01
+   ==============  ===========  ================  =================
+
+   In R0 the ``fakeram_256x128`` has all its signal pins on M4 along its west
+   edge, with the read data in the lowest 37 um and the write data, address,
+   enables and clock above. It is placed only in R0, MY, MX and R180, which
+   keep the pins on a vertical edge, and the pins of each SRAM face the
+   logic. The table SRAMs stand 2 by 2 against the west wall around a
+   channel of 19 um (x 17.80 to 36.80 um). The lower pair is mirrored about
+   the x axis, and the four read ports meet at the middle of the channel (y
+   112.3 to 185.6 um), where the forwarding and compare logic sits. The
+   address and write data registers sit at the two ends of the channel beside
+   their pins. The tenant SRAMs stand in a column against the east wall,
+   mirrored in the same way, and face the 36.3 um region between the cluster
+   and the column (x 53.52 to 89.82 um). That region holds the decide logic,
+   the in-flight match, the tenant logic, the aging walk and the decrement
+   queue, with the tenant logic along its east side. Each SRAM is snapped down
+   onto the M4 track grid after placement, by less than one track, so that
+   its pins sit on tracks in all four orientations.
+
+   The strip along the pin edge reaches up to y = 63.0 um, 2 um clear of the
+   SRAMs. Ingress (the input FIFO and the credit return) sits at its west end
+   under the request pins, the cookie engines in the middle, the verdict queue
+   at the east end under the result pins, and the ring node near the clock
+   pins. In the MX copies the SRAM orientations compose to the same four,
+   which keeps both placements legal.
+
+   All shard pins are on the pin edge, in slots 0.072 um apart that
+   alternate between M5 and M3 tracks, and 2 um clear of the corners.
+
+   ===============  =================================================================
+   x (um)           pins, west to east
+   ===============  =================================================================
+   2.03 to 50.56    ``req_valid``, ``req_data``, ``req_credit``, ``cfg_ready``
+   52.57 to 53.80   ``ring_in_*``, ``ring_rst_n``, ``xcore_rst_n``, ``ring_clk``,
+                    ``scan_in``, ``scan_en``, ``test_mode``
+   53.87            ``clk``
+   53.94 to 54.95   ``rst_n``, ``xring_rst_n``, ``scan_out``, ``ring_out_*``
+   56.96 to 105.56  ``res_credit``, ``res_valid``, ``res_data``
+   ===============  =================================================================
+
+Clock structure
+---------------
+
+============  ==================================  ==========================================
+clock         source                              sinks
+============  ==================================  ==========================================
+``clk``       south pin, then its clock mux in    the eight shard ``clk`` pins and the core
+              the spine                           registers of the top
+``ring_clk``  south pin, then its clock mux in    the ring head node and the eight shard
+              the spine                           ``ring_clk`` pins
+``scan_clk``  south pin                           both clock muxes, in shift mode only
+============  ==================================  ==========================================
+
+The three clock pins sit on the south edge under the middle channel. The
+channels hold no cells, so each clock crosses the south row as a wire of
+about 234 um on M5 to its mux in the spine. We route these three nets at
+double width to keep their slew at the mux inputs within the Liberty limit.
+The root of the ``clk`` tree sits beside its mux, on the centre line of the
+spine and within 0.3 um of the centre of the die, and the tree runs east and
+west along the spine. The branches to the head column (239 um), to the tail
+column (238 um) and to the clock pins of the corner shards (192 um) are of
+similar length.
+
+Each shard builds one tree from its ``clk`` pin at the middle of its pin edge.
+The SRAM clock pins are leaves of the register tree, not of a separate macro
+tree, and each SRAM is clocked together with the registers beside its pins. A
+macro tree would clock the SRAMs early and widen the hold deficit at their
+inputs. The timing view of the shard gives its insertion delay (about 200 ps,
+estimate). The top-level tree takes each shard ``clk`` pin as a sink that is
+that much early. The registers of the top are then clocked level with those
+of the shards, and the port budgets between the levels hold on both sides.
+
+``ring_clk`` has its own mux and a small tree to the ring head node and to the
+``ring_clk`` pin of each shard. At 10 ns its skew matters only for hold on the
+hops between ring nodes. In shift mode both muxes pass ``scan_clk``, which
+then reaches the flops through the two trees. Their insertion delays differ,
+and a scan chain that passes from one tree to the other must have a lockup
+latch (``DLLx1``) where it crosses.
+
+Clock gates are ``clock_gate`` instances with their test enable on
+``scan_en``. The slew at the clock pins of registers must be at most 60 ps at
+the typical corner. At each level the registers on port paths must be clocked
+within 30 ps of their mean arrival. The sign-off rule for ASAP7 allows 5% of
+the period (45 ps) or 30 ps, and we hold to the smaller figure because the
+port budgets below count on it.
+
+Power grid
+----------
+
+Shard
+   M1 and M2 rails run along the cell rows. Vertical M5 straps cross the rows,
+   and a second set of M5 straps crosses the M4 supply stripes of the SRAMs,
+   which repeat at 0.768 um across each SRAM. Horizontal M6 straps over them
+   are the supply pins of the shard and its only supply connection. M5 straps
+   are 0.12 um and M6 straps 0.288 um wide, with a VDD and a VSS strap of
+   each at a pitch of 5.4 um, as in the stock ASAP7 grid.
+
+Top
+   The top has a mesh of horizontal M8 and vertical M9 straps, 1.6 um wide,
+   with a VDD and a VSS strap of each at a pitch of 6.144 um. Vertical M7
+   straps of 0.544 um, a VDD and a VSS strap 0.48 um apart at a pitch of
+   12.288 um, stand between the blocked M7 stripes. They carry the mesh down
+   through V7 and V6 stacks to the M6 pins of the shards and to the M5 and M6
+   straps of the top in the head, spine and tail, which are laid like those
+   of the shard. The mesh is fed at the bumps of the chip on M9. We assume one
+   bump a rail at a pitch of 50 um in both directions, each a 16 um pad, and
+   the integration notes state this. M9 is thin (0.4 ohm a square), and the
+   drop analysis takes each bump as the strap points under its pad rather
+   than as a single point.
+
+Budget
+   The static drop on each rail is at most 3% of the supply, shared as 1% in
+   the shard and 2% at the top. At the typical corner (0.70 V) that is 7 mV
+   and 14 mV. Each SRAM counts 4 mW, which makes 24 mW for the six in a
+   shard. With about 15 mW for its logic and clock (estimate) a shard draws
+   about 39 mW (56 mA), or 1.55 W/mm2 over its outline, and the unit draws
+   about 0.32 W. A bump then feeds 3.9 mW (5.5 mA) of its 50 by 50 um square.
+
+   ====================================================  ===============
+   part of the supply path                               drop (estimate)
+   ====================================================  ===============
+   spreading from a bump in the M9 and M8 mesh           1.1 mV
+   M7 straps and the V7 and V6 stacks into a shard       0.4 mV
+   top, total                                            1.5 mV of 14
+   M6 pins between the M7 straps, over an SRAM           0.6 mV
+   V5 cuts from M6 to M5                                 0.7 mV
+   M5 straps, V4 cuts and SRAM supply stripes            0.5 mV
+   shard, total                                          1.8 mV of 7
+   ====================================================  ===============
+
+   These figures come from the sheet resistance of the layers (M8 and M9
+   about 0.4, M7 0.40, M6 0.38 and M5 0.46 ohm a square), 8.2 ohm for each V6
+   and V7 cut, 11.8 ohm for each V4 and V5 cut, and the currents above. The
+   shard figure is for the denser SRAM area (2.9 W/mm2). Both levels stay
+   within their share at three times the estimated power, and the drop check
+   at sign-off decides.
+
+Sizes and margins
+-----------------
+
+Times are at the slow corner (SS, 0.63 V, 100 C) unless stated otherwise.
+Figures that rest on the typical-only SRAM view, on a cell-area estimate or on
+the wire delay estimate below are estimates, to be recomputed from the first
+placement.
+
+Shard outline
+   The outline follows from 52% utilization, which counts cells, taps and
+   macros over the core.
+
+   =====================================================  =========
+   item                                                   um2
+   =====================================================  =========
+   six SRAMs of 16.72 by 84.0 um                          8,427
+   26,000 instances at 0.159 um2 (estimate)               4,124
+   taps and end caps, about 6,000 of 0.029 um2            175
+   total                                                  12,726
+   core at 52%                                            24,473
+   core of 105.46 by 231.93 um (52.03%)                   24,460
+   =====================================================  =========
+
+   The average instance area is taken from the cells of the kit's LEF. We
+   expect a quarter of the instances to be scan flops (``SDFHx1``,
+   0.3645 um2), because the input FIFO, the SRAM pin registers, the read
+   registers, the in-flight keys, the engine states and the secrets alone
+   hold about 5,200 bits. The rest are gates and buffers at about 0.09 um2
+   (``INVx1`` 0.044, ``BUFx2`` 0.073, ``NAND2x1`` 0.088, ``XOR2x2`` 0.160).
+   Each 0.01 um2 on the average moves the core height by 4.8 um at this
+   width, and at 0.1 um2 the core would be 204 um high. The core has an
+   aspect ratio of 2.2. Its height holds the two SRAM rows (168 um) and a
+   strip of about 62 um along the pin edge, and its width holds the SRAM
+   cluster (52.4 um with its channel), the decide region (36.3 um) and the
+   tenant column (16.7 um).
+
+Spine height
+   The buses of the spine run east to west on the horizontal layers M2, M4
+   and M6. We assume that long wires can use 10% of the M2 tracks (the rest
+   serve the cell rows), 60% of the M4 tracks and 50% of the M6 tracks (the
+   rest hold the M6 straps, the vias to M7 and local wiring).
+
+   ======  ========================  ==============  ===================
+   layer   pitch                     tracks per um   for the buses
+   ======  ========================  ==============  ===================
+   M2      7 tracks a 0.27 um row    25.9            2.6
+   M4      0.048 um                  20.8            12.5
+   M6      0.064 um                  15.6            7.8
+   total                                             22.9 wires per um
+   ======  ========================  ==============  ===================
+
+   The request bus carries the 442-bit dispatch word, 8 valids and 8 credit
+   returns (458 wires). The ring hops, scan segments, resets and test signals
+   add about 49, and the verdicts that the top sheds (about 97 wires) run
+   from the head to the tail beside them, which makes about 604 wires along
+   the whole length. Near the east end the streams of pairs 0, 1 and 2 (about
+   98 wires each) join them, 898 wires in all. That needs 39.2 um, and the
+   spine is 41.58 um (154 rows), which leaves 6% for the vias of the vertical
+   pin taps and for the error of the estimate. The west end needs 26 um. Read
+   as a channel, 12 um of M4 and M6 would give 437 tracks, too few for the
+   request bus alone.
+
+Top outline
+   The width is the core margin (2.16 um), the head column (27.2 um), four
+   shards (4 x 107.62 um), three channels (about 6.5 um each), the tail
+   column (27.0 um) and the margin again, 508.7 um in all. The height is the
+   two margins, two shards (2 x 234.09 um) and the spine (41.58 um),
+   514.1 um. The top is 0.262 mm2. The head column holds about 2,300 um2 of
+   cells (estimate) within about 100 um of the centre line of the spine, and
+   the tail column holds the east merge and the verdict output. Head and tail
+   are equally wide, which puts the middle channel at the centre of the die.
+
+Cycle budget
+   The latency table gives the edges of a plain verdict. A MAC adds 18 edges
+   (engine start, 16 SipRounds, compare), and a second pass of a SYN adds 4
+   (address register, SRAM read, compare register, decide). A pass that waits
+   for its slot adds one edge. The second pass keeps the slot parity of the
+   first and waits only under contention.
+
+   ====================================  =============  =====
+   request                               verdict edge   limit
+   ====================================  =============  =====
+   no MAC                                12 or 13       14
+   ACK verified by cookie                30 or 31       46
+   SYN with a MAC and a second pass      34 or 35       46
+   ====================================  =============  =====
+
+Wire delay
+   We estimate the delay of a buffered wire from a chain of repeaters timed
+   at the slow corner with the Liberty of the kit and the layer resistance and
+   capacitance of the ASAP7 platform (M4 20.3 ohm and 0.189 fF per um, M6
+   11.9 ohm and 0.176 fF per um). Coupling and via resistance are left out.
+
+   ======  ==============================  ================================
+   layer   ``BUFx8`` (RVT) every 150 um    ``BUFx12f`` (RVT) every 150 um
+   ======  ==============================  ================================
+   M4      0.80 ns/mm                      0.65 ns/mm
+   M6      0.63 ns/mm                      0.49 ns/mm
+   ======  ==============================  ================================
+
+   LVT repeaters are about 20% faster. We budget the long wires at
+   0.65 ns/mm, as if they were all on M4 with ``BUFx12f`` repeaters. The
+   request bus then needs about 1,500 repeaters (three a wire), and the size
+   budget of the top must carry them.
+
+Shard port budgets
+   A port path between the levels takes one cycle. The shard has 500 ps of
+   input delay and 450 ps of output delay, counted from the mean clock
+   arrival at the registers. The farthest request pin is that of shard 3, at
+   about 420 um of wire from the dispatch register at the east edge of the
+   head column. A result pin is at most 50 um from its pair FIFO.
+
+   ==================================================  =====
+   dispatch register to the input FIFO of shard 3      ps
+   ==================================================  =====
+   clock to output of the dispatch register            70
+   420 um of wire at 0.65 ns/mm                        273
+   5% late derate on both                              17
+   skew and clock path derates between the levels      60
+   kit update, 6.6% on the wire                        18
+   outside the shard, against 500                      438
+   ==================================================  =====
+
+   This leaves 62 ps spare. The 60 ps cover 30 ps of skew and the 5% derates
+   on the two clock paths where they are not common (about 300 ps each).
+   Inside the shard, 909 - 500 - 27 = 382 ps remain, and after the setup of
+   the flop (42 ps) 340 ps for an input buffer, about 30 um of wire and the
+   write select of the FIFO, which we expect to take about 120 ps. The other
+   ports follow the same count.
+
+   ==========================================  ============  =========  =========
+   path                                        budget (ps)   needed     spare
+   ==========================================  ============  =========  =========
+   ``res_*`` to the pair FIFO                  450 output    178        272
+   ``req_credit`` of shard 3 to the head       450 output    407        43
+   ``res_credit`` from the pair FIFO           500 input     170        330
+   inside the shard, register to output pin    432           about 110  about 320
+   ==========================================  ============  =========  =========
+
+   The credit return from shard 3 crosses the same 420 um. It must land in a
+   plain register at the head and reach the credit counter one cycle later. A
+   credit then comes back 5 or 6 cycles after its dispatch, while a shard
+   takes at most one request every two cycles, and four credits keep a single
+   shard busy. The longest path inside the top, from the register of pair 0
+   to the verdict output register (385 um), needs about 530 ps of the cycle.
+
+Read cycle
+   The SRAM has a clock to output of 218 ps in its typical-only view, 240 ps
+   with the 10% derate. After the setup uncertainty (27 ps) and the setup of
+   the flop (42 ps), 600 ps remain for the wire from the read pins, the
+   forwarding mux, the four fingerprint compares and the expiry check.
+
+Setup margin for the kit update
+   The kit update raises wire capacitance by 10% on M1 to M4 and by 6% on M5
+   to M7. In the repeater chains above that slows a stage by 5.0 to 6.6% on
+   M4 and by 2.9 to 3.9% on M6, and a gate stage with 20 um of M2 by 3 to 5%.
+   We therefore close each path inside a level with at least 30 ps of setup
+   slack at the slow corner, which is 3.4% of the 882 ps that the uncertainty
+   leaves. The port budgets above already carry 6.6% of their wire delay. The
+   cells that the update bans (the smallest drive of each SLVT cell, and AOI
+   and OAI cells with more than four inputs) are kept out of synthesis and
+   repair from the first run, and the ECO then only has to win back the
+   capacitance.
+
+SLVT budget
+   At most 25% of the instances of each level may be SLVT, which is 6,500 in
+   a shard of 26,000 and 4,250 at the top of 17,000. Synthesis maps with RVT
+   and LVT, and repair adds SLVT only where a path needs it (the SipRounds,
+   the decide cycle and the mixer). The frozen design stays at or below 20%
+   (5,200 and 3,400), which leaves 5 points (1,300 and 850 instances) for the
+   swaps of the ECO.
+
+Hold buffers at the SRAM inputs
+   Each SRAM has 138 input pins (128 write data, 8 address, ``we_in`` and
+   ``ce_in``), and a shard has 828. Their hold of 50 ps becomes 55 ps with
+   the 10% derate, and 63 ps with the hold uncertainty. A register beside the
+   pin reaches it 35 to 49 ps after the clock at FF (``SDFHx4`` to
+   ``SDFHx1`` driving the 5 fF pin). After the 5% early derate each pin is 16
+   to 29 ps short. A ``BUFx2`` adds about 21 ps at FF and the hold cell
+   ``HB1xp67`` about 34 ps. Each pin then takes one or two cells, 830 to
+   1,660 a shard, and we expect 1,000 to 1,600. The size budget of 26,000
+   holds 1,500. At the slow corner each of these cells costs 45 to 75 ps, and
+   the path from register to SRAM then needs about 240 ps of the cycle.
+
+Throughput
+   An engine completes a MAC every 16 cycles and starts the next one at once.
+   Each SYN that is not dropped needs one MAC, and an evenly spread flood
+   sends each shard one request in eight cycles.
+
+   =======  ====================  ==========================  ============
+   ENGINES  MACs a cycle, shard   flood that the unit takes   engine load
+   =======  ====================  ==========================  ============
+   1        1/16                  0.5 a cycle                 100%
+   2        1/8                   1 a cycle                   100%
+   3        3/16                  1 a cycle                   67%
+   =======  ====================  ==========================  ============
+
+   Each engine adds half a request a cycle of flood throughput, up to the
+   limit of one at the top. With two engines a SYN flood also takes half of
+   the slots of a shard, because each SYN makes a first and a second pass
+   (two of the four slots in eight cycles). The other half remains for ACKs
+   and maintenance. A single shard makes one pass every two cycles (500 in
+   1,000 cycles), but it answers SYNs that need a MAC only at the rate of its
+   engines (125 in 1,000 cycles with two engines), and the top sheds the
+   rest. A flood of random tuples reaches the shards unevenly. With two
+   engines part of it is shed, and the testbench records that rate beside
+   the flood figure.

@@ -1,0 +1,198 @@
+SYN-flood admission unit: design review
+=======================================
+
+This table keeps the result of the review of the plan, one row for each fault
+with its failing case, its severity, the fix that the specification now
+carries and the run that covers it. Rows 12 to 15 are cases that the
+specification already answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Tenant F at its quota of 4 sends a SYN into a full set that holds no
+       entry of F. The old rule evicted an entry of tenant G, so F held 5
+       entries against a count of 4, and the count underflowed when they
+       expired.
+     - serious
+     - Only a SYN under quota reserves a count and inserts (free way, else
+       the oldest entry of the set). A SYN at or over quota only replaces
+       the oldest entry of its tenant in the set, with the count
+       unchanged, and otherwise stays stateless. A tenant's count then
+       equals its stored entries plus its reservations.
+     - quota (one set flooded by a tenant at quota, counts checked after the
+       traffic drains), the message and pipeline models of the ordering
+       model
+   * - 2
+     - A 4-entry decrement queue holds 3 when the walk visits a set with
+       four expired entries of four tenants. Three decrements are lost, and
+       a second pass that evicts into the full queue loses one more. Each
+       loss is a phantom count that can lock a tenant out until the next
+       core reset.
+     - serious
+     - Decrements take idle slots ahead of the walk, a walk visit starts
+       only when the queue (now eight entries) has room for four, and a
+       second pass that would evict into a full queue takes the stateless
+       path and returns its reservation.
+     - aging (counts checked after aging-heavy traffic), the pipeline model
+       at its smallest queue size
+   * - 3
+     - With 7 bits of age advanced by walk visits (one visit a set every
+       256 idle slots) an entry lived about 60 us. A client's ACK at 20 ms
+       always missed, and each handshake cost two MACs.
+     - serious
+     - Each entry carries an insertion stamp on a coarse tick whose period
+       is a ring register. Expiry goes by the age of the stamp, each pass
+       treats an expired entry as free, and the walk only returns counts.
+     - aging (short tick, an entry found just before its expiry age and
+       free just after)
+   * - 4
+     - After an odd number of commands the ring-to-core toggle and its
+       acknowledge are both 1. A ring reset alone clears the toggle, and the
+       core sees a change and replays the last command (a secret load moves
+       the current secret to previous again) or applies an all-zero one. A
+       core reset alone replays after the sweep.
+     - serious
+     - Both halves of the crossing are held in reset while either domain is
+       in reset, and each reset is synchronized into the other domain. A
+       command caught in the crossing is lost, as the specification states.
+     - resets (each domain reset alone after an odd number of commands, in
+       each cycle of a crossing, checked for no command applied twice or
+       empty), ring
+   * - 5
+     - With two engines a shard completes one MAC in 8 cycles, its whole
+       share of a flood of one request a cycle. Random tuples reach the
+       shards unevenly, one input FIFO fills, and the single dispatch
+       stalled all eight shards (an estimated 0.85 to 0.92 request a cycle).
+       A flood aimed at one shard cut the unit to an eighth.
+     - serious
+     - The top answers a request whose shard has no credit with a drop
+       (reason 6, shard busy). Throughput is measured as the requirements
+       state it, with an evenly spread flood that visits the shards in turn,
+       and the rate of a random-tuple flood is recorded beside it.
+       ``ENGINES`` stays the sizing parameter (1 to 3).
+     - workload (``flood_per_kcycle``), random_flood (records its rate),
+       one_shard (the other shards keep their rate)
+   * - 6
+     - Nine separate synchronizers of ``rst_n`` release a cycle apart. A
+       receiver grants credits to a shard still in reset, the grant is lost
+       and the unit hangs. A ring node released a cycle late drops the first
+       byte of a command.
+     - serious
+     - Each reset is synchronized once at the top and reaches each level
+       through the same number of pipeline flops, and all levels leave reset
+       in the same cycle. After a ring reset the ring must stay idle for 8
+       ring cycles.
+     - resets (a request and a ring command in the first cycle allowed after
+       each reset), flat timing across the levels (times the reset pipeline)
+   * - 7
+     - The shard bits were public linear equations, and a flood could be
+       aimed at shard 0. With IPv6 about 80 free source bits stood against
+       67 hash bits, so an attacker built a tuple with the set and
+       fingerprint of a victim's entry, and the old rule answered its SYN
+       with the victim's stored ISN.
+     - serious
+     - Shedding at the top (row 5). The ISN of each SYN is its own cookie,
+       and a hit never returns the stored ISN. An ACK that hits with another
+       ISN falls back to cookie verification.
+     - handshake (a tuple that collides with a stored entry under the loaded
+       key, whose verdicts do not carry that entry's ISN), one_shard
+   * - 8
+     - The spine between the rows, read as a channel, breaks the 12 um
+       target, and a 12 um spine cannot carry the request broadcast (437 M4
+       and M6 tracks against about 490 wires).
+     - serious
+     - The floorplan names the spine apart from the channels. The 12 um
+       limit holds for the channels between neighbouring shards in a row,
+       and the spine is the logic and bus region of the top, whose height
+       (41.58 um) is derived in the specification. Facing shards merge their
+       verdicts in the spine, which leaves the request bus and three pair
+       streams at the east end.
+     - top floorplan check (each channel in a row against 12 um, the spine
+       against its derivation), top global route (overflow)
+   * - 9
+     - With scan flops in the second stage a synchronized reset asserts only
+       at the next clock edge. The only SLVT asynchronous-reset flop of the
+       kit is also banned by the kit update.
+     - minor
+     - Both stages are ``DFFASRHQNx1`` in RVT or LVT behind ``reset_sync``,
+       off the scan chains and forced inactive by ``test_mode``. Each clock
+       must run for the minimum reset length.
+     - resets (each reset at its minimum length, alone and together), the
+       crossing check of sign-off
+   * - 10
+     - The decide cycle held forwarding, the four-way compare, the tenant
+       check and the way choice, while the read cycle held only the SRAM
+       access (about 240 ps with its derate).
+     - minor
+     - Forwarding and the compares move into the read cycle, and the hit
+       vector is registered with the read data. The decide cycle keeps only
+       the tenant check and the way choice.
+     - latency (edge 12 for a plain verdict), the pipeline model (forwarding
+       between passes), the shard sign-off timing
+   * - 11
+     - The hold of the SRAM inputs (50 ps, 55 ps derated) against about
+       36 ps of clock to output at FF leaves each of the 828 SRAM input pins
+       of a shard 20 to 27 ps short. The 1,000 to 1,600 buffers that fix it
+       were missing from the size budget.
+     - minor
+     - The size budget of the shard carries them, and the address and write
+       data registers sit beside the SRAM pins.
+     - the shard sign-off (hold at FF, and the size check against the
+       planned instances)
+   * - 12
+     - A spoofed ACK that collides with the attacker's own entry was
+       admitted without a cookie check. With a public linear hash the
+       attacker stores an entry with ISN X from an address it owns, solves 67
+       linear equations over 144 free source bits, and sends an ACK with
+       X + 1 from the spoofed tuple.
+     - serious
+     - Answered by the specification. The shard, set and fingerprint come
+       from a keyed mixer under a random 128-bit hash key that is loaded
+       over the ring before traffic, and ``req_ready`` stays low until it
+       is. A hit also compares the stored tenant. A weakness remains, since
+       the mixer is a reduced and unanalysed use of HalfSipHash rounds.
+     - handshake (a tuple of another tenant that collides under the loaded
+       key is not a hit), ring (hash key load), resets (``req_ready`` low
+       until the key is loaded)
+   * - 13
+     - After a core reset, cookies were verified under secrets that had
+       not been loaded (the previous secret held its reset value of zero).
+     - serious
+     - Answered by the specification. Each secret has a valid bit that a
+       core reset clears, and a cookie whose generation names an invalid
+       secret fails (reason 7). ``req_ready`` stays low until each shard has
+       a valid current secret. A ring reset keeps the secrets.
+     - resets (a cookie under the cleared previous secret fails after a core
+       reset, secrets kept over a ring reset), ring (secret loads)
+   * - 14
+     - A shard saturated with requests had no slot left for decrements, walk
+       visits or limit writes, and a later ring command could overwrite one
+       that still waited.
+     - serious
+     - Answered by the specification. Maintenance operations run in idle
+       slots and in write cycles that passes leave free, with a cancel rule,
+       and one that has waited 64 slots makes the ingress skip a slot. A
+       ring node holds a taken command until the core acknowledges it, a
+       command that arrives meanwhile is ignored, and commands to one node
+       must be at least 16 ring cycles apart.
+     - maintenance (a shard flooded with token and in-flight drops still
+       returns counts and applies limit writes), ring (commands at the
+       minimum spacing), the pipeline model (the cancel rule)
+   * - 15
+     - The synchronizer that brings the ring reset into ``clk`` asserts
+       asynchronously. The seen flop and the toggle flop of the core could
+       take the reset in different cycles and replay a ring command.
+     - serious
+     - Answered by the specification. Each cross-domain reset passes two
+       more ordinary flops on the destination clock, and that half of the
+       crossing is reset only from the last one, which makes the assertion
+       synchronous there too.
+     - resets (each reset alone in each cycle of a crossing, at random phase
+       between the clocks), the crossing check of sign-off
