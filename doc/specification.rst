@@ -224,7 +224,11 @@ Slot schedule
    decides (tenant check, way choice) and registers the write data and the
    verdict at ``E+2``, and writes at ``E+3``. The next pass reads at ``E+2``
    and forwards from that write data. The address and write data registers
-   sit beside the SRAM pins.
+   sit beside the SRAM pins. Forwarding compares SRAM word addresses, never
+   tenant numbers, and replaces the whole 128-bit word, because two tenants
+   share a tenant word and the SRAMs have no write mask. The in-flight match
+   is registered in the compare cycle, so a request one slot behind another
+   with the same key sees it.
 
 Request handling
    - Every SYN's ISN is its own cookie, so every SYN that is not dropped
@@ -253,7 +257,8 @@ Request handling
    - Evicting or expiring another tenant's entry queues a decrement for that
      tenant. A second pass that would evict while the decrement queue is
      full takes the stateless path and returns its own reservation. A walk
-     visit starts only when the queue has room for four more. The count of
+     visit starts only when the queue has room for five more (four ways, and
+     one more for the second pass that can decide in the slot ahead of it). The count of
      every tenant then always equals its stored entries plus its
      reservations.
    - A request's checks are taken in this order: in-flight key match
@@ -262,7 +267,13 @@ Request handling
      token, reserves nothing and is answered with reason 3.
    - Only unexpired entries count as a tenant's own entries, and an expired
      entry is free for an insert. An insert that overwrites another tenant's
-     valid entry (expired or not) queues a decrement for that tenant.
+     valid entry (expired or not) queues a decrement for that tenant. An
+     insert with a reservation that overwrites a valid entry of its own
+     tenant returns the reservation in the same pass, so the count drops by
+     one and nothing is queued.
+   - The first pass records in the in-flight entry whether it reserved, and
+     the second pass does not check the quota again. A SYN that hit in its
+     first pass makes no second pass.
    - The secret, generation and time slot of a SYN's cookie are those at the
      start of its MAC. The entry's stamp is ``now`` at its second pass.
    - A full in-flight table stalls the ingress until an entry is freed.
