@@ -275,8 +275,14 @@ Request handling
      the second pass does not check the quota again. A SYN that hit in its
      first pass makes no second pass.
    - The secret, generation and time slot of a SYN's cookie are those at the
-     start of its MAC. The entry's stamp is ``now`` at its second pass.
-   - A full in-flight table stalls the ingress until an entry is freed.
+     decide edge of its first pass. The entry's stamp is ``now`` at its second pass.
+   - A full in-flight table stalls the ingress until an entry is freed. An
+     entry is taken when a SYN or ACK pass issues and given back at its
+     decide edge when the request was answered there.
+   - Bad-flags and in-flight drops take a slot but read and write nothing.
+   - An ACK whose cookie names an invalid secret, or a time slot that is
+     neither the current nor the previous one, is dropped (reason 7) in its
+     first pass without a MAC.
    - The SYN's verdict leaves with its second pass. An ACK's verdict leaves
      when its MAC is compared. The in-flight entry is freed with the
      verdict.
@@ -314,7 +320,9 @@ Secrets
    current, and flips the generation bit. Each secret has a valid bit. A core
    reset clears both secrets and their valid bits, so the unit never
    verifies a cookie under a secret that was not loaded. A ring reset leaves
-   them.
+   them. The generation bit is 0 after a core reset, so the first load
+   makes it 1. In the RTL the bit names the register that holds the current
+   secret, and a load writes the other register and then flips the bit.
 
 Ring
 ----
@@ -340,7 +348,9 @@ op    command         payload bytes            taken by
 3     hash key load   16, key bit 7:0 first    head node, addressed only
 ====  ==============  =======================  ===============================
 
-Multi-byte fields are sent least significant byte first. The registers of
+Multi-byte fields are sent least significant byte first. A config value
+uses bytes 1 to 3 (24 bits), and each limits field uses the low bits of its
+two bytes (10 for the tenant, quota and rate, 13 for the burst). The registers of
 config write are in the interface specification. A node passes a taken
 command to the core through a handshake whose data register is held while
 the request toggles. The core applies a config write or a secret load in the
@@ -407,8 +417,8 @@ verdict output register               12
 ====================================  ======
 
 A plain verdict therefore leaves at edge 12, or 13 when the read must wait
-for its slot. A MAC adds an engine start, 16 rounds and the compare, and a
-SYN's second pass adds one more pass; both stay under 40 edges.
+for its slot. The cycle budget under "Sizes and margins" gives the MAC
+cases.
 
 Floorplan
 ---------
@@ -724,9 +734,10 @@ Top outline
    are equally wide, which puts the middle channel at the centre of the die.
 
 Cycle budget
-   The latency table gives the edges of a plain verdict. A MAC adds 18 edges
-   (engine start, 16 SipRounds, compare), and a second pass of a SYN adds 4
-   (address register, SRAM read, compare register, decide). A pass that waits
+   The latency table gives the edges of a plain verdict. A MAC adds 20 edges
+   (the engines' job queue, engine load, 16 SipRounds, the result register
+   and the compare), and a second pass of a SYN adds 4 (address register,
+   SRAM read, compare register, decide). A pass that waits
    for its slot adds one edge. The second pass keeps the slot parity of the
    first and waits only under contention.
 
@@ -734,8 +745,8 @@ Cycle budget
    request                               verdict edge   limit
    ====================================  =============  =====
    no MAC                                12 or 13       14
-   ACK verified by cookie                30 or 31       46
-   SYN with a MAC and a second pass      34 or 35       46
+   ACK verified by cookie                32 or 33       46
+   SYN with a MAC and a second pass      36 or 37       46
    ====================================  =============  =====
 
 Wire delay
