@@ -1,0 +1,184 @@
+// Four-state reset check of syn_shard: no control output is X or Z after reset
+module xcheck_shard_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam int RESET_RING_CYCLES = 16;
+    localparam int SWEEP_CYCLES = 512;
+    localparam int IDLE_CYCLES = 700;
+    localparam int READY_CYCLES = 1000;
+    localparam int TAIL_CYCLES = 300;
+
+    logic         clk = 1'b0;
+    logic         ring_clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         ring_rst_n = 1'b0;
+    logic         xring_rst_n = 1'b0;
+    logic         xcore_rst_n = 1'b0;
+    logic         test_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [3:0]   scan_in = 4'd0;
+    wire  [3:0]   scan_out;
+    logic         req_valid = 1'b0;
+    logic [441:0] req_data = '0;
+    wire          req_credit;
+    wire          res_valid;
+    wire  [92:0]  res_data;
+    logic         res_credit = 1'b0;
+    wire          cfg_ready;
+    logic         ring_in_valid = 1'b0;
+    logic [7:0]   ring_in_data = 8'd0;
+    wire          ring_out_valid;
+    wire  [7:0]   ring_out_data;
+
+    syn_shard dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .xring_rst_n    (xring_rst_n),
+        .xcore_rst_n    (xcore_rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .req_valid      (req_valid),
+        .req_data       (req_data),
+        .req_credit     (req_credit),
+        .res_valid      (res_valid),
+        .res_data       (res_data),
+        .res_credit     (res_credit),
+        .cfg_ready      (cfg_ready),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data)
+    );
+
+    // Clocks
+    initial begin
+        #0.454;
+        forever begin
+            clk = 1'b1;
+            #0.455;
+            clk = 1'b0;
+            #0.454;
+        end
+    end
+
+    initial begin
+        #1.3;
+        forever begin
+            ring_clk = 1'b1;
+            #5.0;
+            ring_clk = 1'b0;
+            #5.0;
+        end
+    end
+
+    // Records
+    bit checking = 1'b0;
+    int core_cycle = 0;
+    int ring_cycle = 0;
+    int ready_cycle = 0;
+    int checked [string];
+    int failed [string];
+    int failures = 0;
+
+    function automatic void expect_known(string name, logic [92:0] value, int cycle);
+        checked[name]++;
+        if ($isunknown(value)) begin
+            failed[name]++;
+            failures++;
+            if (failed[name] <= 3)
+                $display("xcheck: %s is X or Z at %0.3f ns, cycle %0d after release", name, $realtime, cycle);
+        end
+    endfunction
+
+    // Core domain checks, sampled at the falling edge
+    always @(negedge clk) begin
+        if (checking) begin
+            core_cycle++;
+            expect_known("req_credit", 93'(req_credit), core_cycle);
+            expect_known("res_valid", 93'(res_valid), core_cycle);
+            expect_known("cfg_ready", 93'(cfg_ready), core_cycle);
+            if (res_valid === 1'b1)
+                expect_known("res_data", res_data, core_cycle);
+            if (cfg_ready === 1'b1 && ready_cycle == 0)
+                ready_cycle = core_cycle;
+        end
+    end
+
+    // Ring domain checks
+    always @(negedge ring_clk) begin
+        if (checking) begin
+            ring_cycle++;
+            expect_known("ring_out_valid", 93'(ring_out_valid), ring_cycle);
+            if (ring_out_valid === 1'b1)
+                expect_known("ring_out_data", 93'(ring_out_data), ring_cycle);
+        end
+    end
+
+    // Ring command
+    task automatic ring_command(input logic [7:0] header, input logic [127:0] payload);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = header;
+        for (int index = 0; index < 16; index++) begin
+            @(negedge ring_clk);
+            ring_in_data = payload[8*index +: 8];
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+    endtask
+
+    // Resets
+    // The shard takes its resets synchronously, as the top's reset pipeline
+    // delivers them, so each one is released at a falling edge of its own
+    // clock.
+    initial begin
+        realtime ring_released;
+
+        #(RESET_RING_CYCLES * 10.0);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        xcore_rst_n = 1'b1;
+        ring_released = $realtime;
+        @(negedge clk);
+        rst_n = 1'b1;
+        xring_rst_n = 1'b1;
+        checking = 1'b1;
+        $display("xcheck: ring resets held low for %0.1f ns, core resets for %0.1f ns", ring_released, $realtime);
+
+        // One secret is loaded after the sweep, so that cfg_ready can rise
+        wait (core_cycle == IDLE_CYCLES);
+        ring_command(8'h41, 128'hafaeadac_abaaa9a8_a7a6a5a4_a3a2a1a0);
+        $display("xcheck: secret sent by core cycle %0d", core_cycle);
+
+        wait (ready_cycle != 0 || core_cycle == READY_CYCLES + IDLE_CYCLES);
+        repeat (TAIL_CYCLES) @(negedge clk);
+        checking = 1'b0;
+
+        foreach (checked[name])
+            $display("xcheck: %s, %0d samples, %0d unknown", name, checked[name], failed.exists(name) ? failed[name] : 0);
+
+        if (failures != 0) begin
+            $display("BENCH FAIL");
+            $error("xcheck: %0d samples of outputs were unknown", failures);
+        end else if (ready_cycle == 0) begin
+            $display("BENCH FAIL");
+            $error("xcheck: cfg_ready never rose, so the logic behind it was not seen");
+        end else if (core_cycle < SWEEP_CYCLES + TAIL_CYCLES || !checked.exists("ring_out_data")) begin
+            $display("BENCH FAIL");
+            $error("xcheck: the check window did not cover the sweep and the ring traffic");
+        end else begin
+            $display("xcheck: %0d core and %0d ring cycles checked, cfg_ready rose at core cycle %0d",
+                     core_cycle, ring_cycle, ready_cycle);
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
