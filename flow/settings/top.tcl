@@ -1,0 +1,94 @@
+# Top settings by stage
+
+# Libraries and cell rules are the partition's
+source flow/settings/shard.tcl
+
+# Partition
+set SHARD_MODULE syn_shard
+set SHARD_COUNT 8
+set SHARD_COLUMNS 4
+
+# Floorplan
+# The outline is built around two rows of four shards. The head column
+# lies west of them and the tail column east, and the spine runs between
+# the rows. Head and tail are equally wide, so the middle channel of each
+# row, which carries the south pins up to the spine, lies at the centre of
+# the die. Sizes are in um and are rounded to the placement grid.
+set CORE_MARGIN 2.16
+set HEAD_WIDTH 27.0
+set TAIL_WIDTH 27.0
+set SPINE_HEIGHT 41.58
+set SHARD_CHANNEL 6.48
+set MAX_SHARD_CHANNEL 12.0
+
+# 1.728 um is the least common multiple of the M3 and M5 pin pitch
+# (0.144), the site width (0.054) and the M7 track pitch (0.064).
+set SHARD_GRID 1.728
+
+set SHARD_HALO_X 0.54
+set SHARD_HALO_Y 1.08
+set TAP_DISTANCE 25
+
+# Horizontal nets across the busiest cut of the spine, between the third
+# and fourth shard columns: the dispatch word and its valids, the shed
+# verdicts bound for the tail, three pair streams, and credits, ready
+# flags, ring and reset wires.
+set SPINE_NETS [expr {442 + 8 + 97 + 3 * 97 + 22}]
+
+# Usable horizontal tracks per um of spine height: M4 and M6, less the M6
+# straps, at 60% occupancy for long routes.
+set SPINE_TRACKS_PER_UM [expr {0.6 * (1 / 0.048 + (1 - 0.672 / 5.4) / 0.064)}]
+
+# Pins
+set PIN_LAYERS_HORIZONTAL {M4 M6}
+set PIN_LAYERS_VERTICAL {M3 M5}
+set SOUTH_PIN_SPAN 5.0
+
+# Routing
+# M1 carries only pin access inside the cells. M8 and M9 carry power.
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# M7 reservation
+# A third of the M7 tracks, in stripes between the power columns, is kept
+# free for the chip's own routing.
+set M7_RESERVED_SHARE [expr {1.0 / 3}]
+
+# Power grid
+# M7 straps come in pairs, nine to a shard pitch, with one pair in the
+# middle of every channel, and only join M6 to the M8 and M9 mesh above.
+# A shard pitch is a multiple of 27 M7 tracks, so a ninth of it is a
+# multiple of three tracks and the reservation is exactly a third.
+set PDN_RAIL_WIDTH 0.018
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 5.4
+set PDN_M5_OFFSET 0.30
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M6_PITCH 5.4
+set PDN_M6_OFFSET 0.513
+set PDN_M7_WIDTH 0.544
+set PDN_M7_SPACING 0.48
+set PDN_M7_PER_SHARD 9
+set PDN_M8_WIDTH 1.6
+set PDN_M8_SPACING 1.472
+set PDN_M8_PITCH 6.144
+set PDN_M8_OFFSET 1.0
+set PDN_M9_WIDTH 1.6
+set PDN_M9_SPACING 1.472
+set PDN_M9_PITCH 6.144
+set PDN_M9_OFFSET 0.472
+set PDN_M6_M7_CUT_PITCH 0.078
+set PDN_M8_M9_CUT_PITCH 0.114
+
+# Scan
+# The top's flops form one segment ahead of each shard's chains. The reset
+# synchronizers have no scan twin and stay off the chains.
+set SCAN_CHAINS 8
+set SCAN_EXCLUDED_MASTERS {DFFASRHQNx1_ASAP7_75t_*}
+
+# Placement
+set PLACE_DENSITY 0.55
+set KEEP_RESIZE_BELOW_OVERFLOW 0.3
+set SETUP_TARGET_PS -45

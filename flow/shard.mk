@@ -1,0 +1,120 @@
+# Shard flow: synthesis, floorplan and placement of syn_shard
+
+SHARD_BUILD ?= build/syn_shard
+SHARD_DESIGN := designs/syn_shard.json
+SHARD_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SHARD_DESIGN))
+SHARD_SETTINGS := flow/settings/shard.tcl flow/shard/open.tcl flow/shard/check_supplies.tcl
+SHARD_LIBS := $(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl LIB_FILES ADDITIONAL_LIBS)
+SHARD_FUNC_SDC := constraints/syn_shard.func.sdc
+SHARD_LOGS := $(SHARD_BUILD)/logs
+SHARD_RTL_COPY = $(addprefix $(SHARD_BUILD)/rtl/,$(notdir $(SHARD_RTL)))
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place check-shard check-floorplan-case ci-shard picture-shard
+
+synth: $(SHARD_BUILD)/synth.v
+floorplan: $(SHARD_BUILD)/pdn.odb
+place: $(SHARD_BUILD)/place.odb
+
+# Content stamps
+# Each stage has a stamp with the md5 sums of its inputs, rewritten only
+# when a sum changes. make then redoes a stage when the content of an
+# input changed, not when a file was merely touched.
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one router stage and stops on a fault in its log
+define router_stage
+	@mkdir -p $(SHARD_LOGS)
+	SHARD_BUILD=$(SHARD_BUILD) $(ROUTER) flow/shard/$(1).tcl > $(SHARD_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(SHARD_LOGS)/$(1).log; exit 1; }
+	@if grep -E '$(ROUTER_LOG_FAULTS)' $(SHARD_LOGS)/$(1).log; then \
+		echo "$(1): faults in $(SHARD_LOGS)/$(1).log"; exit 1; fi
+endef
+
+# Synthesis
+$(SHARD_BUILD)/synth.md5: $(SHARD_RTL) $(SHARD_FUNC_SDC) $(SHARD_DESIGN) tools/synth.tcl tools/flow.mk flow/settings/shard.tcl
+	$(content_stamp)
+
+# Synthesis reads a copy of the RTL, and equivalence checking reads the
+# same copy, so an edit during a run cannot pair a netlist with other RTL.
+$(SHARD_BUILD)/synth.v: $(SHARD_BUILD)/synth.md5
+	@mkdir -p $(SHARD_LOGS)
+	rm -rf $(SHARD_BUILD)/stages $(SHARD_BUILD)/rtl
+	mkdir -p $(SHARD_BUILD)/rtl
+	cp $(SHARD_RTL) $(SHARD_BUILD)/rtl/
+	$(SYNTHESIZE) syn_shard $(SHARD_BUILD) $(SHARD_FUNC_SDC) $(SHARD_RTL_COPY) > $(SHARD_LOGS)/synth.log 2>&1 \
+		|| { tail -20 $(SHARD_LOGS)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAULTS)' $(SHARD_LOGS)/synth.log; then \
+		echo "synth: faults in $(SHARD_LOGS)/synth.log"; exit 1; fi
+
+# Floorplan, scan swap and power grid
+$(SHARD_BUILD)/floorplan.md5: $(SHARD_BUILD)/synth.v flow/shard/floorplan.tcl $(SHARD_SETTINGS) $(SHARD_FUNC_SDC)
+	$(content_stamp)
+
+$(SHARD_BUILD)/floorplan.odb: $(SHARD_BUILD)/floorplan.md5
+	$(call router_stage,floorplan)
+
+$(SHARD_BUILD)/scan_swap.md5: $(SHARD_BUILD)/floorplan.odb flow/shard/scan_swap.tcl $(SHARD_SETTINGS)
+	$(content_stamp)
+
+$(SHARD_BUILD)/scan_swap.odb: $(SHARD_BUILD)/scan_swap.md5
+	$(call router_stage,scan_swap)
+
+$(SHARD_BUILD)/pdn.md5: $(SHARD_BUILD)/scan_swap.odb flow/shard/pdn.tcl $(SHARD_SETTINGS)
+	$(content_stamp)
+
+$(SHARD_BUILD)/pdn.odb: $(SHARD_BUILD)/pdn.md5
+	$(call router_stage,pdn)
+
+# Global placement, scan stitch and detailed placement
+$(SHARD_BUILD)/global_place.md5: $(SHARD_BUILD)/pdn.odb flow/shard/place.tcl $(SHARD_SETTINGS) $(SHARD_FUNC_SDC)
+	$(content_stamp)
+
+$(SHARD_BUILD)/global_place.odb: $(SHARD_BUILD)/global_place.md5
+	$(call router_stage,place)
+
+$(SHARD_BUILD)/scan_stitch.md5: $(SHARD_BUILD)/global_place.odb flow/shard/scan_stitch.tcl $(SHARD_SETTINGS)
+	$(content_stamp)
+
+$(SHARD_BUILD)/scan_stitch.odb: $(SHARD_BUILD)/scan_stitch.md5
+	$(call router_stage,scan_stitch)
+
+$(SHARD_BUILD)/place.md5: $(SHARD_BUILD)/scan_stitch.odb flow/shard/detail_place.tcl $(SHARD_SETTINGS) $(SHARD_FUNC_SDC)
+	$(content_stamp)
+
+$(SHARD_BUILD)/place.odb $(SHARD_BUILD)/place.def $(SHARD_BUILD)/place.v &: $(SHARD_BUILD)/place.md5
+	$(call router_stage,detail_place)
+
+# Checks of the placed shard
+check-shard: $(SHARD_BUILD)/place.def
+	@mkdir -p $(SHARD_LOGS)
+	CHECK_DEF=$(SHARD_BUILD)/place.def $(ROUTER) scripts/check_floorplan.tcl > $(SHARD_LOGS)/check_floorplan.log 2>&1 \
+		|| { grep check_floorplan $(SHARD_LOGS)/check_floorplan.log; exit 1; }
+	@grep check_floorplan $(SHARD_LOGS)/check_floorplan.log
+	python3 scripts/slvt_share.py $(SHARD_BUILD)/synth.v $(SHARD_BUILD)/place.def
+
+# Picture of the placed shard, drawn by OpenROAD from the DEF
+picture-shard: $(SHARD_BUILD)/place.def
+	@mkdir -p $(SHARD_BUILD)/reports
+	PICTURE_DEF=$(SHARD_BUILD)/place.def PICTURE_PNG=$(SHARD_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/def_picture.tcl > $(SHARD_LOGS)/picture.log 2>&1
+
+# The check must fail cleanly on a floorplan that breaks its rules
+check-floorplan-case:
+	@mkdir -p $(SHARD_LOGS)
+	@if CHECK_DEF=tests/cases/bad_floorplan.def $(ROUTER) scripts/check_floorplan.tcl \
+		> $(SHARD_LOGS)/check_bad_floorplan.log 2>&1; then \
+		echo "check_floorplan passed tests/cases/bad_floorplan.def"; exit 1; fi
+	@grep -q "check_floorplan: .* checks failed" $(SHARD_LOGS)/check_bad_floorplan.log \
+		|| { echo "check_floorplan crashed on tests/cases/bad_floorplan.def"; exit 1; }
+	@grep -c "check_floorplan: FAIL" $(SHARD_LOGS)/check_bad_floorplan.log
+
+# CI: the flow through placement, its checks, equivalence with the RTL
+# and the early sign-off of constraints and taps
+ci-shard: check-shard check-floorplan-case $(SHARD_EQUIV)/pass
+	signoff run signoff/syn_shard.toml -j 4 --early $(SHARD_BUILD)/place.def --out build/signoff/syn_shard.early

@@ -1,0 +1,19 @@
+# Shard global placement
+
+source flow/settings/shard.tcl
+source flow/shard/open.tcl
+set build $::env(SHARD_BUILD)
+
+read_db $build/pdn.odb
+set_dont_use $DONT_USE_CELLS
+read_sdc constraints/syn_shard.func.sdc
+source $PLATFORM_DIR/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# The timing-driven passes weight nets but keep the netlist, so the cell
+# area stays what the outline was sized for. Repair follows the stitch.
+global_placement -timing_driven -routability_driven -density $PLACE_DENSITY \
+    -keep_resize_below_overflow $KEEP_RESIZE_BELOW_OVERFLOW
+
+write_db $build/global_place.odb
+write_def $build/global_place.def

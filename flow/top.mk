@@ -1,0 +1,122 @@
+# Top flow: synthesis, floorplan and placement of syn_admit
+
+TOP_BUILD ?= build/syn_admit
+TOP_DESIGN := design.json
+TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_SETTINGS := flow/settings/top.tcl flow/settings/shard.tcl flow/top/open.tcl tools/top.mk
+TOP_FUNC_SDC := constraints/syn_admit.func.sdc
+TOP_LOGS := $(TOP_BUILD)/logs
+
+# Partition views
+# Until the partition's layout has written them, a stub LEF of its outline
+# can be named here, and the Liberty view can be "none".
+TOP_SHARD_LEF ?= build/syn_shard/views/syn_shard.lef
+TOP_SHARD_LIB ?= $(if $(wildcard build/syn_shard/views/syn_shard_SS.lib),build/syn_shard/views/syn_shard_SS.lib,none)
+TOP_SHARD_VIEWS := $(TOP_SHARD_LEF) $(filter-out none,$(TOP_SHARD_LIB))
+
+include tools/top.mk
+
+.PHONY: top-synth top-floorplan top-place check-top check-top-case ci-top
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+
+# Content stamps
+# Each stage has a stamp with the md5 sums of its inputs, rewritten only
+# when a sum changes, so a stage is redone when an input's content changed
+# and not when a file was merely touched.
+define top_stamp
+	@mkdir -p $(@D)
+	@md5sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one router stage and stops on a fault in its log
+define top_stage
+	@mkdir -p $(TOP_LOGS)
+	TOP_BUILD=$(TOP_BUILD) TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
+		$(TOP_ROUTER) flow/top/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
+	@if grep -E '$(TOP_ROUTER_LOG_FAULTS)' $(TOP_LOGS)/$(1).log; then \
+		echo "$(1): faults in $(TOP_LOGS)/$(1).log"; exit 1; fi
+endef
+
+# Synthesis
+# The partition stays a black box, timed by its slow view once that exists.
+$(TOP_BUILD)/synth.md5: $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_DESIGN) $(filter-out none,$(TOP_SHARD_LIB)) \
+		tools/synth_top.tcl $(TOP_SETTINGS)
+	$(top_stamp)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.md5
+	@mkdir -p $(TOP_LOGS)
+	@if [ "$(TOP_SHARD_LIB)" = none ]; then echo "synth: no view of syn_shard, so its pins are not timed"; fi
+	rm -rf $(TOP_BUILD)/stages
+	$(TOP_SYNTHESIZE) $(TOP_BUILD) $(TOP_FUNC_SDC) $(TOP_SHARD_LIB) $(TOP_RTL) > $(TOP_LOGS)/synth.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
+	@if grep -E '$(TOP_SYNTH_LOG_FAULTS)' $(TOP_LOGS)/synth.log; then \
+		echo "synth: faults in $(TOP_LOGS)/synth.log"; exit 1; fi
+
+# Floorplan, scan swap, power grid and the M7 reservation
+$(TOP_BUILD)/floorplan.md5: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(TOP_SHARD_VIEWS)
+	$(top_stamp)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.md5
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/scan_swap.md5: $(TOP_BUILD)/floorplan.odb flow/top/scan_swap.tcl $(TOP_SETTINGS)
+	$(top_stamp)
+
+$(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/scan_swap.md5
+	$(call top_stage,scan_swap)
+
+$(TOP_BUILD)/pdn.md5: $(TOP_BUILD)/scan_swap.odb flow/top/pdn.tcl $(TOP_SETTINGS)
+	$(top_stamp)
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.md5
+	$(call top_stage,pdn)
+
+# Global placement, scan stitch and detailed placement
+$(TOP_BUILD)/global_place.md5: $(TOP_BUILD)/pdn.odb flow/top/place.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC)
+	$(top_stamp)
+
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.md5
+	$(call top_stage,place)
+
+$(TOP_BUILD)/scan_stitch.md5: $(TOP_BUILD)/global_place.odb flow/top/scan_stitch.tcl $(TOP_SETTINGS)
+	$(top_stamp)
+
+$(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/scan_stitch.md5
+	$(call top_stage,scan_stitch)
+
+$(TOP_BUILD)/place.md5: $(TOP_BUILD)/scan_stitch.odb flow/top/detail_place.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC)
+	$(top_stamp)
+
+$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUILD)/place.md5
+	$(call top_stage,detail_place)
+
+# Checks of the placed top
+check-top: $(TOP_BUILD)/place.def
+	@mkdir -p $(TOP_LOGS)
+	CHECK_DEF=$(TOP_BUILD)/place.def TOP_SHARD_LEF=$(TOP_SHARD_LEF) \
+		$(TOP_ROUTER) scripts/check_top_floorplan.tcl > $(TOP_LOGS)/check_top_floorplan.log 2>&1 \
+		|| { grep check_top_floorplan $(TOP_LOGS)/check_top_floorplan.log; exit 1; }
+	@grep check_top_floorplan $(TOP_LOGS)/check_top_floorplan.log
+
+# The check must fail on a top with known faults, each one named
+TOP_BAD_CASE := tests/cases/top_floorplan_bad.def
+
+check-top-case: $(TOP_BAD_CASE) scripts/check_top_floorplan.tcl
+	@mkdir -p $(TOP_LOGS)
+	-CHECK_DEF=$(TOP_BAD_CASE) TOP_SHARD_LEF=$(TOP_SHARD_LEF) \
+		$(TOP_ROUTER) scripts/check_top_floorplan.tcl > $(TOP_LOGS)/check_top_case.log 2>&1
+	@grep check_top_floorplan $(TOP_LOGS)/check_top_case.log
+	@for item in orientation channels pins m7_reservation scan; do \
+		grep -q "FAIL $$item:" $(TOP_LOGS)/check_top_case.log \
+			|| { echo "check-top-case: $$item was not caught"; exit 1; }; \
+	done
+	@grep -q "check_top_floorplan: 5 failures" $(TOP_LOGS)/check_top_case.log
+
+# CI: synthesis of the top and the early sign-off of its constraints
+ci-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/syn_admit.toml --early $(TOP_BUILD)/synth.v --out build/signoff/syn_admit.early

@@ -1,0 +1,9 @@
+# Picture of a shard DEF, for openroad in offscreen mode
+
+source flow/settings/shard.tcl
+read_lef $TECH_LEF
+foreach lef_file [concat $SC_LEF $ADDITIONAL_LEFS] {
+    read_lef $lef_file
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution 0.1 $::env(PICTURE_PNG)

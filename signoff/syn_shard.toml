@@ -1,0 +1,82 @@
+# Shard partition: what follows the implementation
+include = "signoff/syn_shard.limits.toml"
+design = "designs/syn_shard.json"
+
+[files]
+synth = "build/syn_shard/synth.v"
+def = "build/syn_shard/final.def"
+gds = "build/syn_shard/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/syn_shard.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/syn_shard.shift.sdc"]
+
+# Port budgets of the partition
+# Every port is driven by BUFx2 and loads 4 fF. In functional mode the
+# dispatch side, the resets on clk and the scan ports have 500 ps in and
+# 450 ps out of the 909 ps core clock, and the ring side 4 ns of its 10 ns.
+# In shift mode every port has 4 ns of scan_clk.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "xcore_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Scan is added after synthesis: flops swapped after the floorplan,
+# chains stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low and leaves scan_in open"
+
+# Ring-to-core crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cmd_toggle*", "u_ring_cross.cmd_ack*"]
+reason = "the command toggle enters the core domain and its acknowledge the ring domain, each through sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_op*", "u_ring_node.cmd_data*"]
+reason = "the command is held until acknowledged and is loaded through a clock gate that the synchronized toggle enables"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by the tester for a whole test, 0 in functional mode"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "0 in functional mode by case analysis"
