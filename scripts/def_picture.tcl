@@ -6,4 +6,8 @@ foreach lef_file [concat $SC_LEF $ADDITIONAL_LEFS] {
     read_lef $lef_file
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
