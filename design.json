@@ -36,13 +36,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "syn_admit_tb",
@@ -53,13 +73,42 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random_flood",
+      "+test=one_shard",
+      "+test=latency",
+      "+test=handshake",
+      "+test=quota",
+      "+test=aging",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=maintenance"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "syn_shard"],
+  "model": "model/shard.py",
+  "macros": [
+    "fakeram_256x128",
+    "syn_shard"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/syn_admit.func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/syn_admit.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -80,11 +80,21 @@
     "seconds": 40,
     "instance": "dut.u_shard0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random_flood",
+      "+test=one_shard",
+      "+test=latency",
+      "+test=handshake",
+      "+test=quota",
+      "+test=aging",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=maintenance"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/shard.py",
   "macros": [
     "fakeram_256x128"
   ],

@@ -1,0 +1,2982 @@
+// Self-checking testbench of syn_admit
+module syn_admit_tb;
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import syn_admit_ref_pkg::*;
+
+    // Prediction modes
+    localparam int MODE_EXACT = 0;
+    localparam int MODE_LOOSE = 1;
+    localparam int MODE_PROBE = 2;
+
+    // Ring command outcomes
+    localparam int TAKE_NO     = 0;
+    localparam int TAKE_YES    = 1;
+    localparam int TAKE_EITHER = 2;
+
+    localparam int NEVER        = 32'h3fffffff;
+    localparam int SHARDS       = 8;
+    localparam int TICK_SLACK   = 4;
+    localparam int PASS_WINDOW  = 64;
+    localparam int READY_WINDOW = 600;
+    localparam int RESET_ACTS   = 10;
+    localparam int SWEEP_CYCLES = 512;
+
+    localparam int MASK_SYN = (1 << REASON_INSERTED) | (1 << REASON_STATELESS) |
+                              (1 << REASON_TOKENS) | (1 << REASON_IN_FLIGHT) | (1 << REASON_SHED);
+    localparam int MASK_ACK = (1 << REASON_TABLE) | (1 << REASON_VERIFIED) |
+                              (1 << REASON_IN_FLIGHT) | (1 << REASON_SHED) | (1 << REASON_FAILED);
+    localparam int MASK_BAD = (1 << REASON_BAD_FLAGS) | (1 << REASON_IN_FLIGHT) | (1 << REASON_SHED);
+
+    // Top ports
+    logic         clk;
+    logic         ring_clk;
+    logic         scan_clk;
+    logic         rst_n;
+    logic         ring_rst_n;
+    logic         test_mode;
+    logic         scan_en;
+    logic [7:0]   scan_in;
+    wire  [7:0]   scan_out;
+    logic         req_valid;
+    wire          req_ready;
+    logic [415:0] req_data;
+    wire          verdict_valid;
+    logic         verdict_ready;
+    wire  [95:0]  verdict_data;
+    logic         ring_in_valid;
+    logic [7:0]   ring_in_data;
+    wire          ring_out_valid;
+    wire  [7:0]   ring_out_data;
+
+    syn_admit dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .scan_clk       (scan_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .req_valid      (req_valid),
+        .req_ready      (req_ready),
+        .req_data       (req_data),
+        .verdict_valid  (verdict_valid),
+        .verdict_ready  (verdict_ready),
+        .verdict_data   (verdict_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data)
+    );
+
+    // Bench records
+    typedef struct {
+        request_t req;
+        int       mode;
+        bit       allow_shed;
+        bit       keep;
+        bit       remember;
+        int       not_before;
+    } send_item_t;
+
+    typedef struct {
+        request_t    req;
+        int          mode;
+        int          kind;
+        int          shard;
+        int          set;
+        logic [55:0] fp;
+        int          tenant;
+        int          accept;
+        int          allowed;
+        bit          lossy;
+        bit          keep;
+        bit          remember;
+        bit          in_flight;
+        bit          check_isn;
+        bit          table_ok;
+        logic [31:0] table_isn;
+        logic [15:0] table_mss;
+        logic [3:0]  table_wscale;
+        logic        table_sack;
+        int          insert_way;
+    } pending_t;
+
+    typedef struct {
+        request_t    req;
+        logic [31:0] cookie;
+        bit          inserted;
+    } cookie_record_t;
+
+    typedef struct {
+        request_t    req;
+        logic [31:0] isn;
+        logic [15:0] mss;
+        logic [3:0]  wscale;
+        logic        sack;
+    } stored_t;
+
+    typedef struct {
+        logic [127:0] current;
+        logic [127:0] previous;
+        bit           current_valid;
+        bit           previous_valid;
+        int           loads;
+        int           from_lo;
+        int           from_hi;
+    } secret_state_t;
+
+    typedef struct {
+        int           op;
+        bit           broadcast;
+        bit           done_in;
+        int           hop;
+        logic [127:0] payload;
+        int           header_ring;
+        int           header_clk;
+        int           take;
+        bit           effect;
+        bit           returned;
+        bit           taken;
+    } ring_command_t;
+
+    typedef struct {
+        logic [7:0] data;
+        int         command;
+        bit         header;
+        int         not_before;
+    } ring_word_t;
+
+    typedef struct {
+        logic [7:0] data;
+        int         command;
+        bit         header;
+        int         sent_ring;
+    } ring_expect_t;
+
+    // Run state
+    string  test_name;
+    int     error_count;
+    real    clk_period_ns;
+    real    clocks_per_ring;
+    int     clk_high_ps;
+    int     clk_low_ps;
+    int     ring_phase_ps;
+    int     watchdog_us;
+    int     cycle;
+    int     ring_cycle;
+
+    // Reset state
+    bit     checks_on;
+    int     core_assert_cycle;
+    int     core_release_cycle;
+    int     core_release_ring;
+    bit     core_purged;
+    int     ring_release_ring;
+    bit     ring_checks_on;
+    int     ring_header_floor;
+
+    // Ready rule
+    bit     ready_rule_on;
+    bit     ready_seen_high;
+    int     last_vready_low;
+    int     hash_valid_from;
+    int     secret_valid_from[SHARDS];
+    int     ready_low_count;
+    int     ready_rise_cycle;
+    int     first_accept;
+    bit     verbose;
+
+    // Verdict side
+    int     vready_mode;
+    int     vready_percent;
+    bit     verdict_new;
+    int     verdict_seen;
+    int     verdict_total;
+
+    // Requests and scoreboard
+    send_item_t     send_queue[$];
+    pending_t       pending[int];
+    verdict_t       received[int];
+    int             received_cycle[int];
+    int             accepted_cycle[int];
+    bit             tag_in_use[65536];
+    int             next_tag;
+    int             key_active[longint unsigned];
+    int             key_last_done[longint unsigned];
+    stored_t        stored_by_key[longint unsigned];
+    cookie_record_t done_syns[$];
+    logic [415:0]   idle_junk;
+
+    // Figures and counters
+    bit     latency_run;
+    int     latency_plain_max;
+    int     latency_mac_max;
+    int     latency_by_reason[9];
+    int     window_start;
+    int     window_end;
+    int     window_shard;
+    int     window_cookies;
+    int     window_answered;
+    int     reason_count[9];
+    int     syn_cookies[SHARDS][1024];
+    int     syn_token_drops[SHARDS][1024];
+    int     other_latency_max;
+    int     hot_shard;
+
+    // Model of the hash key and the secrets
+    logic [127:0]  hash_key_m;
+    secret_state_t secret_history[SHARDS][$];
+    bit            gen_known;
+    bit            gen_offset;
+
+    // Model of the time base
+    int     tick_period_m[SHARDS];
+    int     tick_start_lo[SHARDS];
+    int     tick_start_hi[SHARDS];
+    int     slot_ticks_m[SHARDS];
+    int     expiry_m[SHARDS];
+
+    // Model of the tables and tenant words
+    bit          entry_valid     [SHARDS][256][4];
+    logic [55:0] entry_fp        [SHARDS][256][4];
+    int          entry_tenant    [SHARDS][256][4];
+    logic [31:0] entry_isn       [SHARDS][256][4];
+    bit          entry_isn_known [SHARDS][256][4];
+    int          entry_stamp     [SHARDS][256][4];
+    logic [15:0] entry_mss       [SHARDS][256][4];
+    logic [3:0]  entry_wscale    [SHARDS][256][4];
+    logic        entry_sack      [SHARDS][256][4];
+    bit          set_dirty       [SHARDS][256];
+    bit          set_claimed     [SHARDS][256];
+    int          tenant_count    [SHARDS][1024];
+    int          tenant_quota    [SHARDS][1024];
+    int          tenant_tokens   [SHARDS][1024];
+    int          tenant_burst    [SHARDS][1024];
+    int          tenant_rate     [SHARDS][1024];
+    int          tenant_last     [SHARDS][1024];
+    bit          tenant_dirty    [SHARDS][1024];
+    bit          tokens_unsure   [SHARDS][1024];
+
+    // Ring
+    ring_word_t    ring_queue[$];
+    ring_expect_t  ring_expect[$];
+    ring_command_t ring_cmds[int];
+    int            ring_cmd_count;
+    int            node_end_sure[9];
+    int            node_end_maybe[9];
+    int            ring_latency;
+    int            effects_until;
+    int            ring_ignored;
+
+    // Setup lists for bring-up
+    int     setup_config_register[$];
+    int     setup_config_value[$];
+    int     setup_limits_tenant[$];
+    int     setup_limits_quota[$];
+    int     setup_limits_burst[$];
+    int     setup_limits_rate[$];
+
+    // Errors
+
+    function automatic void report_error(string message);
+        error_count++;
+        $error("cycle %0d: %s", cycle, message);
+    endfunction
+
+    function automatic int min_int(int a, int b);
+        return (a < b) ? a : b;
+    endfunction
+
+    function automatic int max_int(int a, int b);
+        return (a > b) ? a : b;
+    endfunction
+
+    // Random values
+
+    function automatic int random_below(int limit);
+        if (limit <= 1)
+            return 0;
+        return int'($urandom % limit);
+    endfunction
+
+    function automatic logic [127:0] random_block();
+        return stimulus::random_block();
+    endfunction
+
+    // Bench state at time zero
+
+    function automatic void clear_model();
+        for (int s = 0; s < SHARDS; s++) begin
+            for (int set = 0; set < 256; set++) begin
+                set_dirty[s][set] = 0;
+                set_claimed[s][set] = 0;
+                for (int w = 0; w < 4; w++) begin
+                    entry_valid[s][set][w] = 0;
+                    entry_fp[s][set][w] = '0;
+                    entry_tenant[s][set][w] = 0;
+                    entry_isn[s][set][w] = '0;
+                    entry_isn_known[s][set][w] = 0;
+                    entry_stamp[s][set][w] = 0;
+                    entry_mss[s][set][w] = '0;
+                    entry_wscale[s][set][w] = '0;
+                    entry_sack[s][set][w] = 0;
+                end
+            end
+            for (int t = 0; t < 1024; t++) begin
+                tenant_count[s][t] = 0;
+                tenant_quota[s][t] = 0;
+                tenant_tokens[s][t] = 0;
+                tenant_burst[s][t] = 0;
+                tenant_rate[s][t] = 0;
+                tenant_last[s][t] = 0;
+                tenant_dirty[s][t] = 0;
+                tokens_unsure[s][t] = 0;
+            end
+            tick_period_m[s] = 0;
+            tick_start_lo[s] = 0;
+            tick_start_hi[s] = 0;
+            slot_ticks_m[s] = 1;
+            expiry_m[s] = 64;
+        end
+        stored_by_key.delete();
+        done_syns.delete();
+    endfunction
+
+    function automatic void clear_secrets(int from_lo, int from_hi);
+        secret_state_t state;
+        state.current = '0;
+        state.previous = '0;
+        state.current_valid = 0;
+        state.previous_valid = 0;
+        state.loads = 0;
+        state.from_lo = from_lo;
+        state.from_hi = from_hi;
+        for (int s = 0; s < SHARDS; s++) begin
+            secret_history[s].delete();
+            secret_history[s].push_back(state);
+        end
+    endfunction
+
+    function automatic void init_bench();
+        error_count = 0;
+        cycle = 0;
+        ring_cycle = 0;
+        clk = 1'b0;
+        ring_clk = 1'b0;
+        scan_clk = 1'b0;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 8'h00;
+        req_valid = 1'b0;
+        req_data = '0;
+        verdict_ready = 1'b0;
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'h00;
+        checks_on = 0;
+        core_assert_cycle = 0;
+        core_release_cycle = NEVER;
+        core_release_ring = NEVER;
+        core_purged = 1;
+        ring_release_ring = NEVER;
+        ring_checks_on = 0;
+        ring_header_floor = NEVER;
+        ready_rule_on = 1;
+        ready_seen_high = 0;
+        last_vready_low = 0;
+        hash_valid_from = NEVER;
+        for (int s = 0; s < SHARDS; s++)
+            secret_valid_from[s] = NEVER;
+        ready_low_count = 0;
+        ready_rise_cycle = NEVER;
+        first_accept = NEVER;
+        vready_mode = 0;
+        vready_percent = 100;
+        verdict_new = 1;
+        verdict_seen = 0;
+        verdict_total = 0;
+        send_queue.delete();
+        pending.delete();
+        received.delete();
+        received_cycle.delete();
+        accepted_cycle.delete();
+        for (int i = 0; i < 65536; i++)
+            tag_in_use[i] = 0;
+        next_tag = 0;
+        key_active.delete();
+        key_last_done.delete();
+        idle_junk = '0;
+        latency_run = 0;
+        latency_plain_max = 0;
+        latency_mac_max = 0;
+        for (int r = 0; r < 9; r++) begin
+            latency_by_reason[r] = 0;
+            reason_count[r] = 0;
+        end
+        window_start = NEVER;
+        window_end = NEVER;
+        window_shard = -1;
+        window_cookies = 0;
+        window_answered = 0;
+        for (int s = 0; s < SHARDS; s++)
+            for (int t = 0; t < 1024; t++) begin
+                syn_cookies[s][t] = 0;
+                syn_token_drops[s][t] = 0;
+            end
+        other_latency_max = 0;
+        hot_shard = -1;
+        hash_key_m = '0;
+        gen_known = 0;
+        gen_offset = 0;
+        clear_model();
+        clear_secrets(0, 0);
+        ring_queue.delete();
+        ring_expect.delete();
+        ring_cmds.delete();
+        ring_cmd_count = 0;
+        forget_node_holds();
+        ring_latency = -1;
+        effects_until = 0;
+        ring_ignored = 0;
+        setup_config_register.delete();
+        setup_config_value.delete();
+        setup_limits_tenant.delete();
+        setup_limits_quota.delete();
+        setup_limits_burst.delete();
+        setup_limits_rate.delete();
+    endfunction
+
+    // Clocks
+
+    initial begin
+        int period_ps;
+        if (!$value$plusargs("period_ns=%f", clk_period_ns))
+            clk_period_ns = 0.909;
+        if (!$value$plusargs("ring_phase_ps=%d", ring_phase_ps))
+            ring_phase_ps = random_below(10000);
+        period_ps = int'(clk_period_ns * 1000.0);
+        clk_high_ps = period_ps / 2;
+        clk_low_ps = period_ps - clk_high_ps;
+        clocks_per_ring = 10.0 / clk_period_ns;
+        #(real'(clk_low_ps) / 1000.0);
+        forever begin
+            clk = 1'b1;
+            #(real'(clk_high_ps) / 1000.0);
+            clk = 1'b0;
+            #(real'(clk_low_ps) / 1000.0);
+        end
+    end
+
+    initial begin
+        #(1.0 + real'(ring_phase_ps) / 1000.0);
+        forever begin
+            ring_clk = 1'b1;
+            #5.0;
+            ring_clk = 1'b0;
+            #5.0;
+        end
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    always @(posedge ring_clk)
+        ring_cycle <= ring_cycle + 1;
+
+    // Time base of the model
+
+    function automatic void tick_bounds(int shard, int at, output int lo, output int hi);
+        int period;
+        period = tick_period_m[shard];
+        if (period == 0) begin
+            lo = 0;
+            hi = 0;
+            return;
+        end
+        lo = at - tick_start_hi[shard] - TICK_SLACK;
+        lo = (lo < 0) ? 0 : lo / period;
+        hi = at - tick_start_lo[shard] + TICK_SLACK;
+        hi = (hi < 0) ? 0 : hi / period;
+    endfunction
+
+    function automatic void slot_bounds(int shard, int from, int to, output int lo, output int hi);
+        int a, b, c, d, per_slot;
+        per_slot = max_int(slot_ticks_m[shard], 1);
+        tick_bounds(shard, from, a, b);
+        tick_bounds(shard, to, c, d);
+        lo = a / per_slot;
+        hi = d / per_slot;
+    endfunction
+
+    function automatic void now_exact(int shard, int from, int to, output int now, output bit ok);
+        int a, b, c, d;
+        tick_bounds(shard, from, a, b);
+        tick_bounds(shard, to, c, d);
+        ok = (a == d);
+        now = a & 255;
+    endfunction
+
+    // Secrets of the model
+
+    function automatic logic generation_of(secret_state_t state, bit offset);
+        return logic'(state.loads[0] ^ offset);
+    endfunction
+
+    function automatic void push_secret(int shard, logic [127:0] key, int from_lo, int from_hi);
+        secret_state_t state;
+        state = secret_history[shard][secret_history[shard].size() - 1];
+        state.previous = state.current;
+        state.previous_valid = state.current_valid;
+        state.current = key;
+        state.current_valid = 1;
+        state.loads = state.loads + 1;
+        state.from_lo = from_lo;
+        state.from_hi = from_hi;
+        secret_history[shard].push_back(state);
+        while (secret_history[shard].size() > 12)
+            void'(secret_history[shard].pop_front());
+    endfunction
+
+    function automatic bit state_overlaps(int shard, int index, int from, int to);
+        int last;
+        last = secret_history[shard].size() - 1;
+        if (secret_history[shard][index].from_lo > to)
+            return 0;
+        if (index < last && secret_history[shard][index + 1].from_hi < from)
+            return 0;
+        return 1;
+    endfunction
+
+    function automatic bit ack_verifies(request_t r, secret_state_t state, int slot_now, bit offset);
+        logic [31:0]  cookie;
+        logic [127:0] key;
+        logic [15:0]  slot;
+        logic [15:0]  current_slot;
+        bit           valid;
+        cookie = req_ack(r) - 32'd1;
+        current_slot = 16'(slot_now);
+        if (cookie[29] == generation_of(state, offset)) begin
+            key = state.current;
+            valid = state.current_valid;
+        end else begin
+            key = state.previous;
+            valid = state.previous_valid;
+        end
+        if (!valid)
+            return 0;
+        if (cookie[31:30] == current_slot[1:0])
+            slot = current_slot;
+        else if (cookie[31:30] == 2'(current_slot - 16'd1))
+            slot = current_slot - 16'd1;
+        else
+            return 0;
+        return cookie_mac_ok(r, cookie, key, slot);
+    endfunction
+
+    // Cookie outcomes of an ACK
+    function automatic int ack_verify_mask(int shard, request_t r, int from, int to);
+        int mask, slot_lo, slot_hi;
+        mask = 0;
+        slot_bounds(shard, from, to, slot_lo, slot_hi);
+        for (int i = 0; i < secret_history[shard].size(); i++) begin
+            if (!state_overlaps(shard, i, from, to))
+                continue;
+            for (int slot = slot_lo; slot <= slot_hi; slot++)
+                for (int offset = 0; offset < 2; offset++) begin
+                    if (gen_known && offset != int'(gen_offset))
+                        continue;
+                    if (ack_verifies(r, secret_history[shard][i], slot, offset[0]))
+                        mask |= 1 << REASON_VERIFIED;
+                    else
+                        mask |= 1 << REASON_FAILED;
+                end
+        end
+        if (mask == 0)
+            mask = 1 << REASON_FAILED;
+        return mask;
+    endfunction
+
+    // SYN cookie check. The first match fixes the reset value of the generation bit, which the
+    // specification leaves open.
+    function automatic bit syn_cookie_matches(pending_t p, logic [31:0] isn, int to);
+        int slot_lo, slot_hi;
+        secret_state_t state;
+        logic [15:0] slot16;
+        slot_bounds(p.shard, p.accept, to, slot_lo, slot_hi);
+        for (int i = 0; i < secret_history[p.shard].size(); i++) begin
+            if (!state_overlaps(p.shard, i, p.accept, to))
+                continue;
+            state = secret_history[p.shard][i];
+            if (!state.current_valid)
+                continue;
+            for (int slot = slot_lo; slot <= slot_hi; slot++) begin
+                slot16 = 16'(slot);
+                if (isn[31:30] != slot16[1:0])
+                    continue;
+                for (int offset = 0; offset < 2; offset++) begin
+                    if (gen_known && offset != int'(gen_offset))
+                        continue;
+                    if (isn[29] != generation_of(state, offset[0]))
+                        continue;
+                    if (make_cookie(p.req, state.current, isn[29], slot16) == isn) begin
+                        if (!gen_known) begin
+                            gen_known = 1;
+                            gen_offset = offset[0];
+                        end
+                        return 1;
+                    end
+                end
+            end
+        end
+        return 0;
+    endfunction
+
+    // Table of the model
+
+    function automatic bit entry_live(int shard, int set, int way, int now);
+        int age;
+        if (!entry_valid[shard][set][way])
+            return 0;
+        age = (now - entry_stamp[shard][set][way]) & 255;
+        return age <= expiry_m[shard];
+    endfunction
+
+    function automatic int entry_age(int shard, int set, int way, int now);
+        return (now - entry_stamp[shard][set][way]) & 255;
+    endfunction
+
+    function automatic int find_hit(int shard, int set, logic [55:0] fp, int tenant, int now);
+        for (int w = 0; w < 4; w++)
+            if (entry_live(shard, set, w, now) && entry_fp[shard][set][w] == fp &&
+                entry_tenant[shard][set][w] == tenant)
+                return w;
+        return -1;
+    endfunction
+
+    function automatic int choose_way(int shard, int set, int now);
+        int best, best_age;
+        for (int w = 0; w < 4; w++)
+            if (!entry_live(shard, set, w, now))
+                return w;
+        best = 0;
+        best_age = -1;
+        for (int w = 0; w < 4; w++)
+            if (entry_age(shard, set, w, now) > best_age) begin
+                best = w;
+                best_age = entry_age(shard, set, w, now);
+            end
+        return best;
+    endfunction
+
+    function automatic int own_oldest(int shard, int set, int tenant, int now);
+        int best, best_age;
+        best = -1;
+        best_age = -1;
+        for (int w = 0; w < 4; w++)
+            if (entry_live(shard, set, w, now) && entry_tenant[shard][set][w] == tenant &&
+                entry_age(shard, set, w, now) > best_age) begin
+                best = w;
+                best_age = entry_age(shard, set, w, now);
+            end
+        return best;
+    endfunction
+
+    function automatic void evict_entry(int shard, int set, int way);
+        int owner;
+        if (!entry_valid[shard][set][way])
+            return;
+        owner = entry_tenant[shard][set][way];
+        tenant_count[shard][owner]--;
+        if (tenant_count[shard][owner] < 0)
+            report_error($sformatf("bench: count of tenant %0d in shard %0d below zero", owner, shard));
+        entry_valid[shard][set][way] = 0;
+    endfunction
+
+    function automatic void write_entry(int shard, int set, int way, pending_t p, int now);
+        entry_valid[shard][set][way] = 1;
+        entry_fp[shard][set][way] = p.fp;
+        entry_tenant[shard][set][way] = p.tenant;
+        entry_isn[shard][set][way] = '0;
+        entry_isn_known[shard][set][way] = 0;
+        entry_stamp[shard][set][way] = now;
+        entry_mss[shard][set][way] = req_mss(p.req);
+        entry_wscale[shard][set][way] = req_wscale(p.req);
+        entry_sack[shard][set][way] = req_sack(p.req);
+    endfunction
+
+    // Completed walk
+    function automatic void model_walk(int shard, int now);
+        for (int set = 0; set < 256; set++)
+            for (int w = 0; w < 4; w++)
+                if (entry_valid[shard][set][w] && !entry_live(shard, set, w, now))
+                    evict_entry(shard, set, w);
+    endfunction
+
+    function automatic int refilled_tokens(int shard, int tenant, int now);
+        int elapsed;
+        elapsed = min_int((now - tenant_last[shard][tenant]) & 255, 15);
+        return min_int(tenant_burst[shard][tenant],
+                       tenant_tokens[shard][tenant] + tenant_rate[shard][tenant] * elapsed);
+    endfunction
+
+    function automatic longint unsigned key_of(int set, logic [55:0] fp);
+        return {8'(set), fp};
+    endfunction
+
+    function automatic bit exact_in_flight(pending_t p);
+        foreach (pending[tag])
+            if (pending[tag].in_flight && pending[tag].shard == p.shard &&
+                pending[tag].set == p.set && pending[tag].fp == p.fp)
+                return 1;
+        return 0;
+    endfunction
+
+    // Every read of an associative array sits behind its own exists test, because a read of a
+    // missing element creates it in Verilator even where the condition is false.
+    function automatic bit key_may_be_in_flight(longint unsigned key);
+        if (key_active.exists(key))
+            if (key_active[key] > 0)
+                return 1;
+        if (key_last_done.exists(key))
+            if (cycle - key_last_done[key] < 24)
+                return 1;
+        return 0;
+    endfunction
+
+    // Exact prediction
+    function automatic void predict_exact(inout pending_t p);
+        int now, way, tokens, s, set, t;
+        bit ok;
+        logic [31:0] ack_isn;
+        s = p.shard;
+        set = p.set;
+        t = p.tenant;
+        now_exact(s, p.accept, p.accept + PASS_WINDOW, now, ok);
+        if (!ok)
+            report_error($sformatf("bench: exact request %0d too close to a tick", req_tag(p.req)));
+        if (p.kind != KIND_BAD && (set_dirty[s][set] || tenant_dirty[s][t]))
+            report_error($sformatf("bench: exact request %0d on state that the model does not know",
+                                   req_tag(p.req)));
+        if (exact_in_flight(p)) begin
+            p.allowed = 1 << REASON_IN_FLIGHT;
+            return;
+        end
+        if (p.kind == KIND_BAD) begin
+            p.allowed = 1 << REASON_BAD_FLAGS;
+            return;
+        end
+        if (p.kind == KIND_SYN) begin
+            tokens = refilled_tokens(s, t, now);
+            if (tokens == 0 && tokens_unsure[s][t])
+                report_error($sformatf("bench: exact SYN %0d of a tenant whose tokens are not known", req_tag(p.req)));
+            if (tokens == 0) begin
+                p.allowed = 1 << REASON_TOKENS;
+                return;
+            end
+            tenant_tokens[s][t] = tokens - 1;
+            tenant_last[s][t] = now;
+            p.in_flight = 1;
+            p.check_isn = 1;
+            if (find_hit(s, set, p.fp, t, now) >= 0) begin
+                p.allowed = 1 << REASON_STATELESS;
+                return;
+            end
+            if (tenant_count[s][t] < tenant_quota[s][t]) begin
+                tenant_count[s][t]++;
+                way = choose_way(s, set, now);
+                evict_entry(s, set, way);
+                write_entry(s, set, way, p, now);
+                p.insert_way = way;
+                p.allowed = 1 << REASON_INSERTED;
+                return;
+            end
+            way = own_oldest(s, set, t, now);
+            if (way >= 0) begin
+                write_entry(s, set, way, p, now);
+                p.insert_way = way;
+                p.allowed = 1 << REASON_INSERTED;
+            end else
+                p.allowed = 1 << REASON_STATELESS;
+            return;
+        end
+        ack_isn = req_ack(p.req) - 32'd1;
+        way = find_hit(s, set, p.fp, t, now);
+        if (way >= 0 && !entry_isn_known[s][set][way])
+            report_error($sformatf("bench: ACK %0d sent before its entry's ISN was seen", req_tag(p.req)));
+        if (way >= 0 && entry_isn[s][set][way] == ack_isn) begin
+            p.allowed = 1 << REASON_TABLE;
+            p.table_ok = 1;
+            p.table_isn = ack_isn;
+            p.table_mss = entry_mss[s][set][way];
+            p.table_wscale = entry_wscale[s][set][way];
+            p.table_sack = entry_sack[s][set][way];
+            entry_valid[s][set][way] = 0;
+            tenant_count[s][t]--;
+            return;
+        end
+        p.allowed = ack_verify_mask(s, p.req, p.accept, p.accept + PASS_WINDOW);
+        p.in_flight = 1;
+    endfunction
+
+    function automatic void mark_dirty(int shard, int set, int tenant);
+        set_dirty[shard][set] = 1;
+        tenant_dirty[shard][tenant] = 1;
+        for (int w = 0; w < 4; w++)
+            if (entry_valid[shard][set][w])
+                tenant_dirty[shard][entry_tenant[shard][set][w]] = 1;
+    endfunction
+
+    // Loose prediction
+    function automatic void predict_loose(inout pending_t p);
+        int s, t;
+        stored_t stored;
+        longint unsigned key;
+        logic [31:0] ack_isn;
+        s = p.shard;
+        t = p.tenant;
+        key = key_of(p.set, p.fp);
+        p.allowed = 0;
+        if (p.kind == KIND_SYN) begin
+            if (tenant_quota[s][t] > 0)
+                mark_dirty(s, p.set, t);
+            if (tenant_burst[s][t] > 0)
+                tokens_unsure[s][t] = 1;
+            if (tenant_burst[s][t] == 0 && tenant_rate[s][t] == 0)
+                p.allowed = 1 << REASON_TOKENS;
+            else begin
+                if (tenant_quota[s][t] == 0)
+                    p.allowed = 1 << REASON_STATELESS;
+                else
+                    p.allowed = (1 << REASON_INSERTED) | (1 << REASON_STATELESS);
+                if (tenant_tokens[s][t] <= 0)
+                    p.allowed |= 1 << REASON_TOKENS;
+                tenant_tokens[s][t]--;
+            end
+            p.check_isn = 1;
+        end else if (p.kind == KIND_ACK) begin
+            ack_isn = req_ack(p.req) - 32'd1;
+            if (stored_by_key.exists(key)) begin
+                stored = stored_by_key[key];
+                if (stored.isn == ack_isn) begin
+                    mark_dirty(s, p.set, t);
+                    p.allowed = 1 << REASON_TABLE;
+                    p.table_ok = 1;
+                    p.table_isn = ack_isn;
+                    p.table_mss = stored.mss;
+                    p.table_wscale = stored.wscale;
+                    p.table_sack = stored.sack;
+                end
+            end
+            p.allowed |= ack_verify_mask(s, p.req, p.accept, p.accept + PASS_WINDOW);
+        end else
+            p.allowed = 1 << REASON_BAD_FLAGS;
+        if (key_may_be_in_flight(key))
+            p.allowed |= 1 << REASON_IN_FLIGHT;
+    endfunction
+
+    // Request intake
+
+    function automatic void accept_request(send_item_t item, int accept_cycle);
+        pending_t p;
+        logic [66:0] hash;
+        longint unsigned key;
+        int tag;
+        tag = int'(req_tag(item.req));
+        hash = keyed_hash(hash_key_m, request_tuple(item.req));
+        p.req = item.req;
+        p.mode = item.mode;
+        p.kind = request_kind(item.req);
+        p.shard = int'(hash[66:64]);
+        p.set = int'(hash[63:56]);
+        p.fp = hash[55:0];
+        p.tenant = int'(req_tenant(item.req));
+        p.accept = accept_cycle;
+        p.allowed = 0;
+        p.lossy = (rst_n !== 1'b1);
+        p.keep = item.keep;
+        p.remember = item.remember;
+        p.in_flight = 0;
+        p.check_isn = 0;
+        p.table_ok = 0;
+        p.table_isn = '0;
+        p.table_mss = '0;
+        p.table_wscale = '0;
+        p.table_sack = 1'b0;
+        p.insert_way = -1;
+        if (item.mode == MODE_EXACT)
+            predict_exact(p);
+        else begin
+            predict_loose(p);
+            if (item.mode == MODE_PROBE) begin
+                p.check_isn = 0;
+                p.allowed = (p.kind == KIND_SYN) ? MASK_SYN : (p.kind == KIND_ACK) ? MASK_ACK : MASK_BAD;
+            end
+        end
+        if (item.allow_shed)
+            p.allowed |= 1 << REASON_SHED;
+        key = key_of(p.set, p.fp);
+        if (key_active.exists(key))
+            key_active[key]++;
+        else
+            key_active[key] = 1;
+        if (pending.exists(tag))
+            report_error($sformatf("bench: tag %0d is still pending", tag));
+        pending[tag] = p;
+        if (first_accept == NEVER)
+            first_accept = accept_cycle;
+        if (item.keep)
+            accepted_cycle[tag] = accept_cycle;
+    endfunction
+
+    function automatic void serve_request();
+        if (send_queue.size() > 0 && cycle + 1 >= send_queue[0].not_before) begin
+            req_valid = 1'b1;
+            req_data = send_queue[0].req;
+            if (req_ready === 1'b1 && checks_on && !core_reset_acted()) begin
+                accept_request(send_queue[0], cycle + 1);
+                void'(send_queue.pop_front());
+            end
+        end else begin
+            req_valid = 1'b0;
+            idle_junk = {idle_junk[382:0], idle_junk[415:383] ^ 33'($urandom)};
+            req_data = idle_junk;
+        end
+    endfunction
+
+    // Verdict checks
+
+    function automatic void check_verdict(verdict_t v, int seen, int transfer);
+        pending_t p;
+        int tag, reason, latency;
+        longint unsigned key;
+        bit ok;
+        stored_t stored;
+        cookie_record_t record;
+        tag = int'(ver_tag(v));
+        verdict_total++;
+        if (^v === 1'bx) begin
+            report_error($sformatf("verdict with unknown bits: %h", v));
+            return;
+        end
+        if (!pending.exists(tag)) begin
+            report_error($sformatf("verdict for tag %0d that is not outstanding: %h", tag, v));
+            return;
+        end
+        p = pending[tag];
+        reason = ver_reason(v);
+        latency = seen - p.accept;
+        if (verbose)
+            $display("%0d: tag %0d kind %0d shard %0d set %0d tenant %0d reason %0d allowed %b isn %h ack %h", cycle,
+                     tag, p.kind, p.shard, p.set, p.tenant, reason, p.allowed[8:0], ver_isn(v), req_ack(p.req));
+        ok = 1;
+        if (reason > REASON_BAD_FLAGS || !p.allowed[reason]) begin
+            report_error($sformatf("tag %0d: reason %0d, allowed mask %b (kind %0d shard %0d set %0d)",
+                                   tag, reason, p.allowed[8:0], p.kind, p.shard, p.set));
+            ok = 0;
+        end
+        if (reason <= REASON_BAD_FLAGS && ver_action(v) != action_of(reason)) begin
+            report_error($sformatf("tag %0d: action %0d with reason %0d", tag, ver_action(v), reason));
+            ok = 0;
+        end
+        if (ver_tenant(v) != req_tenant(p.req) || ver_shard(v) != p.shard || ver_set(v) != p.set) begin
+            report_error($sformatf("tag %0d: tenant %0d shard %0d set %0d, expected %0d %0d %0d", tag,
+                                   ver_tenant(v), ver_shard(v), ver_set(v), req_tenant(p.req), p.shard, p.set));
+            ok = 0;
+        end
+        if (ok) begin
+            case (reason)
+                REASON_TABLE: begin
+                    if (ver_isn(v) != p.table_isn || ver_mss(v) != p.table_mss ||
+                        ver_wscale(v) != p.table_wscale || ver_sack(v) != p.table_sack)
+                        report_error($sformatf("tag %0d: table admit %h, expected ISN %h options %0d %0d %0d",
+                                               tag, v, p.table_isn, p.table_mss, p.table_wscale, p.table_sack));
+                end
+                REASON_VERIFIED: begin
+                    logic [31:0] cookie;
+                    cookie = req_ack(p.req) - 32'd1;
+                    if (ver_isn(v) != cookie || ver_mss(v) != mss_of_index(cookie[28:27]) ||
+                        ver_wscale(v) != 4'd0 || ver_sack(v) != cookie[26])
+                        report_error($sformatf("tag %0d: cookie admit %h does not carry the cookie's options",
+                                               tag, v));
+                end
+                REASON_INSERTED, REASON_STATELESS: begin
+                    if (ver_mss(v) != req_mss(p.req) || ver_wscale(v) != req_wscale(p.req) ||
+                        ver_sack(v) != req_sack(p.req))
+                        report_error($sformatf("tag %0d: cookie verdict options differ from the SYN's", tag));
+                    if (p.check_isn && !syn_cookie_matches(p, ver_isn(v), transfer))
+                        report_error($sformatf("tag %0d: cookie %h matches no secret or slot of shard %0d",
+                                               tag, ver_isn(v), p.shard));
+                end
+                default: begin
+                    if (ver_isn(v) != 32'd0 || ver_mss(v) != req_mss(p.req) ||
+                        ver_wscale(v) != req_wscale(p.req) || ver_sack(v) != req_sack(p.req))
+                        report_error($sformatf("tag %0d: drop %h must carry ISN zero and the request's options",
+                                               tag, v));
+                end
+            endcase
+        end
+
+        // Model updates that need the observed value
+        key = key_of(p.set, p.fp);
+        if (p.insert_way >= 0 && reason == REASON_INSERTED) begin
+            if (entry_valid[p.shard][p.set][p.insert_way] && entry_fp[p.shard][p.set][p.insert_way] == p.fp) begin
+                entry_isn[p.shard][p.set][p.insert_way] = ver_isn(v);
+                entry_isn_known[p.shard][p.set][p.insert_way] = 1;
+            end
+        end
+        if (reason == REASON_INSERTED) begin
+            stored.req = p.req;
+            stored.isn = ver_isn(v);
+            stored.mss = req_mss(p.req);
+            stored.wscale = req_wscale(p.req);
+            stored.sack = req_sack(p.req);
+            stored_by_key[key] = stored;
+        end
+        if ((reason == REASON_TABLE || reason == REASON_VERIFIED) && stored_by_key.exists(key)) begin
+            stored = stored_by_key[key];
+            if (stored.isn == req_ack(p.req) - 32'd1)
+                stored_by_key.delete(key);
+        end
+        if (p.remember && (reason == REASON_INSERTED || reason == REASON_STATELESS)) begin
+            record.req = p.req;
+            record.cookie = ver_isn(v);
+            record.inserted = (reason == REASON_INSERTED);
+            done_syns.push_back(record);
+        end
+
+        // Counters and figures
+        if (reason <= REASON_BAD_FLAGS) begin
+            reason_count[reason]++;
+            if (p.kind == KIND_SYN && (reason == REASON_INSERTED || reason == REASON_STATELESS))
+                syn_cookies[p.shard][p.tenant]++;
+            if (p.kind == KIND_SYN && reason == REASON_TOKENS)
+                syn_token_drops[p.shard][p.tenant]++;
+            if (latency_run) begin
+                if (latency > latency_by_reason[reason])
+                    latency_by_reason[reason] = latency;
+                if (reason == REASON_TABLE || reason == REASON_TOKENS || reason == REASON_BAD_FLAGS)
+                    latency_plain_max = max_int(latency_plain_max, latency);
+                if (reason == REASON_VERIFIED || reason == REASON_INSERTED || reason == REASON_STATELESS ||
+                    reason == REASON_FAILED)
+                    latency_mac_max = max_int(latency_mac_max, latency);
+            end
+        end
+        if (transfer >= window_start && transfer < window_end) begin
+            if (ver_action(v) == ACTION_COOKIE)
+                window_cookies++;
+            if (p.shard == window_shard && reason != REASON_SHED)
+                window_answered++;
+        end
+        if (hot_shard >= 0 && p.shard != hot_shard && p.allowed[REASON_SHED] == 0)
+            other_latency_max = max_int(other_latency_max, latency);
+
+        if (key_active.exists(key))
+            key_active[key]--;
+        key_last_done[key] = transfer;
+        if (p.keep) begin
+            received[tag] = v;
+            received_cycle[tag] = seen;
+        end else
+            tag_in_use[tag] = 0;
+        pending.delete(tag);
+    endfunction
+
+    function automatic bit next_verdict_ready();
+        case (vready_mode)
+            0: return 1'b1;
+            1: return 1'b0;
+            2: return random_below(100) < vready_percent;
+            default: return (cycle % 4) == 0;
+        endcase
+    endfunction
+
+    function automatic void serve_verdict();
+        bit ready;
+        ready = next_verdict_ready();
+        verdict_ready = ready;
+        if (!ready)
+            last_vready_low = cycle;
+        if (!checks_on || core_reset_acted()) begin
+            verdict_new = 1;
+            return;
+        end
+        if (verdict_valid === 1'b1) begin
+            if (verdict_new)
+                verdict_seen = cycle;
+            if (ready) begin
+                check_verdict(verdict_data, verdict_seen, cycle + 1);
+                verdict_new = 1;
+            end else
+                verdict_new = 0;
+        end else
+            verdict_new = 1;
+    endfunction
+
+    // Reset supervision of the core side
+
+    function automatic bit core_reset_acted();
+        return rst_n === 1'b0 && cycle >= core_assert_cycle + RESET_ACTS;
+    endfunction
+
+    function automatic int ready_floor();
+        int floor;
+        floor = max_int(core_release_cycle + SWEEP_CYCLES, hash_valid_from);
+        for (int s = 0; s < SHARDS; s++)
+            floor = max_int(floor, secret_valid_from[s]);
+        return floor;
+    endfunction
+
+    function automatic void purge_lost_requests();
+        int tags[$];
+        foreach (pending[tag])
+            if (pending[tag].lossy)
+                tags.push_back(tag);
+        foreach (tags[i]) begin
+            tag_in_use[tags[i]] = 0;
+            pending.delete(tags[i]);
+        end
+        key_active.delete();
+        clear_model();
+        clear_secrets(core_assert_cycle, core_assert_cycle + RESET_ACTS);
+        hash_key_m = '0;
+        forget_node_holds();
+        core_purged = 1;
+    endfunction
+
+    function automatic void monitor_core();
+        if (!checks_on)
+            return;
+        if (rst_n === 1'b0) begin
+            if (core_reset_acted()) begin
+                if (!core_purged)
+                    purge_lost_requests();
+                if (req_ready !== 1'b0)
+                    report_error("req_ready is not low during core reset");
+                if (verdict_valid !== 1'b0)
+                    report_error("verdict_valid is not low during core reset");
+            end
+            return;
+        end
+        if (req_ready !== 1'b0 && req_ready !== 1'b1)
+            report_error("req_ready is unknown");
+        if (verdict_valid !== 1'b0 && verdict_valid !== 1'b1)
+            report_error("verdict_valid is unknown");
+        if (req_ready === 1'b1 && cycle < ready_floor())
+            report_error($sformatf("req_ready is high before the sweep, hash key and secrets allow it (cycle %0d)",
+                                   ready_floor()));
+        if (req_ready === 1'b1 && !ready_seen_high)
+            ready_rise_cycle = cycle;
+        if (req_ready === 1'b1)
+            ready_seen_high = 1;
+        if (req_ready === 1'b0 && ready_seen_high) begin
+            ready_low_count++;
+            if (ready_rule_on && cycle - last_vready_low > READY_WINDOW)
+                report_error("req_ready is low although verdict_ready has been high");
+        end
+    endfunction
+
+    always @(negedge clk) begin
+        monitor_core();
+        serve_verdict();
+        serve_request();
+    end
+
+    // Ring commands
+
+    function automatic bit node_takes(int hop, int op);
+        if (hop == 0)
+            return op == OP_HASH;
+        return hop <= SHARDS && op != OP_HASH;
+    endfunction
+
+    function automatic int command_window_lo(ring_command_t c, int hop);
+        return c.header_clk + int'(real'(hop + payload_bytes(c.op) - 1) * clocks_per_ring) - 4;
+    endfunction
+
+    function automatic int command_window_hi(ring_command_t c, int hop);
+        int slack;
+        slack = (c.op == OP_LIMITS) ? 176 : 16;
+        return c.header_clk + int'(real'(hop + payload_bytes(c.op) + 3) * clocks_per_ring) + slack;
+    endfunction
+
+    function automatic void apply_to_shard(ring_command_t c, int shard);
+        int lo, hi, register, value, tenant;
+        lo = command_window_lo(c, shard + 1);
+        hi = command_window_hi(c, shard + 1);
+        effects_until = max_int(effects_until, hi);
+        case (c.op)
+            OP_SECRET: begin
+                push_secret(shard, c.payload, lo, hi);
+                if (secret_valid_from[shard] == NEVER)
+                    secret_valid_from[shard] = lo;
+            end
+            OP_CONFIG: begin
+                register = int'(c.payload[7:0]);
+                value = int'(c.payload[39:8]);
+                case (register)
+                    0: begin
+                        if (tick_period_m[shard] != 0 && (value & 24'hffffff) != tick_period_m[shard])
+                            report_error("bench: the tick period changes while the tick runs");
+                        if (tick_period_m[shard] == 0 && (value & 24'hffffff) != 0) begin
+                            tick_period_m[shard] = value & 24'hffffff;
+                            tick_start_lo[shard] = lo;
+                            tick_start_hi[shard] = hi;
+                        end
+                    end
+                    1: expiry_m[shard] = value & 127;
+                    2: slot_ticks_m[shard] = value & 255;
+                    default: ;
+                endcase
+            end
+            OP_LIMITS: begin
+                tenant = int'(c.payload[9:0]);
+                tenant_quota[shard][tenant] = int'(c.payload[25:16]);
+                tenant_burst[shard][tenant] = int'(c.payload[44:32]);
+                tenant_rate[shard][tenant] = int'(c.payload[57:48]);
+                tenant_tokens[shard][tenant] = tenant_burst[shard][tenant];
+                tokens_unsure[shard][tenant] = 0;
+            end
+            default: ;
+        endcase
+    endfunction
+
+    function automatic void apply_command(int id);
+        ring_command_t c;
+        c = ring_cmds[id];
+        if (c.done_in)
+            return;
+        if (c.op == OP_HASH) begin
+            if (!c.broadcast && c.hop == 0) begin
+                hash_key_m = c.payload;
+                hash_valid_from = command_window_lo(c, 0);
+                effects_until = max_int(effects_until, command_window_hi(c, 0));
+            end
+            return;
+        end
+        if (c.broadcast) begin
+            for (int s = 0; s < SHARDS; s++)
+                apply_to_shard(c, s);
+        end else if (c.hop >= 1 && c.hop <= SHARDS)
+            apply_to_shard(c, c.hop - 1);
+    endfunction
+
+    function automatic void forget_node_holds();
+        for (int n = 0; n < 9; n++) begin
+            node_end_sure[n] = -NEVER;
+            node_end_maybe[n] = -NEVER;
+        end
+    endfunction
+
+    // Target nodes (0 is the head, n + 1 is shard n)
+    function automatic bit command_targets(bit broadcast, bit done_in, int hop, int op, int node);
+        if (done_in)
+            return 0;
+        if (broadcast)
+            return node >= 1 && op != OP_HASH;
+        return node == hop && node_takes(hop, op);
+    endfunction
+
+    // Command queueing. The header goes at least gap ring cycles after the last byte of the
+    // previous command of every target node.
+    function automatic int ring_command(bit broadcast, int hop, int op, logic [127:0] payload,
+                                        int gap = 32, bit uncertain = 0, bit done_in = 0);
+        ring_command_t c;
+        ring_word_t word;
+        int id, length, header_at;
+        id = ring_cmd_count;
+        ring_cmd_count++;
+        length = payload_bytes(op);
+        header_at = max_int(ring_cycle + 2, ring_queue_end());
+        if (ring_header_floor != NEVER)
+            header_at = max_int(header_at, ring_header_floor);
+        for (int n = 0; n < 9; n++)
+            if (command_targets(broadcast, done_in, hop, op, n) && node_end_maybe[n] != -NEVER)
+                header_at = max_int(header_at, node_end_maybe[n] + gap);
+        c.op = op;
+        c.broadcast = broadcast;
+        c.done_in = done_in;
+        c.hop = hop;
+        c.payload = payload;
+        c.header_ring = header_at;
+        c.header_clk = cycle + int'(real'(header_at - ring_cycle) * clocks_per_ring);
+        c.take = TAKE_NO;
+        c.effect = !uncertain;
+        c.returned = 0;
+        c.taken = 0;
+        if (!broadcast && !done_in && node_takes(hop, op)) begin
+            if (node_end_maybe[hop] == node_end_sure[hop] && header_at == node_end_sure[hop] + 1 && !uncertain)
+                c.take = TAKE_NO;
+            else if (uncertain || header_at < node_end_maybe[hop] + 32 || !crossing_free(c.header_clk, hop, op))
+                c.take = TAKE_EITHER;
+            else
+                c.take = TAKE_YES;
+            if (c.take == TAKE_YES)
+                node_end_sure[hop] = header_at + length;
+            if (c.take != TAKE_NO)
+                node_end_maybe[hop] = header_at + length;
+        end
+        if (broadcast && !done_in && op != OP_HASH) begin
+            for (int n = 1; n <= SHARDS; n++) begin
+                if (header_at < node_end_maybe[n] + 32)
+                    c.effect = 0;
+                node_end_sure[n] = header_at + length;
+                node_end_maybe[n] = header_at + length;
+            end
+            if (!crossing_free(c.header_clk, SHARDS, op))
+                c.effect = 0;
+        end
+        ring_cmds[id] = c;
+        word.data = ring_header(done_in, broadcast, hop, op);
+        word.command = id;
+        word.header = 1;
+        word.not_before = header_at;
+        ring_queue.push_back(word);
+        for (int b = 0; b < length; b++) begin
+            word.data = payload[8*b +: 8];
+            word.header = 0;
+            word.not_before = header_at + 1 + b;
+            ring_queue.push_back(word);
+        end
+        return id;
+    endfunction
+
+    function automatic int ring_queue_end();
+        if (ring_queue.size() == 0)
+            return 0;
+        return ring_queue[ring_queue.size() - 1].not_before + 1;
+    endfunction
+
+    // Crossing out of reset
+    function automatic bit crossing_free(int header_clk, int hop, int op);
+        int take_clk;
+        take_clk = header_clk + int'(real'(hop + payload_bytes(op)) * clocks_per_ring);
+        if (rst_n !== 1'b1 && take_clk >= core_assert_cycle)
+            return 0;
+        if (core_release_cycle != NEVER && take_clk < core_release_cycle + int'(12.0 * clocks_per_ring))
+            return 0;
+        return 1;
+    endfunction
+
+    function automatic logic [127:0] config_payload(int register, int value);
+        return {88'b0, 32'(value), 8'(register)};
+    endfunction
+
+    function automatic logic [127:0] limits_payload(int tenant, int quota, int burst, int rate);
+        return {64'b0, 16'(rate), 16'(burst), 16'(quota), 16'(tenant)};
+    endfunction
+
+    // Command fully sent
+    function automatic void command_sent(int id);
+        ring_command_t c;
+        c = ring_cmds[id];
+        if (c.effect && (c.broadcast || c.take == TAKE_YES))
+            apply_command(id);
+    endfunction
+
+    function automatic void serve_ring();
+        ring_expect_t expect_word;
+        if (ring_rst_n !== 1'b1) begin
+            ring_in_valid = 1'b0;
+            ring_in_data = 8'($urandom);
+            return;
+        end
+        if (ring_queue.size() > 0 && ring_cycle + 1 >= ring_queue[0].not_before) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = ring_queue[0].data;
+            expect_word.data = ring_queue[0].data;
+            expect_word.command = ring_queue[0].command;
+            expect_word.header = ring_queue[0].header;
+            expect_word.sent_ring = ring_cycle + 1;
+            ring_expect.push_back(expect_word);
+            if (ring_queue[0].header)
+                ring_cmds[ring_queue[0].command].header_clk = cycle + int'(5.0 / clk_period_ns);
+            if (ring_queue.size() == 1 || ring_queue[1].header)
+                command_sent(ring_queue[0].command);
+            void'(ring_queue.pop_front());
+        end else begin
+            ring_in_valid = 1'b0;
+            ring_in_data = 8'($urandom);
+        end
+    endfunction
+
+    function automatic void check_ring_header(ring_expect_t e, logic [7:0] got);
+        ring_command_t c;
+        logic [7:0] taken_header;
+        logic [7:0] passed_header;
+        c = ring_cmds[e.command];
+        ring_cmds[e.command].returned = 1;
+        if (c.broadcast || c.done_in) begin
+            if (got !== e.data)
+                report_error($sformatf("ring header %h came back as %h", e.data, got));
+            return;
+        end
+        taken_header = ring_header(1, 0, 0, c.op);
+        passed_header = ring_header(0, 0, (c.hop - 9) & 15, c.op);
+        case (c.take)
+            TAKE_YES: begin
+                if (got !== taken_header)
+                    report_error($sformatf("ring command %0d (header %h) came back as %h, expected %h",
+                                           e.command, e.data, got, taken_header));
+                ring_cmds[e.command].taken = 1;
+            end
+            TAKE_NO: begin
+                if (got !== passed_header)
+                    report_error($sformatf("ring command %0d (header %h) was taken by no node but came back as %h, expected %h",
+                                           e.command, e.data, got, passed_header));
+            end
+            default: begin
+                if (got === taken_header) begin
+                    ring_cmds[e.command].taken = 1;
+                    if (c.effect)
+                        apply_command(e.command);
+                end else if (got === passed_header)
+                    ring_ignored++;
+                else
+                    report_error($sformatf("ring command %0d (header %h) came back as %h", e.command, e.data, got));
+            end
+        endcase
+    endfunction
+
+    function automatic void monitor_ring();
+        ring_expect_t e;
+        int latency;
+        if (!ring_checks_on)
+            return;
+        if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+            report_error("ring_out_valid is unknown");
+            return;
+        end
+        if (ring_out_valid === 1'b1) begin
+            if (ring_expect.size() == 0) begin
+                report_error($sformatf("ring word %h that was never sent", ring_out_data));
+                return;
+            end
+            e = ring_expect.pop_front();
+            latency = ring_cycle - e.sent_ring;
+            if (ring_latency < 0) begin
+                ring_latency = latency;
+                if (latency < 8 || latency > 10)
+                    report_error($sformatf("ring latency of %0d ring cycles for nine nodes", latency + 1));
+            end else if (latency != ring_latency)
+                report_error($sformatf("ring word %h came back after %0d cycles, the ring had %0d",
+                                       e.data, latency, ring_latency));
+            if (e.header)
+                check_ring_header(e, ring_out_data);
+            else if (ring_out_data !== e.data)
+                report_error($sformatf("ring payload %h came back as %h", e.data, ring_out_data));
+        end else if (ring_expect.size() > 0 && ring_cycle - ring_expect[0].sent_ring > 16) begin
+            report_error($sformatf("ring word %h never came back", ring_expect[0].data));
+            void'(ring_expect.pop_front());
+        end
+    endfunction
+
+    always @(negedge ring_clk) begin
+        monitor_ring();
+        serve_ring();
+    end
+
+    // Waiting
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_until(int target);
+        while (cycle < target)
+            @(posedge clk);
+    endtask
+
+    task automatic wait_ring_cycles(int count);
+        repeat (count) @(posedge ring_clk);
+    endtask
+
+    // Ring drain
+    task automatic ring_settle();
+        int start;
+        start = cycle;
+        while (ring_queue.size() > 0 || ring_expect.size() > 0 || cycle < effects_until) begin
+            if (cycle - start > 20000) begin
+                report_error("ring commands did not complete");
+                return;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic wait_ready(int timeout = 4000);
+        int start;
+        start = cycle;
+        while (!(req_ready === 1'b1 && checks_on && rst_n === 1'b1)) begin
+            if (cycle - start > timeout) begin
+                report_error("req_ready did not rise");
+                return;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    // Request drain
+    task automatic drain(int timeout = 2000);
+        int start, last_total;
+        start = cycle;
+        last_total = verdict_total;
+        while (send_queue.size() > 0 || pending.size() > 0) begin
+            if (verdict_total != last_total) begin
+                start = cycle;
+                last_total = verdict_total;
+            end
+            if (cycle - start > timeout) begin
+                report_error($sformatf("%0d requests got no verdict", pending.size() + send_queue.size()));
+                foreach (pending[tag])
+                    $display("  missing tag %0d kind %0d shard %0d accepted at %0d", tag, pending[tag].kind,
+                             pending[tag].shard, pending[tag].accept);
+                pending.delete();
+                send_queue.delete();
+                return;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    // Requests of the test thread
+
+    function automatic int allocate_tag();
+        for (int i = 0; i < 65536; i++) begin
+            next_tag = (next_tag + 1) & 16'hffff;
+            if (!tag_in_use[next_tag])
+                break;
+        end
+        tag_in_use[next_tag] = 1;
+        return next_tag;
+    endfunction
+
+    function automatic int push_request(request_t r, int mode, bit allow_shed = 0, bit keep = 1,
+                                        bit remember = 0, int not_before = 0);
+        send_item_t item;
+        int tag;
+        tag = allocate_tag();
+        r[15:0] = 16'(tag);
+        item.req = r;
+        item.mode = mode;
+        item.allow_shed = allow_shed;
+        item.keep = keep;
+        item.remember = remember;
+        item.not_before = not_before;
+        send_queue.push_back(item);
+        return tag;
+    endfunction
+
+    int last_accept;
+    int last_seen;
+
+    task automatic wait_verdict(int tag, output verdict_t v, input int timeout = 3000);
+        int start;
+        start = cycle;
+        while (!received.exists(tag)) begin
+            if (cycle - start > timeout) begin
+                report_error($sformatf("no verdict for tag %0d", tag));
+                v = '0;
+                return;
+            end
+            @(posedge clk);
+        end
+        v = received[tag];
+        last_accept = 0;
+        if (accepted_cycle.exists(tag))
+            last_accept = accepted_cycle[tag];
+        last_seen = received_cycle[tag];
+        received.delete(tag);
+        received_cycle.delete(tag);
+        accepted_cycle.delete(tag);
+        tag_in_use[tag] = 0;
+    endtask
+
+    task automatic exact_request(request_t r, output verdict_t v, input int settle = 8);
+        int tag;
+        tag = push_request(r, MODE_EXACT);
+        wait_verdict(tag, v);
+        wait_cycles(settle);
+    endtask
+
+    task automatic expect_loose(request_t r, int reason, output verdict_t v, input string what);
+        int tag;
+        tag = push_request(r, MODE_LOOSE);
+        wait_verdict(tag, v);
+        if (ver_reason(v) != reason)
+            report_error($sformatf("%s: reason %0d, expected %0d", what, ver_reason(v), reason));
+    endtask
+
+    task automatic expect_reason(request_t r, int reason, output verdict_t v, input string what);
+        exact_request(r, v);
+        if (ver_reason(v) != reason)
+            report_error($sformatf("%s: reason %0d, expected %0d", what, ver_reason(v), reason));
+    endtask
+
+    // Tuples
+
+    function automatic int shard_of(request_t r);
+        logic [66:0] hash;
+        hash = keyed_hash(hash_key_m, request_tuple(r));
+        return int'(hash[66:64]);
+    endfunction
+
+    function automatic int set_of(request_t r);
+        logic [66:0] hash;
+        hash = keyed_hash(hash_key_m, request_tuple(r));
+        return int'(hash[63:56]);
+    endfunction
+
+    function automatic request_t fresh_request(int tenant, logic [7:0] flags, int shard = -1);
+        return stimulus::fresh_request(hash_key_m, tenant, flags, shard);
+    endfunction
+
+    // Each empty set is handed out once, because requests made ahead of time reach the model only
+    // when they are accepted.
+    function automatic request_t fresh_in_clean_set(int tenant, logic [7:0] flags, int shard);
+        request_t r;
+        int set;
+        for (int i = 0; i < 10000; i++) begin
+            r = fresh_request(tenant, flags, shard);
+            set = set_of(r);
+            if (!set_dirty[shard][set] && !set_claimed[shard][set] && set_empty(shard, set)) begin
+                set_claimed[shard][set] = 1;
+                return r;
+            end
+        end
+        report_error("bench: no clean set found");
+        return r;
+    endfunction
+
+    function automatic bit set_empty(int shard, int set);
+        for (int w = 0; w < 4; w++)
+            if (entry_valid[shard][set][w])
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic request_t same_set_request(request_t base, int tenant, int shard, int set);
+        request_t r;
+        r = stimulus::same_set_request(hash_key_m, base, tenant, shard, set);
+        if (r == base)
+            report_error("bench: no tuple found for the set");
+        return r;
+    endfunction
+
+    function automatic request_t with_flags(request_t r, logic [7:0] flags);
+        r[394:387] = flags;
+        return r;
+    endfunction
+
+    function automatic request_t ack_for(request_t syn, logic [31:0] isn);
+        request_t r;
+        r = syn;
+        r[394:387] = FLAG_ACK;
+        r[386:355] = isn + 32'd1;
+        return r;
+    endfunction
+
+    // Ring commands of the tests
+
+    function automatic int send_limits(bit broadcast, int hop, int tenant, int quota, int burst, int rate,
+                                       int gap = 32);
+        return ring_command(broadcast, hop, OP_LIMITS, limits_payload(tenant, quota, burst, rate), gap);
+    endfunction
+
+    function automatic int send_config(bit broadcast, int hop, int register, int value, int gap = 32);
+        return ring_command(broadcast, hop, OP_CONFIG, config_payload(register, value), gap);
+    endfunction
+
+    function automatic int send_secret(bit broadcast, int hop, logic [127:0] key, int gap = 32,
+                                       bit uncertain = 0);
+        return ring_command(broadcast, hop, OP_SECRET, key, gap, uncertain);
+    endfunction
+
+    function automatic int send_hash_key(logic [127:0] key, int gap = 32);
+        return ring_command(0, 0, OP_HASH, key, gap);
+    endfunction
+
+    // Resets
+
+    // Verdicts can still leave until the reset has acted, so the model is cleared when the lost
+    // requests are purged.
+    function automatic void core_reset_begin();
+        rst_n = 1'b0;
+        core_assert_cycle = cycle;
+        core_release_cycle = NEVER;
+        core_purged = 0;
+        ready_seen_high = 0;
+        hash_valid_from = NEVER;
+        for (int s = 0; s < SHARDS; s++)
+            secret_valid_from[s] = NEVER;
+        foreach (pending[tag])
+            pending[tag].lossy = 1;
+    endfunction
+
+    function automatic void core_reset_end();
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_release_ring = ring_cycle;
+        ready_rise_cycle = NEVER;
+        first_accept = NEVER;
+        ring_header_floor = max_int(ring_header_floor == NEVER ? 0 : ring_header_floor, ring_cycle + 9);
+    endfunction
+
+    function automatic void ring_reset_begin();
+        ring_rst_n = 1'b0;
+        ring_checks_on = 0;
+        ring_queue.delete();
+        ring_expect.delete();
+        ring_header_floor = NEVER;
+        forget_node_holds();
+    endfunction
+
+    function automatic void ring_reset_end();
+        ring_rst_n = 1'b1;
+        ring_release_ring = ring_cycle;
+        ring_header_floor = ring_cycle + 9;
+        ring_expect.delete();
+        ring_checks_on = 1;
+    endfunction
+
+    // Reset pulse
+    task automatic pulse_resets(bit core, bit ring, real length_ns);
+        if (core)
+            core_reset_begin();
+        if (ring)
+            ring_reset_begin();
+        #(length_ns);
+        if (core)
+            core_reset_end();
+        if (ring)
+            ring_reset_end();
+    endtask
+
+    // Unit configuration
+    task automatic configure(logic [127:0] key, logic [127:0] secret, bit with_setup = 1);
+        int limits_floor;
+        void'(send_hash_key(key));
+        void'(send_secret(1, 0, secret));
+        if (!with_setup) begin
+            ring_settle();
+            wait_ready();
+            return;
+        end
+        foreach (setup_config_register[i])
+            void'(send_config(1, 0, setup_config_register[i], setup_config_value[i]));
+        limits_floor = ring_cycle + int'(real'(core_release_cycle + SWEEP_CYCLES + 64 - cycle) / clocks_per_ring);
+        ring_header_floor = max_int(ring_header_floor == NEVER ? 0 : ring_header_floor, limits_floor);
+        foreach (setup_limits_tenant[i])
+            void'(send_limits(1, 0, setup_limits_tenant[i], setup_limits_quota[i], setup_limits_burst[i],
+                              setup_limits_rate[i]));
+        ring_settle();
+        wait_ready();
+    endtask
+
+    task automatic bring_up(real reset_ns = 200.0);
+        #(reset_ns);
+        checks_on = 1;
+        ring_checks_on = 1;
+        core_assert_cycle = 0;
+        core_reset_end();
+        ring_reset_end();
+        configure(random_block(), random_block());
+    endtask
+
+    function automatic void add_limits(int tenant, int quota, int burst, int rate);
+        setup_limits_tenant.push_back(tenant);
+        setup_limits_quota.push_back(quota);
+        setup_limits_burst.push_back(burst);
+        setup_limits_rate.push_back(rate);
+    endfunction
+
+    function automatic void add_config(int register, int value);
+        setup_config_register.push_back(register);
+        setup_config_value.push_back(value);
+    endfunction
+
+    // Finish
+
+    task automatic finish_run();
+        drain();
+        ring_settle();
+        wait_cycles(20);
+        $display("FIGURE cycles %0d", cycle);
+        $display("verdicts %0d, by reason %0d %0d %0d %0d %0d %0d %0d %0d %0d", verdict_total,
+                 reason_count[0], reason_count[1], reason_count[2], reason_count[3], reason_count[4],
+                 reason_count[5], reason_count[6], reason_count[7], reason_count[8]);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", error_count);
+        $finish;
+    endtask
+
+    // Background traffic
+
+    int  bg_percent;
+    int  bg_shard;
+    int  bg_tenants[$];
+    int  bg_flight_tenant;
+    request_t bg_flight_request;
+    int  bg_flight_since;
+    bit  bg_stop;
+    bit  bg_running;
+
+    function automatic void push_background_item();
+        request_t r;
+        int kind, index, tenant;
+        cookie_record_t record;
+        tenant = bg_tenants[random_below(bg_tenants.size())];
+        if (bg_shard >= 0) begin
+            if (bg_flight_tenant >= 0 && random_below(100) < 15) begin
+                if (cycle - bg_flight_since > 60) begin
+                    bg_flight_request = fresh_request(bg_flight_tenant, FLAG_SYN, bg_shard);
+                    bg_flight_since = cycle;
+                end
+                void'(push_request(bg_flight_request, MODE_LOOSE, 1, 0));
+            end else
+                void'(push_request(fresh_request(tenant, FLAG_SYN, bg_shard), MODE_LOOSE, 1, 0));
+            return;
+        end
+        kind = random_below(100);
+        if (kind < 25 && done_syns.size() > 0) begin
+            index = random_below(done_syns.size());
+            record = done_syns[index];
+            done_syns.delete(index);
+            void'(push_request(ack_for(record.req, record.cookie), MODE_LOOSE, 1, 0));
+        end else if (kind < 35) begin
+            r = fresh_request(tenant, FLAG_ACK);
+            void'(push_request(r, MODE_LOOSE, 1, 0));
+        end else if (kind < 45) begin
+            r = fresh_request(tenant, FLAG_SYN | FLAG_FIN);
+            void'(push_request(r, MODE_LOOSE, 1, 0));
+        end else
+            void'(push_request(fresh_request(tenant, FLAG_SYN), MODE_LOOSE, 1, 0, 1));
+    endfunction
+
+    task automatic background_traffic();
+        bg_running = 1;
+        while (!bg_stop) begin
+            if (send_queue.size() < 3 && random_below(100) < bg_percent)
+                push_background_item();
+            @(posedge clk);
+        end
+        bg_running = 0;
+    endtask
+
+    task automatic start_background(int percent, int shard);
+        bg_percent = percent;
+        bg_shard = shard;
+        bg_stop = 0;
+        fork
+            background_traffic();
+        join_none
+        wait_cycles(1);
+    endtask
+
+    task automatic stop_background();
+        bg_stop = 1;
+        while (bg_running)
+            @(posedge clk);
+        bg_stop = 0;
+    endtask
+
+    // Tick supervision
+
+    // Quiet tick window
+    task automatic wait_quiet(int mask, int duration);
+        int a, b, c, d, start;
+        bit ok;
+        start = cycle;
+        forever begin
+            ok = 1;
+            for (int s = 0; s < SHARDS; s++)
+                if (mask[s]) begin
+                    tick_bounds(s, cycle, a, b);
+                    tick_bounds(s, cycle + duration, c, d);
+                    if (a != d)
+                        ok = 0;
+                end
+            if (ok)
+                return;
+            if (cycle - start > 20000) begin
+                report_error("bench: no quiet tick window");
+                return;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    function automatic int tick_now(int shard);
+        int lo, hi;
+        tick_bounds(shard, cycle, lo, hi);
+        return lo;
+    endfunction
+
+    // Tick target
+    task automatic wait_tick(int mask, int target[SHARDS], int duration);
+        bit ok;
+        int start;
+        start = cycle;
+        forever begin
+            wait_quiet(mask, duration);
+            ok = 1;
+            for (int s = 0; s < SHARDS; s++)
+                if (mask[s] && tick_now(s) < target[s])
+                    ok = 0;
+            if (ok)
+                break;
+            if (cycle - start > 40000) begin
+                report_error("bench: tick target not reached");
+                break;
+            end
+            @(posedge clk);
+        end
+        for (int s = 0; s < SHARDS; s++)
+            if (mask[s] && tick_now(s) != target[s])
+                report_error($sformatf("bench: shard %0d is at tick %0d, wanted %0d", s, tick_now(s), target[s]));
+    endtask
+
+    // Evenly spread SYN flood
+
+    task automatic test_workload();
+        int requests, start;
+        if (!$value$plusargs("requests=%d", requests))
+            requests = 4000;
+        for (int t = 1; t <= 2; t++)
+            add_limits(t, 1023, 8191, 0);
+        bring_up();
+        for (int i = 0; i < requests; i++)
+            void'(push_request(fresh_request(1 + random_below(2), FLAG_SYN, i % SHARDS), MODE_LOOSE, 1, 0));
+        start = cycle;
+        window_start = start + 300;
+        window_end = start + requests - 50;
+        wait_until(window_end + 1);
+        $display("FIGURE flood_per_kcycle %0d", window_cookies * 1000 / (window_end - window_start));
+        $display("FIGURE flood_start_ns %0d", int'(real'(window_start) * clk_period_ns));
+        $display("FIGURE flood_end_ns %0d", int'(real'(window_end) * clk_period_ns));
+        drain();
+        if (reason_count[REASON_SHED] > 0)
+            $display("note: %0d requests of the even flood were shed", reason_count[REASON_SHED]);
+        $display("req_ready low in %0d cycles", ready_low_count);
+    endtask
+
+    // Random-tuple flood
+
+    task automatic push_random_item();
+        request_t r;
+        int kind, index, tenant, tenants[7];
+        cookie_record_t record;
+        tenants = '{1, 1, 2, 3, 4, 1, 9};
+        tenant = tenants[random_below(7)];
+        kind = random_below(100);
+        if (kind < 50 || done_syns.size() == 0)
+            void'(push_request(fresh_request(tenant, FLAG_SYN), MODE_LOOSE, 1, 0, 1));
+        else if (kind < 65) begin
+            index = random_below(done_syns.size());
+            record = done_syns[index];
+            done_syns.delete(index);
+            r = ack_for(record.req, record.cookie);
+            if (random_below(4) == 0)
+                r = with_flags(r, FLAG_ACK | FLAG_PSH);
+            void'(push_request(r, MODE_LOOSE, 1, 0));
+        end else if (kind < 72) begin
+            if (random_below(2) == 0)
+                r = fresh_request(tenant, FLAG_ACK);
+            else
+                r = with_flags(done_syns[random_below(done_syns.size())].req, FLAG_ACK);
+            void'(push_request(r, MODE_LOOSE, 1, 0));
+        end else if (kind < 77) begin
+            r = done_syns[random_below(done_syns.size())].req;
+            void'(push_request(r, MODE_LOOSE, 1, 0));
+        end else if (kind < 81) begin
+            r = fresh_request(tenant, FLAG_SYN);
+            void'(push_request(r, MODE_LOOSE, 1, 0, 1));
+            void'(push_request(r, MODE_LOOSE, 1, 0));
+        end else if (kind < 88) begin
+            logic [7:0] bad[8];
+            bad = '{FLAG_SYN | FLAG_ACK, FLAG_RST, FLAG_FIN, 8'h00, FLAG_SYN | FLAG_FIN, FLAG_ACK | FLAG_RST,
+                    FLAG_SYN | FLAG_RST, 8'hff};
+            void'(push_request(fresh_request(tenant, bad[random_below(8)]), MODE_LOOSE, 1, 0));
+        end else begin
+            r = fresh_request(tenant, FLAG_SYN | (8'($urandom) & (FLAG_PSH | FLAG_URG | FLAG_ECE | FLAG_CWR)));
+            void'(push_request(r, MODE_LOOSE, 1, 0, 1));
+        end
+    endtask
+
+    task automatic test_random();
+        int cycles, requests, cookies, drops;
+        if (!$value$plusargs("requests=%d", requests))
+            requests = 2000;
+        if (!$value$plusargs("cycles=%d", cycles))
+            cycles = 2000;
+        ready_rule_on = 0;
+        add_limits(1, 1023, 8191, 0);
+        add_limits(2, 2, 8191, 0);
+        add_limits(3, 0, 8191, 0);
+        add_limits(4, 1023, 40, 0);
+        bring_up();
+
+        // SYNs of random tuples, one a cycle
+        for (int i = 0; i < requests; i++)
+            void'(push_request(fresh_request(1, FLAG_SYN), MODE_LOOSE, 1, 0));
+        window_start = cycle + 300;
+        window_end = cycle + requests - 50;
+        wait_until(window_end + 1);
+        $display("FIGURE random_flood_per_kcycle %0d", window_cookies * 1000 / (window_end - window_start));
+        $display("random SYN flood: %0d of %0d requests shed", reason_count[REASON_SHED], requests);
+        drain();
+
+        // every kind of request
+        for (int i = 0; i < cycles; i++) begin
+            while (send_queue.size() >= 2)
+                @(posedge clk);
+            push_random_item();
+            @(posedge clk);
+        end
+        drain();
+        for (int s = 0; s < SHARDS; s++) begin
+            cookies = syn_cookies[s][4];
+            drops = syn_token_drops[s][4];
+            if (cookies != min_int(40, cookies + drops))
+                report_error($sformatf("shard %0d: tenant 4 got %0d cookies and %0d token drops with a burst of 40",
+                                       s, cookies, drops));
+        end
+        $display("req_ready low in %0d cycles", ready_low_count);
+    endtask
+
+    // One flooded shard
+
+    task automatic test_hot_shard();
+        int requests, others;
+        if (!$value$plusargs("requests=%d", requests))
+            requests = 2500;
+        add_limits(1, 1023, 8191, 0);
+        bring_up();
+        hot_shard = random_below(SHARDS);
+        for (int i = 0; i < requests; i++)
+            void'(push_request(fresh_request(0, FLAG_SYN, hot_shard), MODE_LOOSE, 1, 0));
+        window_shard = hot_shard;
+        window_start = cycle + 300;
+        window_end = cycle + requests - 50;
+        wait_until(window_end + 1);
+        $display("FIGURE shard_per_kcycle %0d", window_answered * 1000 / (window_end - window_start));
+        drain();
+        others = 0;
+        for (int i = 0; i < requests; i++) begin
+            if (i % 4 != 3)
+                void'(push_request(fresh_request(0, FLAG_SYN, hot_shard), MODE_LOOSE, 1, 0));
+            else begin
+                void'(push_request(fresh_request(1, FLAG_SYN, (hot_shard + 1 + others % 7) % SHARDS),
+                                   MODE_LOOSE, 0, 0));
+                others++;
+            end
+        end
+        drain();
+        $display("FIGURE hot_others_latency_max %0d", other_latency_max);
+        $display("req_ready low in %0d cycles", ready_low_count);
+    endtask
+
+    // Latency without contention
+
+    task automatic timed_request(request_t r, int parity, int reason, output verdict_t v, input string what);
+        int tag, at;
+        while (pending.size() > 0 || send_queue.size() > 0)
+            @(posedge clk);
+        wait_cycles(12);
+        at = cycle + 2;
+        if ((at & 1) != parity)
+            at++;
+        tag = push_request(r, MODE_EXACT, 0, 1, 0, at);
+        wait_verdict(tag, v);
+        if (ver_reason(v) != reason)
+            report_error($sformatf("%s: reason %0d, expected %0d", what, ver_reason(v), reason));
+    endtask
+
+    task automatic test_latency();
+        request_t r, syn;
+        verdict_t v;
+        add_limits(1, 100, 1000, 0);
+        add_limits(2, 0, 1000, 0);
+        bring_up();
+        latency_run = 1;
+        for (int s = 0; s < SHARDS; s++)
+            for (int parity = 0; parity < 2; parity++) begin
+                timed_request(fresh_request(0, FLAG_SYN, s), parity, REASON_TOKENS, v, "token drop");
+                timed_request(fresh_request(1, FLAG_SYN | FLAG_ACK, s), parity, REASON_BAD_FLAGS, v, "bad flags");
+                syn = fresh_in_clean_set(1, FLAG_SYN, s);
+                timed_request(syn, parity, REASON_INSERTED, v, "insert");
+                timed_request(ack_for(syn, ver_isn(v)), parity, REASON_TABLE, v, "table admit");
+                syn = fresh_request(2, FLAG_SYN, s);
+                timed_request(syn, parity, REASON_STATELESS, v, "stateless");
+                timed_request(ack_for(syn, ver_isn(v)), parity, REASON_VERIFIED, v, "cookie admit");
+                timed_request(fresh_request(2, FLAG_ACK, s), parity, REASON_FAILED, v, "cookie fail");
+                syn = fresh_in_clean_set(1, FLAG_SYN, s);
+                timed_request(syn, parity, REASON_INSERTED, v, "insert");
+                timed_request(syn, parity, REASON_STATELESS, v, "retransmission");
+            end
+        latency_run = 0;
+        $display("FIGURE latency_max %0d", latency_plain_max);
+        $display("FIGURE mac_latency_max %0d", latency_mac_max);
+        for (int reason = 0; reason < 9; reason++)
+            if (latency_by_reason[reason] > 0)
+                $display("longest latency of reason %0d: %0d cycles", reason, latency_by_reason[reason]);
+    endtask
+
+    // Handshakes
+
+    task automatic test_handshake();
+        request_t a, b, b2, c, d, e, f, g, x, v1, w1, w2, w3, w4, p1, q1, r1, base, other;
+        request_t m1, n1, spoof;
+        verdict_t va, vb, vb2, vc, vd, v, vm, vn, vv, vw1, vw3, vp, vq, vbase;
+        logic [31:0] bogus;
+        logic [15:0] mss_values[10];
+        logic [15:0] mss_expected[10];
+        int tags[$], shard, set;
+        secret_state_t state;
+
+        add_limits(1, 50, 500, 0);
+        add_limits(2, 0, 500, 0);
+        add_limits(3, 1, 500, 0);
+        add_limits(4, 50, 2, 0);
+        add_limits(5, 50, 500, 0);
+        bring_up();
+
+        // SYN then ACK, admitted from the table
+        a = fresh_in_clean_set(1, FLAG_SYN, 0);
+        expect_reason(a, REASON_INSERTED, va, "first SYN");
+        expect_reason(ack_for(a, ver_isn(va)), REASON_TABLE, v, "ACK of a stored SYN");
+        expect_reason(ack_for(a, ver_isn(va)), REASON_VERIFIED, v, "second ACK after the entry was freed");
+
+        // Generation without a secret
+        state = secret_history[1][secret_history[1].size() - 1];
+        d = fresh_request(2, FLAG_SYN, 1);
+        bogus = make_cookie(d, 128'b0, !generation_of(state, gen_offset), 16'd0);
+        expect_reason(ack_for(d, bogus), REASON_FAILED, v, "cookie under the cleared secret");
+        bogus = make_cookie(d, state.current, !generation_of(state, gen_offset), 16'd0);
+        expect_reason(ack_for(d, bogus), REASON_FAILED, v, "cookie with the generation of no valid secret");
+
+        // Retransmitted SYN
+        b = fresh_in_clean_set(1, FLAG_SYN, 2);
+        expect_reason(b, REASON_INSERTED, vb, "SYN before its retransmission");
+        expect_reason(b, REASON_STATELESS, v, "retransmitted SYN");
+        if (ver_isn(v) != ver_isn(vb))
+            report_error("a retransmission with the same options must get the same cookie");
+        b2 = b;
+        b2[410:395] = (req_mss(b) >= 16'd1460) ? 16'd600 : 16'd1460;
+        b2[415] = !req_sack(b);
+        expect_reason(b2, REASON_STATELESS, vb2, "retransmitted SYN with other options");
+        if (ver_isn(vb2) == ver_isn(vb))
+            report_error("a retransmission with other options returned the stored ISN");
+        expect_reason(ack_for(b, ver_isn(vb2)), REASON_VERIFIED, v, "ACK with another ISN than the stored one");
+        expect_reason(ack_for(b, ver_isn(vb)), REASON_TABLE, v, "ACK of the stored ISN after a retransmission");
+
+        // Wrong ISN
+        c = fresh_in_clean_set(1, FLAG_SYN, 3);
+        expect_reason(c, REASON_INSERTED, vc, "SYN");
+        expect_reason(ack_for(c, ver_isn(vc) + 32'd1), REASON_FAILED, v, "ACK with a wrong ISN");
+        expect_reason(ack_for(c, ver_isn(vc)), REASON_TABLE, v, "ACK after a wrong one");
+
+        // Stateless SYN then ACK
+        d = fresh_request(2, FLAG_SYN, 4);
+        expect_reason(d, REASON_STATELESS, vd, "stateless SYN");
+        expect_reason(ack_for(d, ver_isn(vd)), REASON_VERIFIED, v, "ACK of a stateless SYN");
+
+        // Keys in flight
+        e = fresh_in_clean_set(1, FLAG_SYN, 5);
+        tags.delete();
+        tags.push_back(push_request(e, MODE_EXACT));
+        tags.push_back(push_request(e, MODE_EXACT));
+        f = fresh_request(2, FLAG_ACK, 6);
+        tags.push_back(push_request(f, MODE_EXACT));
+        tags.push_back(push_request(f, MODE_EXACT));
+        g = fresh_in_clean_set(1, FLAG_SYN, 7);
+        tags.push_back(push_request(g, MODE_EXACT));
+        tags.push_back(push_request(with_flags(g, FLAG_ACK), MODE_EXACT));
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != ((i % 2 == 1) ? REASON_IN_FLIGHT : (i == 2) ? REASON_FAILED : REASON_INSERTED))
+                report_error($sformatf("back-to-back request %0d: reason %0d", i, ver_reason(v)));
+        end
+        wait_cycles(8);
+
+        // Token bucket without refill
+        expect_reason(fresh_in_clean_set(4, FLAG_SYN, 1), REASON_INSERTED, v, "first token");
+        expect_reason(fresh_in_clean_set(4, FLAG_SYN, 1), REASON_INSERTED, v, "second token");
+        expect_reason(fresh_in_clean_set(4, FLAG_SYN, 1), REASON_TOKENS, v, "no token left");
+        expect_reason(fresh_in_clean_set(4, FLAG_SYN, 2), REASON_INSERTED, v, "token of another shard");
+
+        // Flags
+        begin
+            logic [7:0] bad[9];
+            bad = '{FLAG_SYN | FLAG_ACK, FLAG_RST, FLAG_FIN, 8'h00, FLAG_SYN | FLAG_FIN, FLAG_ACK | FLAG_RST,
+                    FLAG_SYN | FLAG_RST, FLAG_ACK | FLAG_FIN, FLAG_FIN | FLAG_PSH};
+            foreach (bad[i])
+                expect_reason(fresh_request(1, bad[i], i % SHARDS), REASON_BAD_FLAGS, v, "bad flags");
+        end
+        d = fresh_request(2, FLAG_SYN | FLAG_PSH | FLAG_URG | FLAG_ECE | FLAG_CWR, 3);
+        expect_reason(d, REASON_STATELESS, vd, "SYN with other flags set");
+        expect_reason(with_flags(ack_for(d, ver_isn(vd)), FLAG_ACK | FLAG_PSH | FLAG_URG), REASON_VERIFIED, v,
+                      "ACK with other flags set");
+
+        // IPv4 upper address bits
+        do
+            x = fresh_in_clean_set(1, FLAG_SYN, 4);
+        while (req_v6(x));
+        other = x;
+        x[162:67] = random_block();
+        x[290:195] = random_block();
+        other[162:67] = '0;
+        other[290:195] = '0;
+        expect_reason(x, REASON_INSERTED, v, "IPv4 SYN with upper address bits set");
+        expect_reason(ack_for(other, ver_isn(v)), REASON_TABLE, v, "IPv4 ACK with the upper bits clear");
+
+        // MSS codes of the cookie
+        mss_values = '{16'd0, 16'd535, 16'd536, 16'd1219, 16'd1220, 16'd1439, 16'd1440, 16'd1459, 16'd1460,
+                       16'd65535};
+        mss_expected = '{16'd536, 16'd536, 16'd536, 16'd536, 16'd1220, 16'd1220, 16'd1440, 16'd1440, 16'd1460,
+                         16'd1460};
+        foreach (mss_values[i]) begin
+            d = fresh_request(2, FLAG_SYN, i % SHARDS);
+            d[410:395] = mss_values[i];
+            d[415] = i[0];
+            expect_reason(d, REASON_STATELESS, vd, "SYN for an MSS code");
+            expect_reason(ack_for(d, ver_isn(vd)), REASON_VERIFIED, v, "ACK for an MSS code");
+            if (ver_mss(v) != mss_expected[i] || ver_sack(v) != i[0] || ver_wscale(v) != 4'd0)
+                report_error($sformatf("MSS %0d came back from its cookie as %0d", mss_values[i], ver_mss(v)));
+        end
+
+        // Colliding tuples
+        v1 = fresh_in_clean_set(1, FLAG_SYN, 5);
+        shard = shard_of(v1);
+        set = set_of(v1);
+        expect_reason(v1, REASON_INSERTED, vv, "stored SYN");
+        w1 = same_set_request(v1, 1, shard, set);
+        expect_reason(w1, REASON_INSERTED, vw1, "SYN of the same set");
+        w2 = same_set_request(v1, 5, shard, set);
+        expect_reason(ack_for(w2, ver_isn(vv)), REASON_FAILED, v, "ACK of another tuple with the stored ISN");
+        w3 = same_set_request(v1, 5, shard, set);
+        expect_reason(w3, REASON_INSERTED, vw3, "attacker's own SYN");
+        w4 = same_set_request(v1, 5, shard, set);
+        expect_reason(ack_for(w4, ver_isn(vw3)), REASON_FAILED, v, "spoofed ACK with the attacker's own ISN");
+        if (ver_isn(vw1) == ver_isn(vv) || ver_isn(vw3) == ver_isn(vv))
+            report_error("a tuple of the same set got the stored ISN");
+        expect_reason(ack_for(v1, ver_isn(vv)), REASON_TABLE, v, "ACK of the stored entry");
+        expect_reason(ack_for(w1, ver_isn(vw1)), REASON_TABLE, v, "ACK of the second entry");
+
+        // Eviction from a full set
+        base = fresh_in_clean_set(5, FLAG_SYN, 6);
+        shard = shard_of(base);
+        set = set_of(base);
+        expect_reason(base, REASON_INSERTED, vbase, "first entry of the set");
+        for (int n = 0; n < 3; n++)
+            expect_reason(same_set_request(base, 1, shard, set), REASON_INSERTED, v, "entry of the set");
+        other = same_set_request(base, 1, shard, set);
+        expect_reason(other, REASON_INSERTED, v, "SYN into a full set");
+        expect_reason(ack_for(other, ver_isn(v)), REASON_TABLE, v, "ACK of the new entry");
+        expect_reason(ack_for(base, ver_isn(vbase)), REASON_VERIFIED, v, "ACK of the evicted entry");
+
+        // Replacement at quota
+        p1 = fresh_in_clean_set(3, FLAG_SYN, 7);
+        shard = shard_of(p1);
+        set = set_of(p1);
+        expect_reason(p1, REASON_INSERTED, vp, "SYN up to the quota");
+        q1 = same_set_request(p1, 3, shard, set);
+        expect_reason(q1, REASON_INSERTED, vq, "SYN at quota with an own entry in the set");
+        r1 = fresh_in_clean_set(3, FLAG_SYN, 7);
+        expect_reason(r1, REASON_STATELESS, v, "SYN at quota without an own entry");
+        expect_reason(ack_for(p1, ver_isn(vp)), REASON_VERIFIED, v, "ACK of the replaced entry");
+        expect_reason(ack_for(q1, ver_isn(vq)), REASON_TABLE, v, "ACK of the replacing entry");
+        expect_reason(r1, REASON_INSERTED, v, "SYN after the count was returned");
+
+        // Secret rotation
+        m1 = fresh_request(2, FLAG_SYN, 0);
+        expect_reason(m1, REASON_STATELESS, vm, "SYN before a rotation");
+        void'(send_secret(1, 0, random_block()));
+        ring_settle();
+        n1 = fresh_request(2, FLAG_SYN, 0);
+        expect_reason(n1, REASON_STATELESS, vn, "SYN after a rotation");
+        if (ver_isn(vn)[29] == ver_isn(vm)[29])
+            report_error("the generation bit did not change with the secret");
+        expect_reason(ack_for(m1, ver_isn(vm)), REASON_VERIFIED, v, "ACK under the previous secret");
+        void'(send_secret(1, 0, random_block()));
+        ring_settle();
+        expect_reason(ack_for(m1, ver_isn(vm)), REASON_FAILED, v, "ACK two rotations later");
+        expect_reason(ack_for(n1, ver_isn(vn)), REASON_VERIFIED, v, "ACK one rotation later");
+    endtask
+
+    // Quota and eviction
+
+    task automatic test_quota();
+        request_t base, r;
+        verdict_t v;
+        int shard, set, tenants[3], quotas[3];
+        longint unsigned keys[$];
+        longint unsigned key;
+        stored_t stored;
+        tenants = '{11, 12, 13};
+        quotas = '{3, 4, 4};
+        foreach (tenants[i])
+            add_limits(tenants[i], quotas[i], 8191, 0);
+        bring_up();
+        shard = random_below(SHARDS);
+
+        // Tenant 11 at quota
+        base = fresh_in_clean_set(11, FLAG_SYN, shard);
+        set = set_of(base);
+        expect_reason(base, REASON_INSERTED, v, "first entry");
+        expect_reason(fresh_in_clean_set(11, FLAG_SYN, shard), REASON_INSERTED, v, "second entry");
+        expect_reason(fresh_in_clean_set(11, FLAG_SYN, shard), REASON_INSERTED, v, "third entry");
+        expect_reason(fresh_in_clean_set(11, FLAG_SYN, shard), REASON_STATELESS, v, "SYN over quota");
+
+        // Flood of one set
+        for (int i = 0; i < 60; i++) begin
+            r = same_set_request(base, tenants[i % 3], shard, set);
+            void'(push_request(r, MODE_LOOSE, 1, 0, 1));
+        end
+        drain();
+        wait_cycles(200);
+
+        // The ACKs go one MAC time (10 cycles) apart, so that none of them is shed.
+        keys.delete();
+        if (stored_by_key.first(key))
+            do
+                keys.push_back(key);
+            while (stored_by_key.next(key));
+        foreach (keys[i]) begin
+            stored = stored_by_key[keys[i]];
+            void'(push_request(ack_for(stored.req, stored.isn), MODE_LOOSE, 0, 0));
+            wait_cycles(10);
+        end
+        drain();
+        if (stored_by_key.size() > 0)
+            report_error($sformatf("%0d entries were not freed by their ACKs", stored_by_key.size()));
+        wait_cycles(200);
+
+        // Quota again after the flood
+        foreach (tenants[i]) begin
+            tenant_count[shard][tenants[i]] = 0;
+            tenant_dirty[shard][tenants[i]] = 0;
+        end
+        foreach (tenants[i]) begin
+            for (int n = 0; n < quotas[i]; n++)
+                expect_reason(fresh_in_clean_set(tenants[i], FLAG_SYN, shard), REASON_INSERTED, v,
+                              $sformatf("tenant %0d insert %0d after the flood", tenants[i], n));
+            expect_reason(fresh_in_clean_set(tenants[i], FLAG_SYN, shard), REASON_STATELESS, v,
+                          $sformatf("tenant %0d over quota after the flood", tenants[i]));
+        end
+        $display("flood of one set: %0d inserted, %0d stateless, %0d in flight, %0d shed",
+                 reason_count[REASON_INSERTED], reason_count[REASON_STATELESS], reason_count[REASON_IN_FLIGHT],
+                 reason_count[REASON_SHED]);
+    endtask
+
+    // Aging with a short tick
+
+    task automatic test_aging();
+        int base[SHARDS], target[SHARDS], tags[$];
+        request_t a[SHARDS], b[SHARDS], c[SHARDS], f[SHARDS];
+        verdict_t v;
+        logic [31:0] isn_a[SHARDS], isn_b[SHARDS], isn_c[SHARDS];
+        int expected[$];
+        add_config(2, 2);
+        add_config(1, 2);
+        add_config(3, 2);
+        add_config(0, 400);
+        add_limits(1, 50, 8191, 0);
+        add_limits(2, 0, 8191, 0);
+        add_limits(4, 0, 3, 1);
+        add_limits(5, 2, 8191, 0);
+        bring_up();
+
+        // We start in an even tick because two ticks later the cookie must be in the next slot.
+        forever begin
+            wait_quiet(8'hff, 200);
+            if ((tick_now(0) & 1) == 0)
+                break;
+            wait_cycles(250);
+        end
+        for (int s = 0; s < SHARDS; s++) begin
+            base[s] = tick_now(s);
+            a[s] = fresh_in_clean_set(1, FLAG_SYN, s);
+            b[s] = fresh_in_clean_set(1, FLAG_SYN, s);
+            c[s] = fresh_request(2, FLAG_SYN, s);
+            f[s] = fresh_in_clean_set(5, FLAG_SYN, s);
+        end
+
+        // Base tick
+        tags.delete();
+        expected.delete();
+        for (int step = 0; step < 8; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                case (step)
+                    0: begin tags.push_back(push_request(a[s], MODE_EXACT)); expected.push_back(REASON_INSERTED); end
+                    1: begin tags.push_back(push_request(b[s], MODE_EXACT)); expected.push_back(REASON_INSERTED); end
+                    2: begin tags.push_back(push_request(c[s], MODE_EXACT)); expected.push_back(REASON_STATELESS); end
+                    3: begin tags.push_back(push_request(f[s], MODE_EXACT)); expected.push_back(REASON_INSERTED); end
+                    7: begin
+                        tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
+                        expected.push_back(REASON_TOKENS);
+                    end
+                    default: begin
+                        tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
+                        expected.push_back(REASON_STATELESS);
+                    end
+                endcase
+            end
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != expected[i])
+                report_error($sformatf("base tick, step %0d shard %0d: reason %0d, expected %0d", i / SHARDS,
+                                       i % SHARDS, ver_reason(v), expected[i]));
+            if (i / SHARDS == 0)
+                isn_a[i % SHARDS] = ver_isn(v);
+            if (i / SHARDS == 1)
+                isn_b[i % SHARDS] = ver_isn(v);
+            if (i / SHARDS == 2)
+                isn_c[i % SHARDS] = ver_isn(v);
+        end
+
+        // At the expiry age
+        foreach (target[s])
+            target[s] = base[s] + 2;
+        wait_tick(8'hff, target, 200);
+        tags.delete();
+        expected.delete();
+        for (int step = 0; step < 5; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                case (step)
+                    0: begin tags.push_back(push_request(ack_for(a[s], isn_a[s]), MODE_EXACT)); expected.push_back(REASON_TABLE); end
+                    1: begin tags.push_back(push_request(ack_for(c[s], isn_c[s]), MODE_EXACT)); expected.push_back(REASON_VERIFIED); end
+                    4: begin
+                        tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
+                        expected.push_back(REASON_TOKENS);
+                    end
+                    default: begin
+                        tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
+                        expected.push_back(REASON_STATELESS);
+                    end
+                endcase
+            end
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != expected[i])
+                report_error($sformatf("two ticks later, step %0d shard %0d: reason %0d, expected %0d", i / SHARDS,
+                                       i % SHARDS, ver_reason(v), expected[i]));
+        end
+
+        // Just past the expiry age
+        foreach (target[s])
+            target[s] = base[s] + 3;
+        wait_tick(8'hff, target, 200);
+        tags.delete();
+        for (int s = 0; s < SHARDS; s++)
+            tags.push_back(push_request(ack_for(b[s], isn_b[s]), MODE_EXACT));
+        for (int s = 0; s < SHARDS; s++)
+            tags.push_back(push_request(f[s], MODE_EXACT));
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (i < SHARDS && ver_reason(v) != REASON_VERIFIED)
+                report_error($sformatf("shard %0d: ACK of an expired entry got reason %0d", i, ver_reason(v)));
+            if (i >= SHARDS && ver_reason(v) != REASON_INSERTED)
+                report_error($sformatf("shard %0d: SYN over its own expired entry got reason %0d", i - SHARDS,
+                                       ver_reason(v)));
+        end
+
+        // Two slots late
+        foreach (target[s])
+            target[s] = base[s] + 4;
+        wait_tick(8'hff, target, 200);
+        tags.delete();
+        for (int s = 0; s < SHARDS; s++)
+            tags.push_back(push_request(ack_for(c[s], isn_c[s]), MODE_EXACT));
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != REASON_FAILED)
+                report_error($sformatf("shard %0d: ACK two slots late got reason %0d", i, ver_reason(v)));
+        end
+
+        // Counts returned by the walk
+        foreach (target[s])
+            target[s] = base[s] + 6;
+        wait_tick(8'hff, target, 200);
+        wait_cycles(900);
+        wait_quiet(8'hff, 200);
+        for (int s = 0; s < SHARDS; s++)
+            model_walk(s, tick_now(s) & 255);
+        tags.delete();
+        expected.delete();
+        for (int step = 0; step < 3; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                tags.push_back(push_request(fresh_in_clean_set(5, FLAG_SYN, s), MODE_EXACT));
+                expected.push_back(step == 2 ? REASON_STATELESS : REASON_INSERTED);
+            end
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != expected[i])
+                report_error($sformatf("after the walk, step %0d shard %0d: reason %0d, expected %0d", i / SHARDS,
+                                       i % SHARDS, ver_reason(v), expected[i]));
+        end
+    endtask
+
+    // Ring commands
+
+    task automatic test_ring();
+        request_t earlier, r;
+        verdict_t v, vb;
+        int id, k, k2, k3, k4, k5, ids[$];
+        add_limits(2, 0, 8191, 0);
+        bring_up();
+        k = random_below(SHARDS);
+
+        // Addressed secret load
+        earlier = fresh_request(2, FLAG_SYN, k);
+        expect_reason(earlier, REASON_STATELESS, vb, "SYN before an addressed secret load");
+        id = send_secret(0, k + 1, random_block());
+        ring_settle();
+        if (!ring_cmds[id].taken)
+            report_error("the addressed secret load did not come back as done");
+        expect_reason(fresh_request(2, FLAG_SYN, k), REASON_STATELESS, v, "SYN of the loaded shard");
+        expect_reason(fresh_request(2, FLAG_SYN, (k + 1) % SHARDS), REASON_STATELESS, v, "SYN of another shard");
+        expect_reason(ack_for(earlier, ver_isn(vb)), REASON_VERIFIED, v, "ACK under the previous secret");
+
+        // Tick in one shard
+        k2 = (k + 2) % SHARDS;
+        k3 = (k + 3) % SHARDS;
+        void'(send_config(0, k2 + 1, 0, 300));
+        ring_settle();
+        for (int i = 0; i < 4; i++) begin
+            wait_quiet(1 << k2, 100);
+            expect_reason(fresh_request(2, FLAG_SYN, k2), REASON_STATELESS, v, "SYN of the shard with a tick");
+            expect_reason(fresh_request(2, FLAG_SYN, k3), REASON_STATELESS, v, "SYN of a shard without a tick");
+            wait_cycles(300);
+        end
+        if (ver_isn(v)[31:30] != 2'd0)
+            report_error("the slot of a shard without a tick moved");
+
+        // Writes that change nothing
+        void'(send_config(1, 0, 4, 1));
+        void'(send_config(1, 0, 255, 1));
+        void'(send_config(0, 0, 0, 1));
+        ring_settle();
+        wait_cycles(400);
+        expect_reason(fresh_request(2, FLAG_SYN, k3), REASON_STATELESS, v, "SYN after unlisted registers");
+
+        // Addressed limits write
+        k4 = (k + 4) % SHARDS;
+        void'(send_limits(0, k4 + 1, 7, 0, 5, 0));
+        ring_settle();
+        expect_reason(fresh_request(7, FLAG_SYN, k4), REASON_STATELESS, v, "SYN of the limited shard");
+        expect_reason(fresh_request(7, FLAG_SYN, (k4 + 1) % SHARDS), REASON_TOKENS, v, "SYN of another shard");
+
+        // Headers for no node
+        void'(ring_command(0, k + 1, OP_SECRET, random_block(), 32, 0, 1));
+        void'(ring_command(1, 0, OP_HASH, random_block()));
+        void'(ring_command(0, 3, OP_HASH, random_block()));
+        void'(ring_command(0, 12, OP_CONFIG, config_payload(0, 1)));
+        void'(ring_command(0, 0, OP_SECRET, random_block()));
+        void'(ring_command(0, 0, OP_LIMITS, limits_payload(2, 0, 0, 0)));
+        ring_settle();
+        for (int s = 0; s < SHARDS; s++)
+            expect_loose(fresh_request(2, FLAG_SYN, s), REASON_STATELESS, v, "SYN after headers for no node");
+
+        // Busy node
+        k5 = (k + 5) % SHARDS;
+        ids.delete();
+        ids.push_back(send_limits(0, k5 + 1, 8, 0, 9, 0));
+        ids.push_back(send_secret(0, k5 + 1, random_block(), 0));
+        ids.push_back(send_secret(0, k5 + 1, random_block(), 0));
+        ids.push_back(send_secret(0, k5 + 1, random_block(), 32));
+        ring_settle();
+        if (!ring_cmds[ids[3]].taken)
+            report_error("a command 32 ring cycles after the previous one was not taken");
+        $display("back-to-back commands to one node: taken %0d %0d %0d %0d", ring_cmds[ids[0]].taken,
+                 ring_cmds[ids[1]].taken, ring_cmds[ids[2]].taken, ring_cmds[ids[3]].taken);
+        expect_reason(fresh_request(2, FLAG_SYN, k5), REASON_STATELESS, v, "SYN after back-to-back loads");
+        expect_reason(fresh_request(8, FLAG_SYN, k5), REASON_STATELESS, v, "SYN after back-to-back limits");
+
+        // Two nodes back to back
+        void'(send_limits(0, 1, 9, 0, 4, 0));
+        void'(send_limits(0, 2, 9, 0, 4, 0, 0));
+        ring_settle();
+        expect_loose(fresh_request(9, FLAG_SYN, 0), REASON_STATELESS, v, "limits of shard 0");
+        expect_loose(fresh_request(9, FLAG_SYN, 1), REASON_STATELESS, v, "limits of shard 1");
+        expect_loose(fresh_request(9, FLAG_SYN, 2), REASON_TOKENS, v, "no limits in shard 2");
+
+        // New hash key
+        void'(send_hash_key(random_block()));
+        ring_settle();
+        for (int s = 0; s < SHARDS; s++)
+            expect_loose(fresh_request(2, FLAG_SYN, s), REASON_STATELESS, v, "SYN under the new hash key");
+        $display("ring latency %0d cycles, %0d commands of uncertain outcome ignored", ring_latency + 1, ring_ignored);
+    endtask
+
+    // Verdict backpressure
+
+    task automatic test_backpressure();
+        int low_before;
+        add_limits(1, 1023, 8191, 0);
+        bg_tenants = '{0, 1, 1, 1};
+        bring_up();
+        start_background(60, -1);
+        wait_cycles(500);
+        low_before = ready_low_count;
+        vready_mode = 1;
+        wait_cycles(300);
+        $display("verdict_ready held low: req_ready fell for %0d cycles", ready_low_count - low_before);
+        vready_mode = 2;
+        vready_percent = 50;
+        wait_cycles(1500);
+        vready_mode = 3;
+        wait_cycles(1000);
+        vready_mode = 2;
+        vready_percent = 90;
+        wait_cycles(500);
+        vready_mode = 0;
+        wait_cycles(400);
+        stop_background();
+        drain();
+        $display("req_ready low in %0d cycles", ready_low_count);
+    endtask
+
+    // Resets
+
+    // Old or new secret
+    task automatic probe_secret(int shard, logic [127:0] key, output int result);
+        request_t r;
+        verdict_t v;
+        int tag, lo, hi;
+        secret_state_t state;
+        bit old_ok, new_ok;
+        r = fresh_request(2, FLAG_SYN, shard);
+        tag = push_request(r, MODE_PROBE);
+        wait_verdict(tag, v);
+        result = -1;
+        if (ver_reason(v) != REASON_STATELESS) begin
+            report_error($sformatf("probe of shard %0d got reason %0d", shard, ver_reason(v)));
+            return;
+        end
+        state = secret_history[shard][secret_history[shard].size() - 1];
+        slot_bounds(shard, last_accept, last_seen + 2, lo, hi);
+        old_ok = 0;
+        new_ok = 0;
+        for (int slot = lo; slot <= hi; slot++) begin
+            if (state.current_valid &&
+                make_cookie(r, state.current, generation_of(state, gen_offset), 16'(slot)) == ver_isn(v))
+                old_ok = 1;
+            if (make_cookie(r, key, !generation_of(state, gen_offset), 16'(slot)) == ver_isn(v))
+                new_ok = 1;
+        end
+        result = new_ok ? 1 : old_ok ? 0 : -1;
+        if (result < 0)
+            report_error($sformatf("shard %0d holds neither its old secret nor the new one", shard));
+    endtask
+
+    task automatic check_first_access(string what);
+        wait_cycles(4);
+        if (first_accept != ready_rise_cycle + 1)
+            report_error($sformatf("%s: first request accepted at %0d, req_ready rose at %0d", what, first_accept,
+                                   ready_rise_cycle));
+    endtask
+
+    task automatic wait_sent();
+        while (ring_queue.size() > 0)
+            @(posedge clk);
+    endtask
+
+    // Exact secret state of every shard
+    task automatic probe_cookies(string what);
+        request_t r;
+        verdict_t v;
+        secret_state_t state;
+        int tags[$], lo, hi;
+        for (int s = 0; s < SHARDS; s++) begin
+            r = fresh_request(2, FLAG_ACK, s);
+            state = secret_history[s][secret_history[s].size() - 1];
+            slot_bounds(s, cycle, cycle, lo, hi);
+            r = ack_for(r, make_cookie(r, state.current, generation_of(state, gen_offset), 16'(lo)));
+            tags.push_back(push_request(r, MODE_LOOSE));
+        end
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != REASON_VERIFIED)
+                report_error($sformatf("%s: shard %0d does not hold the expected secret", what, i));
+        end
+    endtask
+
+    // Shift session
+    task automatic shift_session(int cycles);
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        repeat (cycles) begin
+            scan_in = 8'($urandom);
+            #5.0;
+            scan_clk = 1'b1;
+            #5.0;
+            scan_clk = 1'b0;
+        end
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        core_assert_cycle = cycle;
+    endtask
+
+    task automatic test_reset();
+        real min_ns;
+        logic [127:0] key;
+        int id, k, take, offset, result, applied;
+        cookie_record_t saved[$];
+        min_ns = 160.0;
+        bg_tenants = '{0, 0, 2};
+        add_limits(0, 1023, 8191, 0);
+        add_limits(2, 0, 8191, 0);
+        add_config(0, 150);
+
+        // Start from shift mode
+        shift_session(40);
+        void'(push_request(fresh_request(0, FLAG_RST), MODE_LOOSE, 0, 0));
+        bring_up(min_ns);
+        check_first_access("start");
+        start_background(30, -1);
+        wait_cycles(300);
+
+        // The setup sent four commands to each shard, and one more load makes the count odd.
+        void'(send_secret(1, 0, random_block()));
+        ring_settle();
+        wait_cycles(random_below(20));
+        #(real'(random_below(900)) / 1000.0);
+        $display("cycle %0d: ring reset alone in traffic", cycle);
+        pulse_resets(0, 1, min_ns);
+        for (int s = 0; s < SHARDS; s++)
+            void'(push_request(fresh_request(2, FLAG_SYN, s), MODE_LOOSE, 0, 0));
+        void'(send_secret(1, 0, random_block()));
+        if (ring_cmds[ring_cmd_count - 1].header_ring != ring_release_ring + 9)
+            report_error("the first header after the ring reset is not in the first allowed cycle");
+        ring_settle();
+        wait_cycles(200);
+
+        // Partial command
+        void'(send_secret(1, 0, random_block(), 32, 1));
+        while (ring_queue.size() > 9)
+            @(posedge clk);
+        $display("cycle %0d: ring reset in the middle of a command", cycle);
+        pulse_resets(0, 1, min_ns);
+        for (int s = 0; s < SHARDS; s++)
+            void'(push_request(fresh_request(2, FLAG_SYN, s), MODE_LOOSE, 0, 0));
+        wait_cycles(300);
+
+        // The resets start from seven ring cycles before the node takes the load to two after it, each
+        // at another phase of clk.
+        stop_background();
+        drain();
+        $display("cycle %0d: ring resets in the crossing of a load", cycle);
+        applied = 0;
+        for (int i = 0; i < 10; i++) begin
+            k = i % SHARDS;
+            key = random_block();
+            id = send_secret(0, k + 1, key, 32, 1);
+            wait_sent();
+            take = ring_cmds[id].header_clk + int'(real'(k + 1 + 16) * clocks_per_ring);
+            offset = int'(real'(i - 7) * clocks_per_ring) + i;
+            wait_until(take + offset);
+            #(real'(random_below(900)) / 1000.0);
+            pulse_resets(0, 1, min_ns);
+            wait_ring_cycles(10);
+            probe_secret(k, key, result);
+            if (result == 1) begin
+                push_secret(k, key, command_window_lo(ring_cmds[id], k + 1), cycle);
+                applied++;
+            end
+        end
+        $display("ring reset in a crossing: %0d of 10 loads applied", applied);
+
+        // Core reset alone
+        void'(send_secret(1, 0, random_block()));
+        void'(send_hash_key(hash_key_m));
+        ring_settle();
+        start_background(30, -1);
+        wait_cycles(300);
+        saved = done_syns;
+        wait_cycles(random_below(20));
+        #(real'(random_below(900)) / 1000.0);
+        $display("cycle %0d: core reset alone in traffic", cycle);
+        pulse_resets(1, 0, min_ns);
+        stop_background();
+        send_queue.delete();
+
+        // Secret without a hash key
+        void'(push_request(fresh_request(0, FLAG_FIN), MODE_LOOSE, 0, 0));
+        void'(send_secret(1, 0, random_block()));
+        if (ring_cmds[ring_cmd_count - 1].header_ring != core_release_ring + 9)
+            report_error("the first header after the core reset is not in the first allowed cycle");
+        ring_settle();
+        wait_until(core_release_cycle + SWEEP_CYCLES + 300);
+        void'(send_hash_key(random_block()));
+        ring_settle();
+        wait_ready();
+        check_first_access("core reset");
+        foreach (saved[i])
+            if (i < 16)
+                void'(push_request(ack_for(saved[i].req, saved[i].cookie), MODE_LOOSE, 0, 0));
+        drain();
+        probe_cookies("after a core reset");
+
+        // Hash key without a secret
+        void'(send_secret(1, 0, random_block()));
+        ring_settle();
+        $display("cycle %0d: second core reset", cycle);
+        pulse_resets(1, 0, min_ns);
+        void'(send_hash_key(random_block()));
+        ring_settle();
+        wait_until(core_release_cycle + SWEEP_CYCLES + 300);
+        void'(push_request(fresh_request(0, FLAG_FIN), MODE_LOOSE, 0, 0));
+        void'(send_secret(1, 0, random_block()));
+        ring_settle();
+        wait_ready();
+        check_first_access("second core reset");
+        probe_cookies("after a second core reset");
+
+        // Core reset in a crossing
+        for (int j = 0; j < 2; j++) begin
+            id = send_secret(1, 0, random_block(), 32, 1);
+            wait_sent();
+            take = ring_cmds[id].header_clk + int'(real'(4 + 16) * clocks_per_ring);
+            wait_until(take + (2 * j - 1) * int'(clocks_per_ring));
+            #(real'(random_below(900)) / 1000.0);
+            $display("cycle %0d: core reset in the crossing of a broadcast load", cycle);
+            pulse_resets(1, 0, min_ns);
+            void'(push_request(fresh_request(0, FLAG_FIN), MODE_LOOSE, 0, 0));
+            configure(random_block(), random_block(), 0);
+            check_first_access("core reset in a crossing");
+            probe_cookies("after a core reset in a crossing");
+        end
+
+        // Both resets
+        start_background(30, -1);
+        wait_cycles(300);
+        #(real'(random_below(900)) / 1000.0);
+        $display("cycle %0d: both resets in traffic", cycle);
+        pulse_resets(1, 1, min_ns);
+        stop_background();
+        send_queue.delete();
+        void'(push_request(fresh_request(0, FLAG_FIN), MODE_LOOSE, 0, 0));
+        configure(random_block(), random_block(), 0);
+        check_first_access("both resets");
+        probe_cookies("after both resets");
+        start_background(30, -1);
+        wait_cycles(300);
+        stop_background();
+    endtask
+
+    // Maintenance under saturation
+
+    task automatic retry_shed(int tenant, int shard, bit clean, output verdict_t v);
+        int tag;
+        for (int tries = 0; tries < 100; tries++) begin
+            if (clean)
+                tag = push_request(fresh_in_clean_set(tenant, FLAG_SYN, shard), MODE_LOOSE, 1);
+            else
+                tag = push_request(fresh_request(tenant, FLAG_SYN, shard), MODE_LOOSE, 1);
+            wait_verdict(tag, v);
+            if (ver_reason(v) != REASON_SHED)
+                return;
+        end
+        report_error("every try was shed");
+    endtask
+
+    task automatic test_maintenance();
+        int shard, base, id;
+        verdict_t v;
+        add_config(2, 4);
+        add_config(1, 2);
+        add_config(3, 4);
+        add_config(0, 400);
+        add_limits(22, 3, 8191, 0);
+        add_limits(24, 0, 8191, 0);
+        bring_up();
+        shard = random_below(SHARDS);
+
+        // tenant 22 fills its quota
+        wait_quiet(1 << shard, 300);
+        base = tick_now(shard);
+        for (int n = 0; n < 3; n++)
+            expect_reason(fresh_in_clean_set(22, FLAG_SYN, shard), REASON_INSERTED, v, "entry of tenant 22");
+        expect_reason(fresh_in_clean_set(22, FLAG_SYN, shard), REASON_STATELESS, v, "tenant 22 at quota");
+
+        // Saturating drops
+        bg_tenants = '{21};
+        bg_flight_tenant = 24;
+        start_background(100, shard);
+        wait_cycles(600);
+
+        // Limits write under saturation
+        id = send_limits(0, shard + 1, 23, 0, 5, 0);
+        ring_settle();
+        retry_shed(23, shard, 0, v);
+        if (ver_reason(v) != REASON_STATELESS)
+            report_error($sformatf("tenant 23 after its limits write got reason %0d", ver_reason(v)));
+
+        // Counts returned under saturation
+        while (tick_now(shard) < base + 3)
+            @(posedge clk);
+        wait_cycles(1600);
+        wait_quiet(1 << shard, 100);
+        model_walk(shard, tick_now(shard) & 255);
+        for (int n = 0; n < 4; n++) begin
+            retry_shed(22, shard, 1, v);
+            if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
+                report_error($sformatf("tenant 22 insert %0d under saturation got reason %0d", n, ver_reason(v)));
+        end
+        stop_background();
+        drain();
+        $display("saturated shard %0d: %0d token drops, %0d in-flight drops, %0d shed", shard,
+                 reason_count[REASON_TOKENS], reason_count[REASON_IN_FLIGHT], reason_count[REASON_SHED]);
+    endtask
+
+    // Run selection
+
+    initial begin
+        init_bench();
+        bg_percent = 0;
+        bg_shard = -1;
+        bg_flight_tenant = -1;
+        bg_flight_request = '0;
+        bg_flight_since = -NEVER;
+        bg_stop = 0;
+        bg_running = 0;
+        last_accept = 0;
+        last_seen = 0;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+            watchdog_us = 60;
+        verbose = $test$plusargs("verbose");
+        fork
+            begin
+                #(real'(watchdog_us) * 1000.0);
+                report_error("watchdog expired");
+                $display("BENCH FAIL (watchdog)");
+                $finish;
+            end
+        join_none
+        case (test_name)
+            "workload":     test_workload();
+            "random_flood": test_random();
+            "one_shard":    test_hot_shard();
+            "latency":      test_latency();
+            "handshake":    test_handshake();
+            "quota":        test_quota();
+            "aging":        test_aging();
+            "ring":         test_ring();
+            "backpressure": test_backpressure();
+            "resets":       test_reset();
+            "maintenance":  test_maintenance();
+            default:        report_error($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
