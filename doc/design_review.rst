@@ -180,8 +180,9 @@ specification already answered.
        slots and in write cycles that passes leave free, with a cancel rule,
        and one that has waited 64 slots makes the ingress skip a slot. A
        ring node holds a taken command until the core acknowledges it, a
-       command that arrives meanwhile is ignored, and commands to one node
-       must be at least 16 ring cycles apart.
+       command that arrives meanwhile is ignored, and a command to a node
+       must start at least 32 ring cycles after the last byte of the
+       previous one that it took.
      - maintenance (a shard flooded with token and in-flight drops still
        returns counts and applies limit writes), ring (commands at the
        minimum spacing), the pipeline model (the cancel rule)
