@@ -869,3 +869,22 @@ Throughput
    rest. A flood of random tuples reaches the shards unevenly. With two
    engines part of it is shed, and the testbench records that rate beside
    the flood figure.
+
+Size and the choice of ENGINES
+   The first synthesis of the complete shard with two engines gave 29,297
+   cells (9,231 registers), and the one after the last RTL changes 30,000
+   cells. Once placed with setup repair and taps (run shard-p2) the shard
+   holds 33,283 cells and 3,947 taps, 37,230 instances, before the clock tree
+   and the hold buffers. One engine with its message buffer is about 3,800
+   cells, so one engine would give about 29,500 placed cells and three about
+   37,000. By size alone one engine comes nearest the planned 26,000, but it
+   halves the flood that the unit takes (table above), and the requirements
+   ask for an evenly spread SYN flood at the full rate of one request a
+   cycle. We therefore keep ``ENGINES = 2``, the smallest count that meets
+   the flood rate, and accept a shard about 40% over the planned size. It
+   stays inside the ceiling of 52,000 instances. The largest parts of the
+   shard are the input FIFO (1,840 flops), the in-flight table (2,373 flops)
+   and the two engines with their buffers (about 2,900 flops). The top holds
+   about 28,800 cells in synthesis (9,582 registers), against 17,000 planned,
+   of which the keyed mixer is about 9,600 and the pair FIFOs about 3,000
+   flops; it stays inside its ceiling of 34,000.
