@@ -10,7 +10,7 @@ include flow/shard.mk
 include flow/top.mk
 include tools/sim.mk
 
-.PHONY: ci model model-tests bench-shard bench-top ci-shard ci-top signoff
+.PHONY: ci model model-tests bench-shard bench-top mutants-top ci-shard ci-top signoff
 
 # Reference model
 model-tests:
@@ -27,6 +27,10 @@ bench-shard: | build
 bench-top: | build
 	signoff run signoff/syn_admit.toml -j 4 --only lock,design,bench --out build/signoff/syn_admit.bench
 
+# Mutants over all modules, drawn at the top where every shard is tested
+mutants-top: | build
+	signoff run signoff/syn_admit.toml -j 4 --only mutants --out build/signoff/syn_admit.mutants
+
 # Continuous integration
 ci: | build
 	python3 scripts/ci_steps.py \
@@ -34,5 +38,6 @@ ci: | build
 		"four-state reset check=$(MAKE) xcheck-rtl" \
 		"bench shard=$(MAKE) bench-shard" \
 		"bench top=$(MAKE) bench-top" \
+		"mutants=$(MAKE) mutants-top" \
 		"shard flow to placement=$(MAKE) ci-shard" \
 		"top synthesis and early sign-off=$(MAKE) ci-top"

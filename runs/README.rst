@@ -14,6 +14,7 @@ run        level      stage        WNS (ps)   TNS (ns)   hold      DRC    area (
 shard-p1   syn_shard  placement    -377.8     -94.9      -2.8      n/a    12,780 [1]   ``shard_place.rst``
 shard-p2   syn_shard  placement    +30.0      0          -2.7      n/a    14,048 [2]   ``shard_place.rst``
 top-p1     syn_admit  placement    -32.1      -2.56      -4.8      n/a    222,205 [3]  ``top_place.rst``
+top-p2     syn_admit  placement    +49.0      0          -4.8      n/a    230,921 [3]  ``top_place.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%

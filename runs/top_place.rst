@@ -1,5 +1,5 @@
-Top placement, first run
-========================
+Top placement, first runs
+=========================
 
 Run top-p1 takes ``syn_admit`` through detailed placement with the eight
 shard placements as macros. The shard's own views did not exist yet, so
@@ -20,3 +20,21 @@ Two weaknesses were seen and are still open. Every row segment in the
 channels gets two end caps, so 21,618 of the 58,691 placed instances are
 tap cells. The tail column holds no cells, because the east merge sits at
 the east end of the spine.
+
+Run top-p2 repeats the flow with the shard's own views, the abstract and
+the slow-corner timing view written from the routed shard, in place of the
+stand-ins. The top's synthesis now sees the shard's real arcs, and the
+placed top meets the clock with +49.0 ps of worst setup slack at SS (TNS 0),
+with ideal clocks. The shard's views at that point came from a routed shard
+whose flow was still being tuned, so the figure is to be repeated on the
+final views. The floorplan check passed, with eight scan segments of 1,196
+or 1,197 flops and the eight synchronizer flops off the chains.
+
+==================  ==========  ==========
+figure              top-p1      top-p2
+==================  ==========  ==========
+shard view          stand-in    routed
+worst setup slack   -32.1 ps    +49.0 ps
+total neg. slack    -2.56 ns    0
+placed instances    58,691      60,982
+==================  ==========  ==========

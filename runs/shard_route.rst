@@ -1,0 +1,116 @@
+Shard clock tree and routing, first runs
+========================================
+
+These runs take ``syn_shard`` from the placed database of run shard-p2 to
+a routed layout, a GDS and the views for the top, at 909 ps. Repair after
+the tree times SS and FF together. The SRAM clock pins are taken off the
+clock before the tree is built and joined to the register tree afterwards.
+
+Clock tree
+----------
+
+In shard-c1 the tree was built from the default RVT buffers, nine levels
+deep, with 364 to 375 ps of insertion at SS. Each SRAM clock pin was joined
+to the leaf net of the nearest register. For the three upper SRAMs that
+register is about 100 um away, and the wire to the 25 fF pin gave a slew of
+777 ps on that leaf net. Setup missed by 377 ps and hold repair took 4,690
+cells. In shard-c2 each SRAM got a ``BUFx6f`` leaf buffer of its own,
+placed beside its pin and driven from the net above the nearest register
+leaf. The buffer is kept out of repair, because repair had turned the
+first one into a hold cell. The functional paths then missed by 11 ps
+(clock gate enables, which the tree clocks about 170 ps before the
+registers), and the scan inputs into the ring node missed their 909 ps
+bound by 51 ps.
+
+In shard-c3 the tree was built from LVT buffers. The insertion fell to 251
+to 264 ps and everything met at the tree. The registers of ``clk`` lie
+55 ps apart by the timer, derates included, and 13 ps by the tree
+builder's own count. ``ring_clk`` got a tree of its own (153 registers,
+167 to 170 ps), so the fallback root buffer for small clocks did not run.
+
+Routing
+-------
+
+Global routing with the platform's capacity cut of 0.25 left two gcell
+edges over capacity at the pin edge of table way 1, so the cut is 0.2. The
+stage stops if any edge is left over. In shard-r1 detailed routing left
+two end-of-line markers on M2 at the same flop in every start (three
+seeds). The stage now gives the cells named in leftover markers a site of
+room on each side and routes again, which cleared them.
+
+The first layout check of shard-r1 failed hold in shift mode by 34 to
+38 ps on 137 to 159 endpoints, all between the ``ring_clk`` tree and the
+``clk`` tree, which functional-mode repair does not see. It also found 42
+input ports that met logic without a buffer. From shard-r2 on, every stage
+after the tree times both modes at SS and FF, and a ``BUFx2`` is put on
+every port before repair. Extracted hold on the request inputs then came
+out 0.4 ps short at FF, 11 ps below what the global routes gave, so the
+hold margin of repair went from 8 to 15 ps in shard-r3.
+
+==========  ============  ========  ========  =========  ========  =======  ==========  ===========
+run         stage         WNS (ps)  TNS (ns)  hold (ps)  overflow  markers  area (um2)  instances
+==========  ============  ========  ========  =========  ========  =======  ==========  ===========
+shard-c1    tree          -376.7    -132.9    +6.8       n/a       n/a      n/r         n/r
+shard-c2    tree          -50.8     -0.17     +6.8       n/a       n/a      n/r         n/r
+shard-c3    tree          +34.3     0         +4.2       n/a       n/a      14,351      40,339
+shard-r1    global route  +44.1     0         +10.2      0         n/a      14,506      42,267
+shard-r1    routed        +48.6     0         +6.2       0         0 [1]    14,506      42,267
+shard-r2    routed        +50.5     0         -0.4       0         0        n/r         n/r
+shard-r3    tree          +33.3     0         +10.4      n/a       n/a      14,577      44,162
+shard-r3    global route  +38.5     0         +15.0      0         n/a      14,755      46,919
+shard-r3    routed        +49.6     0         +9.4       0         0        14,755      46,919 [2]
+==========  ============  ========  ========  =========  ========  =======  ==========  ===========
+
+WNS and TNS are functional setup at SS and hold is the worst at FF. From
+shard-r2 on, hold includes shift mode (+12.2 ps at FF in shard-r3). Area is
+every cell but fill. Routed figures are from extracted parasitics, the
+others from estimates. n/r marks a figure that was not kept. [1] after
+the rerouting of two markers. [2] plus 60,504 decap and filler cells.
+
+The worst setup paths of shard-r3 are the SipRounds of the cookie engines,
+state register to state register and to ``result_mac``, at +49.6 ps. The
+worst hold paths at FF are the request inputs into the ingress FIFO slots
+(``req_data[2]`` to ``u_ingress.slot[1].data[2]``, +9.4 ps), which depend
+on the input delay of 0 that the top gives. The scan inputs into the ring
+node, which failed in shard-c2, have 81 ps to spare.
+
+Views
+-----
+
+The abstract and the Liberty views at SS, TT and FF were written from the
+routed database and its SPEF, each corner in a session of its own, from a
+copy of the functional SDC without its ``set_driving_cell`` line. Clock to
+``res_valid`` reads 434, 306 and 234 ps at the three corners in shard-r3,
+so each view has its own corner's delays. The insertion delay in the SS
+view is 273 to 341 ps over the input slew range, against the estimate of
+about 200 ps in the specification, and the top's tree must allow for it.
+
+Layout checks
+-------------
+
+RESULTS
+
+Weaknesses and open points
+--------------------------
+
+Hold repair put in 7,771 cells, most of them single ``HB1xp67`` on the
+scan inputs of neighbouring flops and on short register paths at FF. The
+specification expected 1,000 to 1,600, for the SRAM inputs alone. The
+shard now has 46,919 placed cells against the plan of 26,000 and the
+ceiling of 52,000.
+
+The three upper SRAMs have no register within about 100 um of their clock
+pins, so their leaf buffers hang on a net one level up, and table way 3 is
+clocked about 40 ps after the latest register at SS. Setup and hold meet,
+but the SRAMs are not level with the registers, as the clock plan intends.
+
+The scan inputs reach the ring node's flops with 500 ps of input delay
+counted from the mean clock arrival, under a 909 ps bound that ignores
+clock latency. Their slack therefore falls as the tree grows (51 ps short
+with the RVT tree).
+
+The routed netlists of shard-r1 and shard-r3 were proved equal to the RTL
+by hand, and no make target runs that yet. The decks (drc, lvs), power,
+IR drop and the full sign-off were not run. ``write_timing_model`` leaves
+out exceptions with ``-through`` or ``-to``, so the views may be tighter
+than the shard. The SRAM has no layout, so its cell in the GDS is empty.
