@@ -1,21 +1,31 @@
-# Shard flow: synthesis, floorplan and placement of syn_shard
+# Shard flow: synthesis to routed layout, GDS and views of syn_shard
 
 SHARD_BUILD ?= build/syn_shard
 SHARD_DESIGN := designs/syn_shard.json
 SHARD_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SHARD_DESIGN))
 SHARD_SETTINGS := flow/settings/shard.tcl flow/shard/open.tcl flow/shard/check_supplies.tcl
+SHARD_CORNER_SETTINGS := $(SHARD_SETTINGS) flow/shard/open_corners.tcl flow/shard/report_slack.tcl
 SHARD_LIBS := $(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl LIB_FILES ADDITIONAL_LIBS)
 SHARD_FUNC_SDC := constraints/syn_shard.func.sdc
+SHARD_MODE_SDC := $(SHARD_FUNC_SDC) constraints/syn_shard.shift.sdc
 SHARD_LOGS := $(SHARD_BUILD)/logs
 SHARD_RTL_COPY = $(addprefix $(SHARD_BUILD)/rtl/,$(notdir $(SHARD_RTL)))
+SHARD_VIEWS_DIR := $(SHARD_BUILD)/views
+SHARD_VIEWS := $(SHARD_VIEWS_DIR)/syn_shard.lef $(foreach corner,SS TT FF,$(SHARD_VIEWS_DIR)/syn_shard_$(corner).lib)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place check-shard check-floorplan-case ci-shard picture-shard
+.PHONY: synth floorplan place cts global-route route gds views signoff-shard-layout \
+	check-shard check-floorplan-case ci-shard picture-shard
 
 synth: $(SHARD_BUILD)/synth.v
 floorplan: $(SHARD_BUILD)/pdn.odb
 place: $(SHARD_BUILD)/place.odb
+cts: $(SHARD_BUILD)/cts.odb
+global-route: $(SHARD_BUILD)/global_route.odb
+route: $(SHARD_BUILD)/final.odb
+gds: $(SHARD_BUILD)/final.gds
+views: $(SHARD_VIEWS)
 
 # Content stamps
 # Each stage has a stamp with the md5 sums of its inputs, rewritten only
@@ -89,6 +99,72 @@ $(SHARD_BUILD)/place.md5: $(SHARD_BUILD)/scan_stitch.odb flow/shard/detail_place
 
 $(SHARD_BUILD)/place.odb $(SHARD_BUILD)/place.def $(SHARD_BUILD)/place.v &: $(SHARD_BUILD)/place.md5
 	$(call router_stage,detail_place)
+
+# Clock trees, repair at SS and FF, detailed placement
+$(SHARD_BUILD)/cts.md5: $(SHARD_BUILD)/place.odb flow/shard/cts.tcl $(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
+	$(content_stamp)
+
+$(SHARD_BUILD)/cts.odb $(SHARD_BUILD)/cts.def &: $(SHARD_BUILD)/cts.md5
+	$(call router_stage,cts)
+
+# Global routing and repair on its wires
+$(SHARD_BUILD)/global_route.md5: $(SHARD_BUILD)/cts.odb flow/shard/global_route.tcl $(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
+	$(content_stamp)
+
+$(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.def $(SHARD_BUILD)/global_route.guide &: $(SHARD_BUILD)/global_route.md5
+	$(call router_stage,global_route)
+
+# Detailed routing, fill and extracted timing at SS and FF
+$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl \
+		$(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
+	$(content_stamp)
+
+$(SHARD_BUILD)/final.odb $(SHARD_BUILD)/final.def $(SHARD_BUILD)/final.v $(SHARD_BUILD)/final.spef &: $(SHARD_BUILD)/final.md5
+	$(call router_stage,detail_route)
+
+# GDS: the routed DEF streamed with the cells' layouts, by KLayout
+SHARD_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(SHARD_BUILD)/gds.md5: $(SHARD_BUILD)/final.def flow/shard/merge_gds.py flow/settings/shard.tcl
+	$(content_stamp)
+
+$(SHARD_BUILD)/final.gds: $(SHARD_BUILD)/gds.md5
+	@mkdir -p $(SHARD_LOGS)
+	MERGE_DEF=$(SHARD_BUILD)/final.def MERGE_GDS_OUT=$@ \
+	MERGE_LEFS="$(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl TECH_LEF SC_LEF ADDITIONAL_LEFS)" \
+	MERGE_CELL_GDS="$(SHARD_CELL_GDS)" MERGE_LAYER_MAP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		klayout -zz -r flow/shard/merge_gds.py > $(SHARD_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(SHARD_LOGS)/gds.log; exit 1; }
+
+# Abstract and timing views for the top
+# Each corner is written in a session of its own, from an SDC without the
+# driving cells, which would otherwise be counted into every arc.
+$(SHARD_BUILD)/views.md5: $(SHARD_BUILD)/final.odb $(SHARD_BUILD)/final.spef flow/shard/views.tcl $(SHARD_CORNER_SETTINGS) $(SHARD_FUNC_SDC)
+	$(content_stamp)
+
+# Writes the views of one corner and stops on a fault in its log
+define view_stage
+	@mkdir -p $(SHARD_LOGS)
+	SHARD_BUILD=$(SHARD_BUILD) VIEW_CORNER=$(1) $(ROUTER) flow/shard/views.tcl > $(SHARD_LOGS)/views_$(1).log 2>&1 \
+		|| { tail -20 $(SHARD_LOGS)/views_$(1).log; exit 1; }
+	@if grep -E '$(ROUTER_LOG_FAULTS)' $(SHARD_LOGS)/views_$(1).log; then \
+		echo "views $(1): faults in $(SHARD_LOGS)/views_$(1).log"; exit 1; fi
+endef
+
+$(SHARD_VIEWS_DIR)/syn_shard.views.sdc: $(SHARD_FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SHARD_VIEWS) &: $(SHARD_BUILD)/views.md5 $(SHARD_VIEWS_DIR)/syn_shard.views.sdc
+	$(call view_stage,slow)
+	$(call view_stage,typical)
+	$(call view_stage,fast)
+
+# Sign-off of the routed layout, without the decks and the power run
+signoff-shard-layout: $(SHARD_BUILD)/final.def $(SHARD_BUILD)/final.gds
+	signoff run signoff/syn_shard.toml --only slack,electrical,clocks,routing,placement,grid,antenna \
+		--out build/signoff/syn_shard.layout -j 4
 
 # Checks of the placed shard
 check-shard: $(SHARD_BUILD)/place.def

@@ -112,3 +112,71 @@ set SCAN_SWAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 set PLACE_DENSITY 0.62
 set KEEP_RESIZE_BELOW_OVERFLOW 0
+
+# Corners
+# Repair after the clock tree times SS and FF together, and the views are
+# written at SS, TT and FF. The SRAM has a typical view only, which every
+# corner reads.
+set FAST_LIB_FILES [string map {_SS_ _FF_} $LIB_FILES]
+set TYPICAL_LIB_FILES [string map {_SS_ _TT_} $LIB_FILES]
+set CORNER_LIBS [dict create \
+    slow [concat $LIB_FILES $ADDITIONAL_LIBS] \
+    typical [concat $TYPICAL_LIB_FILES $ADDITIONAL_LIBS] \
+    fast [concat $FAST_LIB_FILES $ADDITIONAL_LIBS]]
+set CORNER_TAGS {slow SS typical TT fast FF}
+
+# Modes
+# Repair and the stage reports time both modes at SS and FF. Shift mode
+# brings the hold checks between the two clock trees and along the chains.
+set MODE_SDC [dict create \
+    func constraints/syn_shard.func.sdc \
+    shift constraints/syn_shard.shift.sdc]
+
+# Clock tree
+# The platform estimates clock wires at the average of all layers, about
+# 51 ohm/um. The tree is routed on M5 and above, which has 19, so the
+# estimates take M5.
+set CTS_WIRE_LAYER M5
+
+# The tree is built from LVT buffers. With the RVT ones that the builder
+# picks by default it took nine levels and 370 ps of insertion at SS, and
+# the late and early derates on that latency cost 3,400 hold buffers and
+# the 30 ps setup margin. LVT gave 260 ps.
+set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
+set CTS_MAX_SKEW 20
+set CTS_ROUTING_LAYERS M4-M6
+
+# The SRAM clock pin loads 25 fF, more than the tree's small leaf cells
+# drive, so each SRAM gets a leaf buffer of this size.
+set CTS_SRAM_BUFFER BUFx6f_ASAP7_75t_L
+
+# Port buffers
+# The smallest buffer that the router would pick is the hold cell HB1xp67,
+# which is far too slow for a port, so the ports get the platform's
+# smallest plain buffer and repair sizes it.
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+
+# Timing repair after the tree (ps)
+# The setup margin keeps the 30 ps that the kit update needs. Hold on the
+# input ports lost 11 ps from the global routes to the extracted layout,
+# and flat timing at the top reads a shard's hold a few ps worse than the
+# shard alone, so hold is repaired to 15 ps.
+set SETUP_MARGIN 30
+set HOLD_MARGIN 15
+
+# Global routing
+# The platform's cut of 0.25 left two gcell edges over capacity at the pin
+# edge of table way 1 after repair. With 0.2 none are left.
+set GRT_LAYER_ADJUSTMENT 0.2
+
+# Fill
+# Largest first, in both flavours of the rows. Decap cells are placed
+# before detailed routing, because decaps added to a routed layout can
+# break spacing to the wires.
+set FILL_CELLS {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend FILL_CELLS ${cell}_ASAP7_75t_$flavour
+    }
+}
