@@ -88,26 +88,64 @@ about 200 ps in the specification, and the top's tree must allow for it.
 Layout checks
 -------------
 
-RESULTS
+The layout groups of the sign-off (slack, electrical, clocks, routing,
+placement, grid and antenna) were run on shard-r1 and on shard-r3. On
+shard-r3 every item passed except the rows of the pending list for these
+seven groups, which now fail because nothing fails under them. The
+sign-off reads hold 5 to 8 ps worse and setup about 10 ps better than the
+flow's own extracted timing.
+
+====================================  ==============  ==============
+figure                                shard-r1        shard-r3
+====================================  ==============  ==============
+setup, functional, SS                 +58.0 ps        +59.1 ps
+hold, functional, FF                  n/r             +4.5 ps
+hold, shift mode, FF                  -37.7 ps        +4.2 ps
+shift hold endpoints that miss (FF)   159             0
+ports without a buffer                42              0
+router violations                     0               0
+clock slew at TT (limit 60 ps)        n/r             35.3 ps
+port register skew, clk, SS           n/r             7.6 ps of 45
+mean clock arrival, clk, SS           n/r             240 ps
+====================================  ==============  ==============
+
+The worst setup end at sign-off is the clock gate enable of the ingress
+key register, from ``req_valid`` (+59.1 ps). The worst hold ends are the
+request inputs into the ingress slots at FF (+4.5 ps) and a shift path at
+FF (+4.2 ps).
 
 Weaknesses and open points
 --------------------------
 
-Hold repair put in 7,771 cells, most of them single ``HB1xp67`` on the
-scan inputs of neighbouring flops and on short register paths at FF. The
-specification expected 1,000 to 1,600, for the SRAM inputs alone. The
-shard now has 46,919 placed cells against the plan of 26,000 and the
-ceiling of 52,000.
+Hold repair put in 7,771 cells (6,900 of them ``HB1xp67``). About 5,700
+sit in front of scan inputs, where the flop before in the chain is a
+neighbour, about 1,800 in front of data inputs and only 9 in front of SRAM
+pins. The specification expected 1,000 to 1,600, for the SRAM inputs
+alone. Most of the scan input cells come from the 15 ps margin, which
+repair applies to shift mode as well. The shard now has 46,919 instances
+without fill (42,966 without taps and SRAMs, as the sign-off counts them)
+against the plan of 26,000 and the ceiling of 52,000.
 
-The three upper SRAMs have no register within about 100 um of their clock
-pins, so their leaf buffers hang on a net one level up, and table way 3 is
-clocked about 40 ps after the latest register at SS. Setup and hold meet,
-but the SRAMs are not level with the registers, as the clock plan intends.
+All six SRAMs are clocked after the registers. At SS the registers see
+the clock at 253 to 272 ps and the SRAMs at 278 to 305 ps (table way 3
+latest). The three upper SRAMs have no register within about 100 um of
+their clock pins, and every SRAM leaf buffer hangs on a net one level up
+with a long wire. Setup and hold meet, but the SRAMs are not level with
+the registers, as the clock plan intends.
 
 The scan inputs reach the ring node's flops with 500 ps of input delay
 counted from the mean clock arrival, under a 909 ps bound that ignores
 clock latency. Their slack therefore falls as the tree grows (51 ps short
 with the RVT tree).
+
+Hold at sign-off is only 4.2 ps, although repair aimed at 15 ps, because
+the extracted layout and the sign-off read the port and shift paths
+worse than the global routes. The margin for flat timing at the top is
+therefore smaller than intended.
+
+The rerouting of cells at leftover router markers ran in shard-r1 only. In
+shard-r3 the first route closed, so that step is untried on the final
+layout.
 
 The routed netlists of shard-r1 and shard-r3 were proved equal to the RTL
 by hand, and no make target runs that yet. The decks (drc, lvs), power,
