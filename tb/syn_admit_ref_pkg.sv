@@ -364,7 +364,7 @@ package syn_admit_ref_pkg;
         endfunction
 
         static function automatic logic [15:0] random_mss();
-            case ($urandom % 10)
+            case ($urandom % 12)
                 0: return 16'd0;
                 1: return 16'd535;
                 2: return 16'd536;
@@ -374,6 +374,8 @@ package syn_admit_ref_pkg;
                 6: return 16'd1459;
                 7: return 16'd1460;
                 8: return 16'd8960;
+                9: return 16'd1439;
+                10: return 16'd1420;
                 default: return 16'($urandom);
             endcase
         endfunction

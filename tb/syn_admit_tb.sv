@@ -192,6 +192,9 @@ module syn_admit_tb;
 
     // Verdict side
     int     vready_mode;
+    bit     bubble_watch;
+    int     bubble_count;
+    int     bubble_ready;
     int     vready_percent;
     bit     verdict_new;
     int     verdict_seen;
@@ -1091,7 +1094,8 @@ module syn_admit_tb;
             0: return 1'b1;
             1: return 1'b0;
             2: return random_below(100) < vready_percent;
-            default: return (cycle % 4) == 0;
+            3: return (cycle % 4) == 0;
+            default: return (cycle % 8) != 0;
         endcase
     endfunction
 
@@ -1101,6 +1105,11 @@ module syn_admit_tb;
         verdict_ready = ready;
         if (!ready)
             last_vready_low = cycle;
+        if (bubble_watch && ready) begin
+            bubble_ready++;
+            if (verdict_valid !== 1'b1)
+                bubble_count++;
+        end
         if (!checks_on || core_reset_acted()) begin
             verdict_new = 1;
             return;
@@ -2319,10 +2328,12 @@ module syn_admit_tb;
         longint unsigned keys[$];
         longint unsigned key;
         stored_t stored;
+        int flood_tags[$], flood_answered;
         tenants = '{11, 12, 13};
         quotas = '{3, 4, 4};
         foreach (tenants[i])
             add_limits(tenants[i], quotas[i], 8191, 0);
+        add_limits(14, 0, 8191, 0);
         bring_up();
         shard = random_below(SHARDS);
 
@@ -2373,6 +2384,27 @@ module syn_admit_tb;
         $display("flood of one set: %0d inserted, %0d stateless, %0d in flight, %0d shed",
                  reason_count[REASON_INSERTED], reason_count[REASON_STATELESS], reason_count[REASON_IN_FLIGHT],
                  reason_count[REASON_SHED]);
+
+        // Tenant 14 has quota 0
+        // Each shard gets a SYN every third cycle, faster than its engines answer, so its in-flight table
+        // fills and the top sheds the rest. None of them may insert.
+        for (int s = 0; s < SHARDS; s++) begin
+            flood_tags.delete();
+            for (int i = 0; i < 48; i++)
+                flood_tags.push_back(push_request(fresh_request(14, FLAG_SYN, s), MODE_LOOSE, 1, 1, 0,
+                                                  cycle + 3 * i));
+            flood_answered = 0;
+            foreach (flood_tags[i]) begin
+                wait_verdict(flood_tags[i], v);
+                if (ver_reason(v) == REASON_STATELESS)
+                    flood_answered++;
+                else if (ver_reason(v) != REASON_SHED)
+                    report_error($sformatf("shard %0d: SYN of a tenant with quota 0 got reason %0d", s,
+                                           ver_reason(v)));
+            end
+            if (flood_answered < 24)
+                report_error($sformatf("shard %0d: only %0d of the quota 0 flood answered", s, flood_answered));
+        end
     endtask
 
     // Aging with a short tick
@@ -2387,10 +2419,11 @@ module syn_admit_tb;
         add_config(1, 2);
         add_config(3, 2);
         add_config(0, 400);
-        add_limits(1, 50, 8191, 0);
+        add_limits(1, 2, 8191, 0);
         add_limits(2, 0, 8191, 0);
         add_limits(4, 0, 3, 1);
         add_limits(5, 2, 8191, 0);
+        add_limits(6, 8, 8191, 0);
         bring_up();
 
         // We start in an even tick because two ticks later the cookie must be in the next slot.
@@ -2411,20 +2444,24 @@ module syn_admit_tb;
         // Base tick
         tags.delete();
         expected.delete();
-        for (int step = 0; step < 8; step++)
+        for (int step = 0; step < 16; step++)
             for (int s = 0; s < SHARDS; s++) begin
                 case (step)
                     0: begin tags.push_back(push_request(a[s], MODE_EXACT)); expected.push_back(REASON_INSERTED); end
                     1: begin tags.push_back(push_request(b[s], MODE_EXACT)); expected.push_back(REASON_INSERTED); end
                     2: begin tags.push_back(push_request(c[s], MODE_EXACT)); expected.push_back(REASON_STATELESS); end
                     3: begin tags.push_back(push_request(f[s], MODE_EXACT)); expected.push_back(REASON_INSERTED); end
+                    4, 5, 6: begin
+                        tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
+                        expected.push_back(REASON_STATELESS);
+                    end
                     7: begin
                         tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
                         expected.push_back(REASON_TOKENS);
                     end
                     default: begin
-                        tags.push_back(push_request(fresh_request(4, FLAG_SYN, s), MODE_EXACT));
-                        expected.push_back(REASON_STATELESS);
+                        tags.push_back(push_request(fresh_in_clean_set(6, FLAG_SYN, s), MODE_EXACT));
+                        expected.push_back(REASON_INSERTED);
                     end
                 endcase
             end
@@ -2514,6 +2551,16 @@ module syn_admit_tb;
             for (int s = 0; s < SHARDS; s++) begin
                 tags.push_back(push_request(fresh_in_clean_set(5, FLAG_SYN, s), MODE_EXACT));
                 expected.push_back(step == 2 ? REASON_STATELESS : REASON_INSERTED);
+            end
+        for (int step = 0; step < 3; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                tags.push_back(push_request(fresh_in_clean_set(1, FLAG_SYN, s), MODE_EXACT));
+                expected.push_back(step == 2 ? REASON_STATELESS : REASON_INSERTED);
+            end
+        for (int step = 0; step < 9; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                tags.push_back(push_request(fresh_in_clean_set(6, FLAG_SYN, s), MODE_EXACT));
+                expected.push_back(step == 8 ? REASON_STATELESS : REASON_INSERTED);
             end
         foreach (tags[i]) begin
             wait_verdict(tags[i], v);
@@ -2638,6 +2685,20 @@ module syn_admit_tb;
         wait_cycles(500);
         vready_mode = 0;
         wait_cycles(400);
+
+        // Output rate after a stall
+        // After 400 cycles with verdict_ready low the backlog is far larger than the 48 cycles watched,
+        // so a verdict must leave in every cycle with verdict_ready high.
+        vready_mode = 1;
+        wait_cycles(400);
+        vready_mode = 4;
+        bubble_watch = 1;
+        wait_cycles(48);
+        bubble_watch = 0;
+        if (bubble_count > 0)
+            report_error($sformatf("verdict output idle in %0d of %0d ready cycles with a backlog",
+                                   bubble_count, bubble_ready));
+        vready_mode = 0;
         stop_background();
         drain();
         $display("req_ready low in %0d cycles", ready_low_count);
