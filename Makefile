@@ -8,6 +8,8 @@ build:
 
 include flow/shard.mk
 include flow/top.mk
+include flow/targets.mk
+include flow/flat.mk
 include tools/sim.mk
 
 .PHONY: ci model model-tests bench-shard bench-top mutants-top ci-shard ci-top signoff
