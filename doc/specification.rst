@@ -394,7 +394,28 @@ clock-gated behind ``clock_gate``, with the gate's test enable on
 ``scan_en``. In ``shift`` mode ``test_mode`` is 1, ``scan_clk`` drives every
 flop at 100 MHz and resets are held off. Each shard has four chains, and the
 top joins them with its own segments into eight chains at its ``scan_in``
-and ``scan_out`` ports.
+and ``scan_out`` ports. Top chain k is the top's segment k, then shard k's
+chains 0 to 3 in series.
+
+The chains are stitched by placement and put in clock-tree order once the
+tree is built. The shard's 153 ``ring_clk`` flops sit at the end of its
+chain 3, and a top segment starts with the top's ``ring_clk`` flops of its
+strip, if any. Where a chain passes from one tree to the other, a lockup
+latch (``DLLx*``, open while its clock is low) on the launching flop's clock
+holds the launched bit for half a ``scan_clk`` period. That makes one latch
+in each shard and one in each top segment that holds ``ring_clk`` flops.
+Within a run on one clock, the flops follow the tree's leaf buffers, so
+that most neighbours on a chain share a leaf and need no hold cell in
+shift mode.
+
+======================  ==========  =================  ==============
+chain                   flops       changes of tree    lockup latches
+======================  ==========  =================  ==============
+shard chain 0 to 2      2,349       0                  0
+shard chain 3           2,350       1                  1
+top chain 0 to 7        10,593 or   1 or 2             1 or 2, with
+                        10,594                         the shard's
+======================  ==========  =================  ==============
 
 Latency
 -------
@@ -601,7 +622,7 @@ of the shards, and the port budgets between the levels hold on both sides.
 hops between ring nodes. In shift mode both muxes pass ``scan_clk``, which
 then reaches the flops through the two trees. Their insertion delays differ,
 and a scan chain that passes from one tree to the other must have a lockup
-latch (``DLLx1``) where it crosses.
+latch (``DLLx*``) where it crosses.
 
 Clock gates are ``clock_gate`` instances with their test enable on
 ``scan_en``. The slew at the clock pins of registers must be at most 60 ps at

@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^D[HL]L")
+LOW_LATCH = re.compile(r"^DLL")
 PLAIN_FLOP = re.compile(r"^DFF")
 CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 
@@ -307,7 +308,7 @@ class Tracer:
         for the next element of a chain. Returns the stops with the parity
         of the inverters and the latches passed on the way."""
         stops = []
-        pending = deque([(net, 0, 0)])
+        pending = deque([(net, 0, ())])
         seen = set()
         while pending:
             current, parity, latches = pending.popleft()
@@ -329,7 +330,9 @@ class Tracer:
                 elif pin == "D" and LATCH.match(cell):
                     output = netlist.outputs.get((name, "Q"))
                     if output is not None:
-                        pending.append((output, parity, latches + 1))
+                        clock = self.clock_of(netlist, netlist.inputs[name].get("CLK"))
+                        latch = {"name": name.lstrip("\\"), "cell": cell, "clock": clock}
+                        pending.append((output, parity, latches + (latch,)))
         return stops
 
     def outer_clock(self, netlist, instance, inner_clock):
@@ -337,12 +340,41 @@ class Tracer:
         clock_net = netlist.inputs[instance].get(inner_clock) if inner_clock else None
         return self.clock_of(netlist, clock_net) if clock_net else None
 
+    def outer_latch(self, netlist, instance, latch):
+        """A latch of a block as seen from the module that holds it."""
+        plain_instance = instance.lstrip("\\")
+        return dict(latch, name=f"{plain_instance}/{latch['name']}",
+                    clock=self.outer_clock(netlist, instance, latch["clock"]))
+
     @staticmethod
-    def enter_domain(chain, domain, latches, where):
-        """Count a flop's clock in the chain and note a change of clock."""
+    def lockup_fault(latches, launch):
+        """Why the latches between two clock trees do not hold the launched
+        bit for half a period, or None where they do. Only one latch that
+        is open while the launching clock is low adds no shift cycle."""
+        if not latches:
+            return "no lockup latch"
+        if len(latches) > 1:
+            return f"{len(latches)} latches in series"
+        latch = latches[0]
+        if not LOW_LATCH.match(latch["cell"]):
+            return f"latch {latch['name']} ({latch['cell']}), which is open while its clock is high"
+        if latch["clock"] != launch:
+            return f"latch {latch['name']} on {latch['clock'] or 'no known clock'} instead of {launch}"
+        return None
+
+    def enter_domain(self, chain, domain, latches, where):
+        """Count a flop's clock in the chain, check a change of clock for its
+        lockup latch, and keep a latch found where the clock stays."""
         runs = chain["domains"]
-        if runs and runs[-1][0] != domain:
-            chain["crossings"].append({"from": runs[-1][0], "to": domain, "at": where, "lockup_latch": latches > 0})
+        if not runs:
+            chain["entry_latches"] = list(latches)
+        elif runs[-1][0] != domain:
+            fault = self.lockup_fault(latches, runs[-1][0])
+            chain["crossings"].append({"from": runs[-1][0], "to": domain, "at": where,
+                                       "lockup_latch": fault is None, "fault": fault,
+                                       "latches": [latch["name"] for latch in latches]})
+        else:
+            chain["stray_latches"].extend(latches)
         if runs and runs[-1][0] == domain:
             runs[-1][1] += 1
         else:
@@ -354,7 +386,9 @@ class Tracer:
         net = netlist.find(start_bit)
         chain = {"scan_in": start_bit, "length": 0, "flop_inversions": 0, "inverters": 0,
                  "latches": 0, "first": None, "last": None, "segments": [], "domains": [],
-                 "crossings": [], "flops": []}
+                 "crossings": [], "entry_latches": [], "exit_latches": [], "stray_latches": [],
+                 "flops": []}
+        carried = []
         visited = set()
         segment_length = 0
         while True:
@@ -367,9 +401,15 @@ class Tracer:
                 raise NetlistError(f"{module_name}: chain from {start_bit} forks at net {net} into {names}")
             kind, target, parity, latches = stops[0]
             chain["inverters"] += parity
-            chain["latches"] += latches
+            chain["latches"] += len(latches)
+            latches = carried + list(latches)
+            carried = []
             if kind == "port":
                 chain["scan_out"] = target
+                if chain["domains"]:
+                    chain["exit_latches"] = latches
+                else:
+                    chain["entry_latches"] = latches
                 if segment_length:
                     chain["segments"].append({"module": module_name, "length": segment_length})
                 chain["inverting"] = bool((chain["flop_inversions"] + chain["inverters"]) % 2)
@@ -406,15 +446,22 @@ class Tracer:
                 segment_length = 0
             inner = self.summary(cell)[pin]
             plain_instance = instance.lstrip("\\")
+            if not inner["domains"]:
+                raise NetlistError(f"{module_name}: {instance} passes {pin} to {inner['scan_out']} through no flop")
+            entry = latches + [self.outer_latch(netlist, instance, latch) for latch in inner["entry_latches"]]
             for index, (inner_clock, count) in enumerate(inner["domains"]):
                 clock = self.outer_clock(netlist, instance, inner_clock)
                 if index == 0:
-                    self.enter_domain(chain, clock, latches, f"{plain_instance}/{pin}")
+                    self.enter_domain(chain, clock, entry, f"{plain_instance}/{pin}")
                     chain["domains"][-1][1] += count - 1
                 else:
                     chain["domains"].append([clock, count])
+            chain["stray_latches"].extend(self.outer_latch(netlist, instance, latch)
+                                          for latch in inner["stray_latches"])
+            carried = [self.outer_latch(netlist, instance, latch) for latch in inner["exit_latches"]]
             for crossing in inner["crossings"]:
                 chain["crossings"].append(dict(crossing, at=f"{plain_instance}/{crossing['at']}",
+                                               latches=[f"{plain_instance}/{name}" for name in crossing["latches"]],
                                                **{"from": self.outer_clock(netlist, instance, crossing["from"]),
                                                   "to": self.outer_clock(netlist, instance, crossing["to"])}))
             chain["length"] += inner["length"]
@@ -457,9 +504,27 @@ def report(tracer, top):
             problems.append(f"{len(unchained[name])} scan flops of {name} are on no chain, "
                             f"such as {unchained[name][0]}")
     netlist = tracer.netlist(top)
-    for chain in chains.values():
+    for chain in sorted(chains.values(), key=lambda chain: bit_index(chain["scan_in"])):
         if bit_index(chain["scan_in"]) != bit_index(chain["scan_out"]):
             problems.append(f"the chain from {chain['scan_in']} ends at {chain['scan_out']}")
+        chain["tree_changes"] = len(chain["crossings"])
+        chain["lockup_latches"] = sum(crossing["lockup_latch"] for crossing in chain["crossings"])
+        if not tracer.clocks:
+            continue
+
+        # Clock trees
+        # A latch before the first flop or after the last one has no
+        # launching flop on this chain, so it counts as misplaced too.
+        if any(clock is None for clock, count in chain["domains"]):
+            problems.append(f"the chain from {chain['scan_in']} holds flops of no single clock "
+                            f"among {' '.join(sorted(tracer.clocks))}")
+        for crossing in chain["crossings"]:
+            if crossing["fault"]:
+                problems.append(f"the chain from {chain['scan_in']} passes from {crossing['from']} to "
+                                f"{crossing['to']} at {crossing['at']} with {crossing['fault']}")
+        for latch in chain["entry_latches"] + chain["stray_latches"] + chain["exit_latches"]:
+            problems.append(f"the chain from {chain['scan_in']} has latch {latch['name']} where "
+                            f"it does not change clock tree")
     blocks = {}
     for name in tracer.summaries:
         if name != top:
@@ -672,10 +737,8 @@ def main():
         if arguments.clock:
             runs = ", ".join(f"{clock or 'unknown'} {count}" for clock, count in chain["domains"])
             print(f"scan_chains: {chain['scan_in']} clocks in order: {runs}")
-            bare = [crossing for crossing in chain["crossings"] if not crossing["lockup_latch"]]
-            if bare:
-                print(f"scan_chains: warning: {chain['scan_in']} has {len(bare)} clock changes without "
-                      f"a lockup latch, the first from {bare[0]['from']} to {bare[0]['to']} at {bare[0]['at']}")
+            print(f"scan_chains: {chain['scan_in']} tree changes {chain['tree_changes']}, "
+                  f"lockup latches {chain['lockup_latches']}")
     print(f"scan_chains: {result['scan_flops']} scan flops in {arguments.top}, {result['unchained']} on no chain")
     for cell, count in sorted(result["plain_flops"].items()):
         print(f"scan_chains: {count} {cell} without scan in {arguments.top}")

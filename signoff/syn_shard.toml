@@ -58,6 +58,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low and leaves scan_in open"
 
+# test_mode is a port of every shard so that the partition's interface
+# matches the plan, but the reset synchronizers that it controls are at the
+# top, and the shard's clock gates take scan_en.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the shard's reset synchronizers and clock muxes sit at the top; test_mode reaches no logic inside the shard"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other; transparent while the launching clock is low"
+
 # Ring-to-core crossing
 [[crossing]]
 scheme = "synchroniser"

@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $srams] / 2}] SRAM clock pins taken off the clock"
 
 clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
+source flow/stages/scan_reorder.tcl
 
 # Clock nets that reach the port through buffers and inverters alone
 proc ungated {net port} {

@@ -92,42 +92,70 @@ proc captures_foreign {inst domain} {
 }
 
 # Order
-# The flops are split by x into equal strips, one chain each, west to
-# east. Inside a strip the ring-domain flops come first, so each chain
-# crosses domains at most once. Each group snakes up and down an even
-# number of columns, so the chain ends low, near scan_out.
-set by_x [lsort -integer -index 2 $flops]
-set chains {}
+# The clk flops are split by x into strips, one chain each, west to east,
+# and every ring_clk flop goes to the end of the last chain. The top joins
+# the four chains in series, so its chain then changes clock tree once in
+# the shard. Each group snakes up and down an even number of columns, so
+# it ends low, near scan_out. The ring_clk group snakes from east to west,
+# which starts it near the end of the last strip and ends it near scan_out.
 set column_target [expr {10.0 * [$block getDbUnitsPerMicron]}]
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-    set first [expr {$chain * $flop_count / $SCAN_CHAINS}]
-    set last [expr {($chain + 1) * $flop_count / $SCAN_CHAINS - 1}]
-    set strip [lrange $by_x $first $last]
-    set x_min [lindex $strip 0 2]
-    set width [expr {max(1, [lindex $strip end 2] - $x_min)}]
+proc snake {group {direction east}} {
+    global column_target
+    if {![llength $group]} {
+        return {}
+    }
+    set xs [lmap flop $group {lindex $flop 2}]
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
     set columns [expr {2 * max(1, int(round($width / $column_target / 2.0)))}]
-    set order {}
-    foreach domain {ring_clk clk} {
-        set keyed {}
-        foreach flop $strip {
-            lassign $flop inst flop_domain x y
-            if {$flop_domain ne $domain} continue
-            set column [expr {min($columns - 1, int(($x - $x_min) * $columns / $width))}]
-            set rank [expr {$column % 2 ? -$y : $y}]
-            lappend keyed [list $column $rank [$inst getName] $inst]
+    set keyed {}
+    foreach flop $group {
+        lassign $flop inst domain x y
+        set column [expr {min($columns - 1, int(($x - $x_min) * $columns / $width))}]
+        if {$direction eq "west"} {
+            set column [expr {$columns - 1 - $column}]
         }
-        foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-            lappend order [lindex $item 3]
-        }
+        set rank [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $rank [$inst getName] $inst]
     }
-    if {[llength $order] != [llength $strip]} {
-        error "scan stitch: chain $chain holds flops of a clock other than clk and ring_clk"
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}]
+}
+
+set core_flops [lsort -integer -index 2 [lsearch -all -inline -index 1 $flops clk]]
+set ring_flops [lsearch -all -inline -index 1 $flops ring_clk]
+if {[llength $core_flops] + [llength $ring_flops] != $flop_count} {
+    error "scan stitch: scan flops on a clock other than clk and ring_clk"
+}
+set last_length [expr {$flop_count - ($SCAN_CHAINS - 1) * $flop_count / $SCAN_CHAINS}]
+if {[llength $ring_flops] > $last_length} {
+    error "scan stitch: [llength $ring_flops] ring_clk flops do not fit into a chain of $last_length"
+}
+
+set chains {}
+set first 0
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    set length [expr {($chain + 1) * $flop_count / $SCAN_CHAINS - $chain * $flop_count / $SCAN_CHAINS}]
+    if {$chain == $SCAN_CHAINS - 1} {
+        set order [concat [snake [lrange $core_flops $first end]] [snake $ring_flops west]]
+    } else {
+        set order [snake [lrange $core_flops $first [expr {$first + $length - 1}]]]
     }
+    incr first $length
 
     # Last flop
-    for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
+    # Searched among the flops of the chain's last clock only, so the
+    # search adds no change of tree.
+    set tail_domain [dict get $domain_of [lindex $order end]]
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
         set inst [lindex $order $tail]
-        if {![captures_foreign $inst [dict get $domain_of $inst]]} break
+        if {[dict get $domain_of $inst] ne $tail_domain} {
+            set tail -1
+            break
+        }
+        if {![captures_foreign $inst $tail_domain]} break
+    }
+    if {$tail < 0} {
+        error "scan stitch: chain $chain has no $tail_domain flop that can end it"
     }
     if {$tail != [llength $order] - 1} {
         set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
@@ -146,10 +174,37 @@ proc output_net {inst} {
     return $net
 }
 
+# Lockup latch behind the last flop of one clock tree
+# In shift mode scan_clk reaches the next flop through the other tree, at
+# another insertion delay. The latch takes the launching flop's clock net
+# and is open while that clock is low, so the next flop sees the bit half
+# a scan_clk period after it was launched. It adds no shift cycle.
+proc lockup_latch {launch name} {
+    global SCAN_LOCKUP_LATCH
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $SCAN_LOCKUP_LATCH]
+    if {$master eq "NULL"} {
+        error "scan stitch: no cell $SCAN_LOCKUP_LATCH"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "scan stitch: an instance $name exists already"
+    }
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect [output_net $launch]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set net [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm Q] connect $net
+    $latch setOrient [$launch getOrient]
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    return $net
+}
+
 # Stitch
 # SDFH has QN only, so each chain inverts at every flop. The RTL ties
 # scan_out low: its tie cells are removed and the port joins the last QN.
 set chain 0
+set latch_count 0
 foreach order $chains {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -157,14 +212,24 @@ foreach order $chains {
         error "scan stitch: no scan_in\[$chain\] or scan_out\[$chain\]"
     }
     set previous [$scan_in getNet]
+    set previous_inst ""
+    set changes 0
     foreach inst $order {
         set scan_pin [$inst findITerm SI]
         if {[$scan_pin getNet] ne "NULL"} {
             $scan_pin disconnect
         }
+        if {$previous_inst ne "" && [dict get $domain_of $previous_inst] ne [dict get $domain_of $inst]} {
+            set previous [lockup_latch $previous_inst "scan_lockup_${chain}_$changes"]
+            puts [format "scan stitch: chain %d, lockup latch from %s %s to %s %s" $chain \
+                [dict get $domain_of $previous_inst] [$previous_inst getName] [dict get $domain_of $inst] [$inst getName]]
+            incr changes
+        }
         $scan_pin connect $previous
         set previous [output_net $inst]
+        set previous_inst $inst
     }
+    incr latch_count $changes
 
     set tied [$scan_out getNet]
     $scan_out disconnect
@@ -183,10 +248,11 @@ foreach order $chains {
     $scan_out connect $previous
 
     set last [lindex $order end]
-    puts [format "scan stitch: chain %d, %d flops, %s to %s" $chain [llength $order] \
-        [[lindex $order 0] getName] [$last getName]]
+    puts [format "scan stitch: chain %d, %d flops, lockup latches %d, %s to %s" $chain [llength $order] \
+        $changes [[lindex $order 0] getName] [$last getName]]
     incr chain
 }
+puts "scan stitch: $latch_count lockup latches"
 
 write_db $build/scan_stitch.odb
 write_def $build/scan_stitch.def
