@@ -33,6 +33,24 @@ bench-top: | build
 mutants-top: | build
 	signoff run signoff/syn_admit.toml -j 4 --only mutants --out build/signoff/syn_admit.mutants
 
+# Sign-off of both levels, from the committed files to GDS
+# The shard is built and judged whole first, because the top's levels
+# check needs the shard's run on the same GDS. The project's own checks of
+# the final netlists and layouts follow. Every step runs, and any failure
+# fails the target.
+SIGNOFF_JOBS ?= 6
+
+signoff: | build
+	python3 scripts/ci_steps.py \
+		"shard layout=$(MAKE) gds views" \
+		"shard sign-off=signoff run signoff/syn_shard.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_shard" \
+		"top layout=$(MAKE) top-gds" \
+		"top sign-off=signoff run signoff/syn_admit.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit" \
+		"flat timing=$(MAKE) flat-timing" \
+		"targets=$(MAKE) check-targets-shard check-targets-top" \
+		"scan shift=$(MAKE) scan-shift-shard scan-shift-top CHECK_STAGE=final" \
+		"four-state reset check of the netlists=$(MAKE) xcheck-shard-netlist xcheck-top-netlist CHECK_STAGE=final"
+
 # Continuous integration
 ci: | build
 	python3 scripts/ci_steps.py \

@@ -13,14 +13,22 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_SHARD_LEF ?= build/syn_shard/views/syn_shard.lef
 TOP_SHARD_LIB ?= $(if $(wildcard build/syn_shard/views/syn_shard_SS.lib),build/syn_shard/views/syn_shard_SS.lib,none)
 TOP_SHARD_VIEWS := $(TOP_SHARD_LEF) $(filter-out none,$(TOP_SHARD_LIB))
+TOP_SHARD_CORNER_LIBS = $(foreach tag,SS TT FF,$(subst _SS.lib,_$(tag).lib,$(TOP_SHARD_LIB)))
+TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/top/open_corners.tcl flow/shard/open_corners.tcl flow/shard/report_slack.tcl \
+	flow/shard/check_supplies.tcl
+TOP_MODE_SDC := $(TOP_FUNC_SDC) constraints/syn_admit.shift.sdc
 
 include tools/top.mk
 
-.PHONY: top-synth top-floorplan top-place check-top check-top-case ci-top
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-gds check-top check-top-case ci-top
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 # Content stamps
 # Each stage has a stamp with the md5 sums of its inputs, rewritten only
@@ -94,6 +102,42 @@ $(TOP_BUILD)/place.md5: $(TOP_BUILD)/scan_stitch.odb flow/top/detail_place.tcl $
 
 $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUILD)/place.md5
 	$(call top_stage,detail_place)
+
+# Clock trees, repair at SS and FF, detailed placement
+$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
+	$(top_stamp)
+
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.md5
+	$(call top_stage,cts)
+
+# Global routing and repair on its wires
+$(TOP_BUILD)/global_route.md5: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/stages/global_route.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+	$(top_stamp)
+
+$(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.def $(TOP_BUILD)/global_route.guide &: $(TOP_BUILD)/global_route.md5
+	$(call top_stage,global_route)
+
+# Detailed routing, fill and extracted timing at SS and FF
+$(TOP_BUILD)/final.md5: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.guide flow/top/detail_route.tcl flow/stages/detail_route.tcl \
+		$(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+	$(top_stamp)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.md5
+	$(call top_stage,detail_route)
+
+# GDS: the routed DEF streamed with the layouts of the cells and of the shard
+TOP_SHARD_GDS ?= build/syn_shard/final.gds
+
+$(TOP_BUILD)/gds.md5: $(TOP_BUILD)/final.def $(TOP_SHARD_GDS) $(TOP_SHARD_LEF) flow/shard/merge_gds.py flow/settings/top.tcl
+	$(top_stamp)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.md5
+	@mkdir -p $(TOP_LOGS)
+	MERGE_DEF=$(TOP_BUILD)/final.def MERGE_GDS_OUT=$@ \
+	MERGE_LEFS="$(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl TECH_LEF SC_LEF ADDITIONAL_LEFS) $(TOP_SHARD_LEF)" \
+	MERGE_BLOCKS=syn_shard MERGE_CELL_GDS="$(SHARD_CELL_GDS) $(TOP_SHARD_GDS)" MERGE_LAYER_MAP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		klayout -zz -r flow/shard/merge_gds.py > $(TOP_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 
 # Checks of the placed top
 check-top: $(TOP_BUILD)/place.def

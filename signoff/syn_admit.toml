@@ -39,19 +39,35 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# The partition's LEF, GDS and Liberty views by corner are named here once
-# its layout has written them.
+# The partition's abstract, layout and timing views, written by its flow
 [[macro]]
 name = "syn_shard"
+lef = "build/syn_shard/views/syn_shard.lef"
+gds = "build/syn_shard/final.gds"
+lib = { slow = "build/syn_shard/views/syn_shard_SS.lib", typical = "build/syn_shard/views/syn_shard_TT.lib", fast = "build/syn_shard/views/syn_shard_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_shard*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's segments stitched after placement"
+
+# Request bits that the unit does not use
+# The sequence number and the PSH, URG, ECE and CWR flags are fields of
+# the request word that no verdict depends on.
+[[allow]]
+what = "unread_input"
+names = ["req_data[323]", "req_data[324]", "req_data[325]", "req_data[326]", "req_data[327]", "req_data[328]", "req_data[329]", "req_data[330]", "req_data[331]", "req_data[332]", "req_data[333]", "req_data[334]", "req_data[335]", "req_data[336]", "req_data[337]", "req_data[338]", "req_data[339]", "req_data[340]", "req_data[341]", "req_data[342]", "req_data[343]", "req_data[344]", "req_data[345]", "req_data[346]", "req_data[347]", "req_data[348]", "req_data[349]", "req_data[350]", "req_data[351]", "req_data[352]", "req_data[353]", "req_data[354]", "req_data[390]", "req_data[392]", "req_data[393]", "req_data[394]"]
+reason = "seq (bits 354:323) and the flags PSH, URG, ECE and CWR (bits 390, 392 to 394) are carried in the request word but are not used by the unit"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other; transparent while the launching clock is low"
 
 # Resets
 [[crossing]]
@@ -59,12 +75,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous pins, each into a reset synchronizer of its own domain and one of the other domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every reset synchronizer out of reset for the whole of shift mode"
 
 # Ring-to-core crossing of the head node
 [[crossing]]

@@ -70,13 +70,14 @@ set SLVT_SMALLEST_CELLS {
 }
 
 # Floorplan
-# The utilization target holds for the placed shard. Repair after the
-# stitch adds about 8% to the cell area (buffers on the chains, the scan
-# enable tree and setup repair), so the outline counts the synthesized
-# cells with that growth.
+# The utilization target holds for the routed shard. From synthesis to
+# routing the standard-cell area grows by about a third (chain buffers,
+# the scan enable tree, setup repair, the clock tree and hold cells): from
+# 4,525 to 6,137 um2 in run shard-r4, which left the core at 52.7%. The
+# outline counts the synthesized cells with 38%.
 set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 52
-set PLACE_CELL_GROWTH 8
+set PLACE_CELL_GROWTH 38
 set CORE_ASPECT_RATIO 2.2
 set CORE_MARGIN 1.08
 set MACRO_HALO 2.0
@@ -106,8 +107,11 @@ set PDN_SUPPLY_V 0.7
 set PDN_MACRO_POWER_W 0.004
 
 # Scan
+# A chain that passes from one clock tree to the other gets a lockup
+# latch there, of the flops' RVT flavour.
 set SCAN_CHAINS 4
 set SCAN_SWAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set SCAN_LOCKUP_LATCH DLLx1_ASAP7_75t_R
 
 # Placement
 set PLACE_DENSITY 0.62
@@ -160,15 +164,21 @@ set PORT_BUFFER BUFx2_ASAP7_75t_R
 # Timing repair after the tree (ps)
 # The setup margin keeps the 30 ps that the kit update needs. Hold on the
 # input ports lost 11 ps from the global routes to the extracted layout,
-# and flat timing at the top reads a shard's hold a few ps worse than the
-# shard alone, so hold is repaired to 15 ps.
+# and sign-off read +4.2 ps at FF in run shard-r3 where repair had aimed
+# at 15. Flat timing at the top reads a shard's hold a few ps worse than
+# the shard alone, so hold is repaired to 20 ps.
 set SETUP_MARGIN 30
-set HOLD_MARGIN 15
+set HOLD_MARGIN 20
 
 # Global routing
 # The platform's cut of 0.25 left two gcell edges over capacity at the pin
 # edge of table way 1 after repair. With 0.2 none are left.
 set GRT_LAYER_ADJUSTMENT 0.2
+
+# Edges left one track over the cut capacity, with the real tracks free
+# beneath (the router says so), are taken to detailed routing up to this
+# count.
+set GRT_MARKER_LIMIT 10
 
 # Fill
 # Largest first, in both flavours of the rows. Decap cells are placed

@@ -17,7 +17,10 @@ set SHARD_COLUMNS 4
 set CORE_MARGIN 2.16
 set HEAD_WIDTH 27.0
 set TAIL_WIDTH 27.0
-set SPINE_HEIGHT 41.58
+# The spine was first 41.58 um, as its buses need by the estimate, and
+# global routing then left 109 gcell edges on M2 and M4 two or three
+# tracks over capacity where the shards' pins enter it. It is 175 rows.
+set SPINE_HEIGHT 47.25
 set SHARD_CHANNEL 6.48
 set MAX_SHARD_CHANNEL 12.0
 
@@ -27,6 +30,7 @@ set SHARD_GRID 1.728
 
 set SHARD_HALO_X 0.54
 set SHARD_HALO_Y 1.08
+set PIN_EDGE_BAND 2.7
 set TAP_DISTANCE 25
 
 # Horizontal nets across the busiest cut of the spine, between the third
@@ -88,7 +92,36 @@ set PDN_M8_M9_CUT_PITCH 0.114
 set SCAN_CHAINS 8
 set SCAN_EXCLUDED_MASTERS {DFFASRHQNx1_ASAP7_75t_*}
 
+# Clock of the first and last flop of each shard chain, as the shard's
+# stitch orders them, with the ring_clk flops at the end of the last one.
+# The top adds a lockup latch at each join where the clock changes.
+set SHARD_SCAN_ENDS {{clk clk} {clk clk} {clk clk} {clk ring_clk}}
+
 # Placement
 set PLACE_DENSITY 0.55
 set KEEP_RESIZE_BELOW_OVERFLOW 0.3
 set SETUP_TARGET_PS -45
+
+# Modes
+set MODE_SDC [dict create \
+    func constraints/syn_admit.func.sdc \
+    shift constraints/syn_admit.shift.sdc]
+
+# Clock tree
+# The tree takes each shard's clock pin as a sink with the insertion delay
+# that the shard's view gives, so the shards' registers are clocked level
+# with the top's. The trees run in the spine, head and tail on M4 to M6,
+# because the shards block M1 to M6 over their outlines.
+set CTS_MAX_SKEW 30
+set CTS_ROUTING_LAYERS M4-M6
+
+# Timing repair after the tree (ps)
+set SETUP_MARGIN 20
+set HOLD_MARGIN 15
+
+# Global routing
+# With the shard's cut of 0.2, 46 gcell edges came out one or two tracks
+# over at the spine's edges, under the densest run of the shards' pins
+# (the request pins, about 9 a um). The top's layers are 10 to 20% used
+# elsewhere, so the cut is 0.15.
+set GRT_LAYER_ADJUSTMENT 0.15

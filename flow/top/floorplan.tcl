@@ -94,15 +94,33 @@ foreach inst $shards {
         [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
 }
 
+# Pin-edge bands
+# Wires from the shards' pins turn into the spine's horizontal tracks
+# within a few um of the pin edge, and with cells there as well global
+# routing overflowed on M2 and M4. A band along each pin edge is kept free
+# of cells.
+set band [expr {round($PIN_EDGE_BAND * $dbu)}]
+foreach inst $shards {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set y0 [expr {[$box yMin] - $halo_y - $band}]
+        set y1 [expr {[$box yMin] - $halo_y}]
+    } else {
+        set y0 [expr {[$box yMax] + $halo_y}]
+        set y1 [expr {[$box yMax] + $halo_y + $band}]
+    }
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] $y0 [expr {[$box xMax] + $halo_x}] $y1
+}
+
 # Taps
 # The end caps are tap cells too, so the short rows in the channels
 # between shards, which carry the buffers of the south pins' long wires,
-# are tapped at both ends.
+# are tapped at both ends. The pin-edge bands hold no cells and get none.
 tapcell -distance $TAP_DISTANCE \
     -tapcell_master $TAP_CELL_NAME \
     -endcap_master $TAP_CELL_NAME \
     -halo_width_x $SHARD_HALO_X \
-    -halo_width_y $SHARD_HALO_Y
+    -halo_width_y [expr {$SHARD_HALO_Y + $PIN_EDGE_BAND}]
 
 # Routing layers
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

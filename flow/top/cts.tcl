@@ -1,0 +1,74 @@
+# Top clock trees, timing repair at SS and FF, detailed placement
+
+source flow/settings/top.tcl
+set corners {slow fast}
+source flow/top/open_corners.tcl
+source flow/shard/report_slack.tcl
+set build $::env(TOP_BUILD)
+
+read_db $build/place.odb
+set_dont_use $DONT_USE_CELLS
+
+# The tree is built in functional mode alone. Shift mode joins for repair.
+define_mode_scenes func
+read_sdc -mode func [dict get $MODE_SDC func]
+source $PLATFORM_DIR/setRC.tcl
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
+
+set block [ord::get_db_block]
+
+# Clock port buffers
+# Each clock pin meets its mux 234 um away in the spine. A buffer at the
+# pin gives the port a driver of its own ahead of the tree.
+foreach port {clk ring_clk scan_clk} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $CTS_ROOT_BUFFER \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+
+clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
+source flow/stages/scan_reorder.tcl
+detailed_placement
+
+# Constraints again, now with the tree
+# Port budgets count from the mean clock arrival at the registers, which
+# the SDC reads once the tree is built.
+set ::clock_tree_built 1
+read_sdc -mode func [dict get $MODE_SDC func]
+define_mode_scenes shift
+read_sdc -mode shift [dict get $MODE_SDC shift]
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+estimate_parasitics -placement
+
+# Setup and hold repair, both modes at SS and FF
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+source flow/shard/check_supplies.tcl
+
+# Clock tree and timing after the tree
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
+file delete -force $reports/cts_latency.txt
+foreach corner $corners {
+    report_clock_latency -scenes func_$corner -digits 1 >> $reports/cts_latency.txt
+}
+set all_scenes [lmap scene [sta::scenes] {$scene name}]
+report_checks -path_delay max -scenes $all_scenes -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -scenes $all_scenes -group_path_count 10 -digits 1 > $reports/cts_hold.txt
+report_scene_slack $reports/cts_slack.txt
+report_check_types -scenes $all_scenes -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+report_design_area > $reports/cts_area.txt
+
+write_db $build/cts.odb
+write_def $build/cts.def
