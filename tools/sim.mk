@@ -63,7 +63,8 @@ xcheck-top-netlist: $(CHECK_LVT_MODELS)
 
 # Scan shift
 # The chains are traced in the netlist, and the testbench is written from
-# the trace with each chain's length and polarity.
+# the trace with each chain's length and polarity. The trace fails where a
+# chain changes clock tree without a lockup latch on the launching clock.
 SCAN_SHARD_DIR := $(CHECKS_BUILD)/scan_shard_$(CHECK_STAGE)
 SCAN_TOP_DIR := $(CHECKS_BUILD)/scan_top_$(CHECK_STAGE)
 
