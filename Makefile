@@ -22,12 +22,12 @@ model-tests:
 model:
 	bash model/murphi/run.sh build/murphi
 
-# Testbench through the sign-off command, both levels
+# Testbench and its coverage through the sign-off command, both levels
 bench-shard: | build
-	signoff run signoff/syn_shard.toml -j 4 --only lock,design,bench --out build/signoff/syn_shard.bench
+	signoff run signoff/syn_shard.toml -j 4 --only lock,design,bench,coverage --out build/signoff/syn_shard.bench
 
 bench-top: | build
-	signoff run signoff/syn_admit.toml -j 4 --only lock,design,bench --out build/signoff/syn_admit.bench
+	signoff run signoff/syn_admit.toml -j 4 --only lock,design,bench,coverage --out build/signoff/syn_admit.bench
 
 # Mutants over all modules, drawn at the top where every shard is tested
 mutants-top: | build
@@ -45,6 +45,7 @@ signoff: | build
 		"shard layout=$(MAKE) gds views" \
 		"shard sign-off=signoff run signoff/syn_shard.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_shard" \
 		"top layout=$(MAKE) top-gds" \
+		"top feed points=$(MAKE) check-power-sources" \
 		"top sign-off=signoff run signoff/syn_admit.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit" \
 		"flat timing=$(MAKE) flat-timing" \
 		"targets=$(MAKE) check-targets-shard check-targets-top" \
@@ -56,8 +57,8 @@ ci: | build
 	python3 scripts/ci_steps.py \
 		"model tests=$(MAKE) model-tests" \
 		"four-state reset check=$(MAKE) xcheck-rtl" \
-		"bench shard=$(MAKE) bench-shard" \
-		"bench top=$(MAKE) bench-top" \
+		"bench and coverage, shard=$(MAKE) bench-shard" \
+		"bench and coverage, top=$(MAKE) bench-top" \
 		"mutants=$(MAKE) mutants-top" \
 		"shard flow to placement=$(MAKE) ci-shard" \
 		"top synthesis and early sign-off=$(MAKE) ci-top"

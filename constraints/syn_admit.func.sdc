@@ -66,22 +66,24 @@ set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Scan ports carry no function in this mode but reach scan flop pins, so
-# they are timed on clk. Their budgets are short, 100 ps, because each
-# chain runs from the south edge to a shard and back, and the wires take
-# most of the cycle.
+# they are timed like the other ports. Their budgets are short, 100 ps,
+# because each chain runs from the south edge to a shard and back, and the
+# wires take most of the cycle. scan_in is timed on clk.
 set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
-# A chain can begin on a ring_clk flop of the top's segment and ends on a
-# ring_clk flop of a shard, while the budgets above count from the mean
-# arrival of clk, about 700 ps into its tree. Under the bound between the
-# clocks below, which leaves the trees out, that took the whole period
-# from these paths. They get a bound of one core period with the latency
-# of both trees counted, as a path on one clock would have.
+# Every chain ends on a ring_clk flop of a shard, so scan_out is timed on
+# ring_clk.
+set_output_delay {*}$ring_clock -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[*]}]
+
+# A chain can begin on a ring_clk flop of the top's segment, while the
+# input budget counts from the mean arrival of clk, about 700 ps into its
+# tree. Under the bound between the clocks below, which leaves the trees
+# out, that took the whole period from these paths. They get a bound of
+# one core period with the latency of both trees counted, as a path on one
+# clock would have.
 set_max_delay 909 -from [get_ports {scan_in[*]}]
-set_max_delay 909 -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n reach only the reset synchronizers, which assert at

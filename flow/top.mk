@@ -20,7 +20,8 @@ TOP_MODE_SDC := $(TOP_FUNC_SDC) constraints/syn_admit.shift.sdc
 
 include tools/top.mk
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-gds check-top check-top-case ci-top
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-gds top-power-sources \
+	check-power-sources check-top check-top-case ci-top
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -138,6 +139,22 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.md5
 	MERGE_BLOCKS=syn_shard MERGE_CELL_GDS="$(SHARD_CELL_GDS) $(TOP_SHARD_GDS)" MERGE_LAYER_MAP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		klayout -zz -r flow/shard/merge_gds.py > $(TOP_LOGS)/gds.log 2>&1 \
 		|| { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+
+# Feed points for the drop analysis
+# The sign-off configuration includes the points under the bumps, which
+# follow the die and the M9 straps. They are written into signoff/ by hand
+# after a change of outline, and the check fails when the committed file
+# no longer matches the grid.
+TOP_POWER_SOURCES := signoff/syn_admit.power.toml
+
+top-power-sources: $(TOP_BUILD)/pdn.def scripts/top_power_sources.py
+	python3 scripts/top_power_sources.py $(TOP_BUILD)/pdn.def $(TOP_POWER_SOURCES)
+
+check-power-sources: $(TOP_BUILD)/pdn.def scripts/top_power_sources.py
+	@mkdir -p $(TOP_BUILD)/reports
+	python3 scripts/top_power_sources.py $(TOP_BUILD)/pdn.def $(TOP_BUILD)/reports/power_sources.toml
+	@cmp -s $(TOP_BUILD)/reports/power_sources.toml $(TOP_POWER_SOURCES) \
+		|| { echo "$(TOP_POWER_SOURCES) does not match the grid of $(TOP_BUILD)/pdn.def: run make top-power-sources"; exit 1; }
 
 # Checks of the placed top
 check-top: $(TOP_BUILD)/place.def

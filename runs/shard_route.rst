@@ -152,3 +152,49 @@ by hand, and no make target runs that yet. The decks (drc, lvs), power,
 IR drop and the full sign-off were not run. ``write_timing_model`` leaves
 out exceptions with ``-through`` or ``-to``, so the views may be tighter
 than the shard. The SRAM has no layout, so its cell in the GDS is empty.
+
+Second round: lockup latches, chains in tree order, outline
+-----------------------------------------------------------
+
+Runs shard-r4 to shard-r7 repeat the flow with the scan lockup latches,
+the chains put in clock-tree order after the tree, a hold margin of 20 ps
+and a larger outline. The RTL is unchanged.
+
+In shard-r3 the chains snaked through the rows, so that neighbours on a
+chain hung on different leaf buffers at 7,281 of about 9,400 hops, and
+repair put a delay cell in front of most scan inputs. After the tree, each
+run of a chain between its fixed ends is now put in the order of the leaf
+buffers. The leaf changes along the chains fell to 974 in shard-r7 (7,553
+before the reorder), and the HB cells from 8,805 to 4,299, although hold
+is now repaired to 20 ps in place of 15. A hop between two flops on one
+leaf meets hold by only 10 to 20 ps at FF, so most hops still get one
+cell at that margin.
+
+The outline counts the synthesized cells with their growth to routing.
+shard-r4 allowed 12% and came out at 52.7%. shard-r5 allowed 38%, reading
+the growth against the cells without scan flops by mistake, and came out
+at 47.8%. shard-r6 allowed 19% (the 18% seen in shard-r4) and came out at
+51.4%, but detailed routing left three M4 spacing markers between the two
+SRAM rows. The rows stood one M4 pitch apart, and each macro's snap to the
+tracks moves it down by up to a pitch. They now stand three pitches apart,
+and shard-r7 routed clean.
+
+=========  =======  ========  =========  ========  =======  ==========  =============  ======
+run        setup    hold, FF  overflow   markers   util.    HB cells    instances [1]  die (um)
+=========  =======  ========  =========  ========  =======  ==========  =============  ======
+shard-r3   +49.6    +9.4      0          0         54.1%    8,805       42,966         113.454 x 247.050
+shard-r4   +35.2    +15.7     1 [2]      0         52.7%    4,599       39,127         114.264 x 248.670
+shard-r5   +39.2    +13.6     0          0         47.8%    4,221       38,103         119.448 x 260.280
+shard-r6   +45.2    +11.4     1 [2]      3         51.4%    3,608       38,469         115.668 x 251.910
+shard-r7   +45.2    +15.5     0          0         51.4%    4,299       39,228         115.668 x 251.910
+=========  =======  ========  =========  ========  =======  ==========  =============  ======
+
+Setup is functional at SS and hold the worst of both modes at FF, in ps,
+from the flow's extracted timing. Utilization counts cells, taps and SRAMs
+over the core. [1] cells without taps, fill and SRAMs. [2] one gcell edge
+one track over the cut capacity, with free tracks beneath.
+
+The sign-off of shard-r3 passed every check but the shard's own mutant
+draw (21 of 30 caught, 70%) and the items of the pending list; structure
+failed on the unread ``test_mode`` input, which is now allowed with its
+reason. The whole sign-off of shard-r7 is recorded in ``signoff.csv``.

@@ -70,14 +70,14 @@ set SLVT_SMALLEST_CELLS {
 }
 
 # Floorplan
-# The utilization target holds for the routed shard. From synthesis to
-# routing the standard-cell area grows by about a third (chain buffers,
-# the scan enable tree, setup repair, the clock tree and hold cells): from
-# 4,525 to 6,137 um2 in run shard-r4, which left the core at 52.7%. The
-# outline counts the synthesized cells with 38%.
+# The utilization target holds for the routed shard. From the scan swap
+# to routing the standard-cell area grows by chain buffers, the scan
+# enable tree, setup repair, the clock tree and hold cells: from 5,210 to
+# 6,137 um2 (18%) in run shard-r4, which left the core at 52.7% with a
+# growth of 12% allowed. The outline allows 19%.
 set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 52
-set PLACE_CELL_GROWTH 38
+set PLACE_CELL_GROWTH 19
 set CORE_ASPECT_RATIO 2.2
 set CORE_MARGIN 1.08
 set MACRO_HALO 2.0

@@ -116,8 +116,13 @@ set CTS_MAX_SKEW 30
 set CTS_ROUTING_LAYERS M4-M6
 
 # Timing repair after the tree (ps)
+# A hop along a scan chain between two flops on one leaf buffer meets
+# hold by only 10 to 20 ps at FF. With the shard's margin of 15 ps nearly
+# every hop of the top's segments got a delay cell, 14,800 at global
+# routing alone in run top-r2, so the top repairs hold to 8 ps. Paths
+# inside the shards keep their own margin.
 set SETUP_MARGIN 20
-set HOLD_MARGIN 15
+set HOLD_MARGIN 8
 
 # Global routing
 # With the shard's cut of 0.2, 46 gcell edges came out one or two tracks

@@ -105,8 +105,11 @@ proc build_floorplan {core_width core_height} {
     # macro, meet at the cluster's middle.
     set left_x $core_x0
     set right_x [expr {$core_x0 + $macro_width + $MACRO_CHANNEL}]
+    # The rows stand three M4 pitches apart, because each macro's snap to
+    # the tracks moves it down by up to a pitch, and at one pitch apart the
+    # edge shapes of the two rows came out too close in one outline.
     set upper_y [expr {$core_y1 - $macro_height}]
-    set lower_y [expr {$upper_y - $macro_height - 0.048}]
+    set lower_y [expr {$upper_y - $macro_height - 0.144}]
     set placement [list \
         [lindex $ways 0] $left_x $lower_y R180 \
         [lindex $ways 1] $right_x $lower_y MX \
