@@ -84,7 +84,8 @@
       "+test=ring",
       "+test=backpressure",
       "+test=resets",
-      "+test=maintenance"
+      "+test=maintenance",
+      "+test=word_flood"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2334,6 +2334,11 @@ module syn_admit_tb;
         foreach (tenants[i])
             add_limits(tenants[i], quotas[i], 8191, 0);
         add_limits(14, 0, 8191, 0);
+        add_limits(188, 0, 1, 0);
+        add_limits(700, 2, 3, 0);
+        add_limits(701, 1, 8191, 0);
+        add_limits(15, 4, 8191, 0);
+        add_limits(16, 1023, 8191, 0);
         bring_up();
         shard = random_below(SHARDS);
 
@@ -2386,8 +2391,8 @@ module syn_admit_tb;
                  reason_count[REASON_SHED]);
 
         // Tenant 14 has quota 0
-        // Each shard gets a SYN every third cycle, faster than its engines answer, so its in-flight table
-        // fills and the top sheds the rest. None of them may insert.
+        // Each shard gets a SYN every third cycle, faster than its engines answer, so its message buffers
+        // fill and the top sheds the rest. None of them may insert.
         for (int s = 0; s < SHARDS; s++) begin
             flood_tags.delete();
             for (int i = 0; i < 48; i++)
@@ -2404,6 +2409,100 @@ module syn_admit_tb;
             end
             if (flood_answered < 24)
                 report_error($sformatf("shard %0d: only %0d of the quota 0 flood answered", s, flood_answered));
+        end
+
+        // Tenants of the second tenant SRAM
+        // Tenants 188, 700 and 701 share one word address, 700 and 701 share a word, and each must keep
+        // its own count and bucket.
+        for (int s = 0; s < SHARDS; s++) begin
+            request_t first, single;
+            verdict_t v_first, v_single;
+            first = fresh_in_clean_set(700, FLAG_SYN, s);
+            expect_reason(first, REASON_INSERTED, v_first, "tenant 700, first entry");
+            expect_reason(fresh_request(188, FLAG_SYN, s), REASON_STATELESS, v, "tenant 188, its one token");
+            expect_reason(fresh_request(188, FLAG_SYN, s), REASON_TOKENS, v, "tenant 188 out of tokens");
+            expect_reason(fresh_in_clean_set(700, FLAG_SYN, s), REASON_INSERTED, v, "tenant 700, second entry");
+            expect_reason(fresh_in_clean_set(700, FLAG_SYN, s), REASON_STATELESS, v, "tenant 700 at quota");
+            expect_reason(fresh_request(700, FLAG_SYN, s), REASON_TOKENS, v, "tenant 700 out of tokens");
+            single = fresh_in_clean_set(701, FLAG_SYN, s);
+            expect_reason(single, REASON_INSERTED, v_single, "tenant 701, its one entry");
+            expect_reason(fresh_in_clean_set(701, FLAG_SYN, s), REASON_STATELESS, v, "tenant 701 at quota");
+            expect_reason(ack_for(single, ver_isn(v_single)), REASON_TABLE, v, "ACK of tenant 701");
+            expect_reason(fresh_in_clean_set(701, FLAG_SYN, s), REASON_INSERTED, v, "tenant 701 after its ACK");
+            expect_reason(ack_for(first, ver_isn(v_first)), REASON_TABLE, v, "ACK of tenant 700");
+        end
+
+        // Limits of the second tenant SRAM in traffic
+        bg_tenants = '{14};
+        start_background(60, -1);
+        wait_cycles(100);
+        void'(send_limits(1, 0, 900, 0, 4, 0));
+        void'(send_limits(1, 0, 1023, 1, 8191, 0));
+        ring_settle();
+        stop_background();
+        drain();
+        for (int s = 0; s < SHARDS; s++) begin
+            expect_reason(fresh_request(900, FLAG_SYN, s), REASON_STATELESS, v, "tenant 900 after its limits write");
+            expect_reason(fresh_in_clean_set(1023, FLAG_SYN, s), REASON_INSERTED, v,
+                          "tenant 1023 after its limits write");
+            expect_reason(fresh_in_clean_set(1023, FLAG_SYN, s), REASON_STATELESS, v, "tenant 1023 at quota");
+        end
+
+        // Decrement behind a stream of table admits
+        // Every pass of the stream writes a tenant word, so the decrement that the eviction of a tenant 15
+        // entry queues finds no free write cycle. It must take a skipped slot within 64 slots, before the
+        // SYNs of tenant 15 near the end of the stream read the count. A skipped slot makes the top shed
+        // the request behind it, which the admits allow.
+        begin
+            request_t full, syn;
+            request_t stored[$];
+            logic [31:0] isn[$];
+            int other, set, at, probe;
+            other = (shard + 1) % SHARDS;
+            full = fresh_in_clean_set(15, FLAG_SYN, other);
+            set = set_of(full);
+            flood_tags.delete();
+            for (int n = 0; n < 4; n++)
+                flood_tags.push_back(push_request((n == 0) ? full : same_set_request(full, 15, other, set),
+                                                  MODE_EXACT, 0, 1, 0, cycle + 10 * n));
+            for (int n = 0; n < 120; n++) begin
+                syn = fresh_in_clean_set(16, FLAG_SYN, other);
+                stored.push_back(syn);
+                flood_tags.push_back(push_request(syn, MODE_EXACT, 0, 1, 0, cycle + 40 + 10 * n));
+            end
+            foreach (flood_tags[i]) begin
+                wait_verdict(flood_tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("entry %0d before the stream of admits: reason %0d", i, ver_reason(v)));
+                if (i >= 4)
+                    isn.push_back(ver_isn(v));
+            end
+            wait_cycles(20);
+            flood_tags.delete();
+            at = cycle + 4;
+            foreach (stored[n]) begin
+                if (n == 8)
+                    syn = same_set_request(full, 16, other, set);
+                else if (n == 100 || n == 102 || n == 104)
+                    syn = fresh_in_clean_set(15, FLAG_SYN, other);
+                else
+                    syn = ack_for(stored[n], isn[n]);
+                flood_tags.push_back(push_request(syn, (n < 100) ? MODE_EXACT : MODE_LOOSE, n != 8, 1, 0,
+                                                  at + 2 * n));
+            end
+            probe = -1;
+            foreach (flood_tags[i]) begin
+                wait_verdict(flood_tags[i], v);
+                if (i == 8 && ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("SYN that evicts an entry of tenant 15: reason %0d", ver_reason(v)));
+                if ((i == 100 || i == 102 || i == 104) && ver_reason(v) != REASON_SHED && probe < 0) begin
+                    probe = i;
+                    if (ver_reason(v) != REASON_INSERTED)
+                        report_error($sformatf("SYN of tenant 15 late in the stream: reason %0d", ver_reason(v)));
+                end
+            end
+            if (probe < 0)
+                report_error("every SYN of tenant 15 late in the stream was shed");
         end
     endtask
 
@@ -2424,6 +2523,8 @@ module syn_admit_tb;
         add_limits(4, 0, 3, 1);
         add_limits(5, 2, 8191, 0);
         add_limits(6, 8, 8191, 0);
+        add_limits(7, 4, 8191, 0);
+        add_limits(8, 8, 8191, 0);
         bring_up();
 
         // We start in an even tick because two ticks later the cookie must be in the next slot.
@@ -2568,6 +2669,80 @@ module syn_admit_tb;
                 report_error($sformatf("after the walk, step %0d shard %0d: reason %0d, expected %0d", i / SHARDS,
                                        i % SHARDS, ver_reason(v), expected[i]));
         end
+
+        // Full sets returned by the walk
+        // Tenant 7 fills one set of each shard, and a single visit then frees four entries and queues four
+        // decrements. Every one of them must come back before the tenant can fill its quota again.
+        wait_quiet(8'hff, 200);
+        for (int s = 0; s < SHARDS; s++)
+            base[s] = tick_now(s);
+        tags.delete();
+        for (int s = 0; s < SHARDS; s++) begin
+            a[s] = fresh_in_clean_set(7, FLAG_SYN, s);
+            tags.push_back(push_request(a[s], MODE_EXACT));
+            for (int n = 0; n < 3; n++)
+                tags.push_back(push_request(same_set_request(a[s], 7, s, set_of(a[s])), MODE_EXACT));
+        end
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != REASON_INSERTED)
+                report_error($sformatf("full set, entry %0d of shard %0d: reason %0d", i % 4, i / 4, ver_reason(v)));
+        end
+        foreach (target[s])
+            target[s] = base[s] + 3;
+        wait_tick(8'hff, target, 200);
+        wait_cycles(1600);
+        wait_quiet(8'hff, 200);
+        for (int s = 0; s < SHARDS; s++)
+            model_walk(s, tick_now(s) & 255);
+        tags.delete();
+        expected.delete();
+        for (int step = 0; step < 5; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                tags.push_back(push_request(fresh_in_clean_set(7, FLAG_SYN, s), MODE_EXACT));
+                expected.push_back(step == 4 ? REASON_STATELESS : REASON_INSERTED);
+            end
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != expected[i])
+                report_error($sformatf("after the walk of full sets, step %0d shard %0d: reason %0d, expected %0d",
+                                       i / SHARDS, i % SHARDS, ver_reason(v), expected[i]));
+        end
+
+        // Entries that outlive a walk round
+        // With the expiry raised to 20 ticks, entries five ticks old must still be in the table, although
+        // the walk has visited every set since they were written.
+        begin
+            request_t aged[$];
+            logic [31:0] aged_isn[$];
+            void'(send_config(1, 0, 1, 20));
+            ring_settle();
+            wait_quiet(8'hff, 200);
+            for (int s = 0; s < SHARDS; s++)
+                target[s] = tick_now(s) + 5;
+            tags.delete();
+            for (int n = 0; n < 4; n++)
+                for (int s = 0; s < SHARDS; s++) begin
+                    aged.push_back(fresh_in_clean_set(8, FLAG_SYN, s));
+                    tags.push_back(push_request(aged[aged.size() - 1], MODE_EXACT));
+                end
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("SYN %0d of tenant 8: reason %0d", i, ver_reason(v)));
+                aged_isn.push_back(ver_isn(v));
+            end
+            wait_tick(8'hff, target, 200);
+            tags.delete();
+            foreach (aged[i])
+                tags.push_back(push_request(ack_for(aged[i], aged_isn[i]), MODE_EXACT));
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_TABLE)
+                    report_error($sformatf("shard %0d: ACK of an entry five ticks old got reason %0d", i % SHARDS,
+                                           ver_reason(v)));
+            end
+        end
     endtask
 
     // Ring commands
@@ -2667,6 +2842,7 @@ module syn_admit_tb;
     task automatic test_backpressure();
         int low_before;
         add_limits(1, 1023, 8191, 0);
+        add_limits(2, 0, 8191, 0);
         bg_tenants = '{0, 1, 1, 1};
         bring_up();
         start_background(60, -1);
@@ -2701,6 +2877,23 @@ module syn_admit_tb;
         vready_mode = 0;
         stop_background();
         drain();
+
+        // One shard behind a stalled output
+        // Bad-flags requests at the rate of one shard keep its passes back to back while verdict_ready
+        // is low, and its verdict queue then fills from empty with passes in flight. A SYN with a second
+        // pass leads each burst. Every request must get exactly one verdict.
+        for (int s = 0; s < SHARDS; s++)
+            for (int round = 0; round < 6; round++) begin
+                vready_mode = 1;
+                void'(push_request(fresh_request(2, FLAG_SYN, s), MODE_LOOSE, 1, 0));
+                for (int i = 0; i < 32; i++)
+                    void'(push_request(fresh_request(2, FLAG_RST, s), MODE_LOOSE, 1, 0, 0, cycle + 2 * i));
+                while (send_queue.size() > 0)
+                    @(posedge clk);
+                wait_cycles(20);
+                vready_mode = 0;
+                drain();
+            end
         $display("req_ready low in %0d cycles", ready_low_count);
     endtask
 
@@ -2997,6 +3190,69 @@ module syn_admit_tb;
                  reason_count[REASON_TOKENS], reason_count[REASON_IN_FLIGHT], reason_count[REASON_SHED]);
     endtask
 
+    // Flood of one tenant word
+    // Token drops of tenant 21 read its tenant word in every slot and write nothing. Such a shard must
+    // still return counts, and apply a limits write within 64 slots.
+
+    task automatic test_word_flood();
+        int shard, base, tags[$];
+        verdict_t v;
+        add_config(2, 4);
+        add_config(1, 2);
+        add_config(3, 4);
+        add_config(0, 400);
+        add_limits(21, 4, 4, 0);
+        add_limits(22, 3, 8191, 0);
+        bring_up();
+        shard = random_below(SHARDS);
+
+        // Entries of tenants 21 and 22
+        // Tenant 21 is then left with quota 0 and no tokens, and its count of four is kept.
+        wait_quiet(1 << shard, 300);
+        base = tick_now(shard);
+        tags.delete();
+        for (int n = 0; n < 7; n++)
+            tags.push_back(push_request(fresh_in_clean_set((n < 4) ? 21 : 22, FLAG_SYN, shard), MODE_EXACT,
+                                        0, 1, 0, cycle + 10 * n));
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != REASON_INSERTED)
+                report_error($sformatf("entry %0d before the flood: reason %0d", i, ver_reason(v)));
+        end
+        void'(send_limits(0, shard + 1, 21, 0, 0, 0));
+        ring_settle();
+
+        // Counts returned under the flood
+        bg_tenants = '{21};
+        bg_flight_tenant = -1;
+        start_background(100, shard);
+        while (tick_now(shard) < base + 3)
+            @(posedge clk);
+        wait_cycles(1600);
+        wait_quiet(1 << shard, 100);
+        model_walk(shard, tick_now(shard) & 255);
+        for (int n = 0; n < 4; n++) begin
+            retry_shed(22, shard, 1, v);
+            if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
+                report_error($sformatf("tenant 22 insert %0d under the flood got reason %0d", n, ver_reason(v)));
+        end
+
+        // Limits write to the flooded word
+        // Tenant 20 shares the word of tenant 21 and joins the flood once its limits write is due. Its
+        // bucket then holds five tokens, and five of its SYNs must get cookies while the flood lasts.
+        void'(send_limits(0, shard + 1, 20, 0, 5, 0));
+        ring_settle();
+        bg_tenants = '{20, 21};
+        wait_cycles(400);
+        if (syn_cookies[shard][20] != 5)
+            report_error($sformatf("tenant 20 got %0d cookies in the flood after its limits write, expected 5",
+                                   syn_cookies[shard][20]));
+        stop_background();
+        drain();
+        $display("flooded shard %0d: %0d token drops, %0d shed", shard, reason_count[REASON_TOKENS],
+                 reason_count[REASON_SHED]);
+    endtask
+
     // Run selection
 
     initial begin
@@ -3035,6 +3291,7 @@ module syn_admit_tb;
             "backpressure": test_backpressure();
             "resets":       test_reset();
             "maintenance":  test_maintenance();
+            "word_flood":   test_word_flood();
             default:        report_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
