@@ -296,8 +296,11 @@ Maintenance operations
    its group then and neither of the two passes around it addressed the same
    word, else it is cancelled and tried again. A token drop or an in-flight
    drop writes nothing, so a shard flooded with them still returns counts
-   and applies limit writes. An operation that has waited 64 slots makes the
-   ingress skip one slot. Second passes take slots ahead of first passes.
+   and applies limit writes. An operation that has waited 64 slots is no
+   longer run in free write cycles, and it makes the ingress skip one slot,
+   in which it runs as a full pass. Passes that address its word could
+   otherwise cancel every try. Second passes take slots ahead of first
+   passes.
 
 Cookie and MAC
    The cookie is the SYN's ISN: time slot bits 1:0 (31:30), secret
@@ -444,8 +447,7 @@ cases.
 Floorplan
 ---------
 
-The top is near-square, 508.7 by 514.1 um (estimate, recomputed from the
-first placement). Requests flow west to east. The head column (input
+The top is near-square, 542.3 by 555.4 um (run top-r4). Requests flow west to east. The head column (input
 register, skid buffer, keyed mixer, dispatch register and ring head node)
 therefore lies along the west edge, and the tail column (east merge, verdict
 output register and its skid buffer) along the east edge. The eight shards
@@ -469,18 +471,18 @@ ring, the clocks, the resets and the test ports enter on the south edge.
 ==================  ================  ================
 region              x (um)            y (um)
 ==================  ================  ================
-head column         2.2 to 29.4       2.2 to 511.9
-south row           29.4 to 479.6     2.2 to 236.3
-spine               29.4 to 479.6     236.3 to 277.8
-north row           29.4 to 479.6     277.8 to 511.9
-tail column         479.6 to 506.6    2.2 to 511.9
-shards 0 and 4      29.4 to 137.0     in the rows
-channel             137.0 to 143.9    in the rows
-shards 1 and 5      143.9 to 251.5    in the rows
-channel             251.5 to 257.9    in the rows
-shards 2 and 6      257.9 to 365.5    in the rows
-channel             365.5 to 372.0    in the rows
-shards 3 and 7      372.0 to 479.6    in the rows
+head column         2.2 to 29.4       2.2 to 553.2
+south row           29.4 to 513.1     2.2 to 254.1
+spine               29.4 to 513.1     254.1 to 301.3
+north row           29.4 to 513.1     301.3 to 553.2
+tail column         513.1 to 540.1    2.2 to 553.2
+shards 0 and 4      29.4 to 145.0     in the rows
+channel             145.0 to 152.1    in the rows
+shards 1 and 5      152.1 to 267.7    in the rows
+channel             267.7 to 274.8    in the rows
+shards 2 and 6      274.8 to 390.4    in the rows
+channel             390.4 to 397.4    in the rows
+shards 3 and 7      397.4 to 513.1    in the rows
 ==================  ================  ================
 
 Top level
@@ -492,12 +494,15 @@ Top level
    a margin of 2.16 um inside the die.
 
    The channels between neighbouring shards in a row are 6.48 um wide before
-   that rounding and 6.43 to 6.86 um after it, inside the 12 um that the
-   requirements allow. The row keep-out beside each shard (3.78 um) is more
+   that rounding and 7.02 um after it (run top-r4), inside the 12 um that
+   the requirements allow. The row keep-out beside each shard (3.78 um) is more
    than half a channel, so the channels hold no cells, only the wires of the
    south ports. The spine is not a channel. It is the logic and bus region of
-   the top, and its height of 41.58 um (154 rows) is derived from its buses
-   under Sizes and margins. It holds the request bus and its repeaters, the
+   the top. Its buses need 41.58 um (154 rows) by the estimate under Sizes
+   and margins, and it is 47.25 um (175 rows), because global routing at
+   that height overflowed where the shards' pins enter it. A band of
+   2.7 um along each shard's pin edge holds no cells, so that the wires
+   from the pins can turn into the spine's tracks. It holds the request bus and its repeaters, the
    four pair FIFOs and pair registers (each in front of the result pins of
    its pair), the clock muxes and the root of the clock tree, the reset
    synchronizers and the reset pipeline. The head logic may spill into the
@@ -521,16 +526,17 @@ Top level
    The shards route on M1 to M6. The top routes signals on M2 to M7 and
    crosses the shards on M7 only. M8 and M9 carry power. A third of the M7
    tracks are kept for the chip as routing blockages. The M7 power straps
-   come in pairs at a pitch of 192 tracks (12.288 um), and the 64 tracks
-   (4.096 um) halfway between two pairs are blocked over the whole outline.
-   The M7 wires and pins of the top and the M7 via stacks of the power grid
-   stay in the other 128 tracks of each period. Where the outline ends in a
+   come in pairs, nine to a shard pitch, at 213 tracks (13.632 um in run
+   top-r4), and the 71 tracks (4.544 um) halfway between two pairs are
+   blocked over the whole outline. The M7 wires and pins of the top and the
+   M7 via stacks of the power grid stay in the other 142 tracks of each
+   period. Where the outline ends in a
    part period, the stripe there is widened to keep the share at a third or
    more.
 
 Shard
-   The shard core is 105.46 by 231.93 um (1,953 sites by 859 rows) inside a
-   margin of 1.08 um, and the outline is 107.62 by 234.09 um (estimate). It
+   The shard core is 113.51 by 249.75 um (2,102 sites by 925 rows) inside a
+   margin of 1.08 um, and the outline is 115.67 by 251.91 um (run shard-r7). It
    is described here as placed in the north row (R0), with its pin edge on the
    south. The SRAMs fill the northern part against the far wall, and the logic
    that talks to the top fills a strip along the pin edge. Coordinates are
@@ -539,12 +545,12 @@ Shard
    ==============  ===========  ================  =================
    SRAM            orientation  x (um)            y (um)
    ==============  ===========  ================  =================
-   table way 0     R180         1.08 to 17.80     64.96 to 148.96
-   table way 1     MX           36.80 to 53.52    64.96 to 148.96
-   table way 2     MY           1.08 to 17.80     149.01 to 233.01
-   table way 3     R0           36.80 to 53.52    149.01 to 233.01
-   tenant SRAM 0   MX           89.82 to 106.54   64.96 to 148.96
-   tenant SRAM 1   R0           89.82 to 106.54   149.01 to 233.01
+   table way 0     R180         1.08 to 17.80     82.68 to 166.68
+   table way 1     MX           36.80 to 53.52    82.68 to 166.68
+   table way 2     MY           1.08 to 17.80     166.80 to 250.80
+   table way 3     R0           36.80 to 53.52    166.80 to 250.80
+   tenant SRAM 0   MX           97.87 to 114.59   82.68 to 166.68
+   tenant SRAM 1   R0           97.87 to 114.59   166.80 to 250.80
    ==============  ===========  ================  =================
 
    In R0 the ``fakeram_256x128`` has all its signal pins on M4 along its west
@@ -554,18 +560,19 @@ Shard
    logic. The table SRAMs stand 2 by 2 against the west wall around a
    channel of 19 um (x 17.80 to 36.80 um). The lower pair is mirrored about
    the x axis, and the four read ports meet at the middle of the channel (y
-   112.3 to 185.6 um), where the forwarding and compare logic sits. The
+   129.7 to 203.8 um), where the forwarding and compare logic sits. The
    address and write data registers sit at the two ends of the channel beside
    their pins. The tenant SRAMs stand in a column against the east wall,
-   mirrored in the same way, and face the 36.3 um region between the cluster
-   and the column (x 53.52 to 89.82 um). That region holds the decide logic,
+   mirrored in the same way, and face the 44.3 um region between the cluster
+   and the column (x 53.52 to 97.87 um). That region holds the decide logic,
    the in-flight match, the tenant logic, the aging walk and the decrement
    queue, with the tenant logic along its east side. Each SRAM is snapped down
    onto the M4 track grid after placement, by less than one track, so that
    its pins sit on tracks in all four orientations.
 
-   The strip along the pin edge reaches up to y = 63.0 um, 2 um clear of the
-   SRAMs. Ingress (the input FIFO and the credit return) sits at its west end
+   The strip along the pin edge reaches up to y = 80.7 um, 2 um clear of the
+   SRAMs. The two SRAM rows stand 0.12 um apart, three M4 pitches less the
+   snap of the upper row. Ingress (the input FIFO and the credit return) sits at its west end
    under the request pins, the cookie engines in the middle, the verdict queue
    at the east end under the result pins, and the ring node near the clock
    pins. In the MX copies the SRAM orientations compose to the same four,
@@ -646,7 +653,7 @@ Top
    The top has a mesh of horizontal M8 and vertical M9 straps, 1.6 um wide,
    with a VDD and a VSS strap of each at a pitch of 6.144 um. Vertical M7
    straps of 0.544 um, a VDD and a VSS strap 0.48 um apart at a pitch of
-   12.288 um, stand between the blocked M7 stripes. They carry the mesh down
+   13.632 um, stand between the blocked M7 stripes. They carry the mesh down
    through V7 and V6 stacks to the M6 pins of the shards and to the M5 and M6
    straps of the top in the head, spine and tail, which are laid like those
    of the shard. The mesh is fed at the bumps of the chip on M9. We assume one
@@ -742,14 +749,17 @@ Spine height
    spine is 41.58 um (154 rows), which leaves 6% for the vias of the vertical
    pin taps and for the error of the estimate. The west end needs 26 um. Read
    as a channel, 12 um of M4 and M6 would give 437 tracks, too few for the
-   request bus alone.
+   request bus alone. Global routing at 41.58 um left 109 gcell edges over
+   capacity, all at the spine's edges below the shards' request pins, so the
+   spine is 47.25 um (175 rows), with a band of 2.7 um without cells along
+   each pin edge.
 
 Top outline
    The width is the core margin (2.16 um), the head column (27.2 um), four
-   shards (4 x 107.62 um), three channels (about 6.5 um each), the tail
-   column (27.0 um) and the margin again, 508.7 um in all. The height is the
-   two margins, two shards (2 x 234.09 um) and the spine (41.58 um),
-   514.1 um. The top is 0.262 mm2. The head column holds about 2,300 um2 of
+   shards (4 x 115.67 um), three channels (7.02 um each), the tail column
+   (27.0 um) and the margin again, 542.3 um in all. The height is the two
+   margins, two shards (2 x 251.91 um) and the spine (47.25 um), 555.4 um.
+   The top is 0.301 mm2 (run top-r4). The head column holds about 2,300 um2 of
    cells (estimate) within about 100 um of the centre line of the spine, and
    the tail column holds the east merge and the verdict output. Head and tail
    are equally wide, which puts the middle channel at the centre of the die.

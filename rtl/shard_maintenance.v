@@ -4,7 +4,8 @@
 // leave free: it reads in a write cycle that no pass writes in its group and
 // writes in the next one, and is cancelled when a pass writes the group then
 // or either pass around it addressed the same word. An operation that has
-// waited 64 slots makes the ingress skip a slot.
+// waited 64 slots is no longer stolen and makes the ingress skip a slot, in
+// which it runs as a full pass.
 module shard_maintenance (
     input  wire         clk,
     input  wire         rst_n,
@@ -167,6 +168,7 @@ module shard_maintenance (
     wire        walk_done;
     wire        walk_ready;
     wire        walk_steal_start;
+    reg  [6:0]  walk_wait;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -213,6 +215,7 @@ module shard_maintenance (
     wire        op_limits_now;
     wire        tenant_done;
     wire        tenant_steal_start;
+    reg  [6:0]  tenant_wait;
 
     assign op_available = !sweeping & (limits_pending | (queue_count != 4'd0));
     assign op_limits_now = tenant_active ? op_limits : limits_pending;
@@ -251,8 +254,10 @@ module shard_maintenance (
     assign table_steal_clear = steal_clear;
     assign table_steal_address = walk_pointer;
 
-    // A cancelled read may start again at once if no pass writes the group
-    assign walk_steal_start = write_phase & !decide_may_write_table
+    // A cancelled read may start again at once if no pass writes the group.
+    // Passes on one word can cancel every read, so an operation that has
+    // waited 64 slots is left to the slot that it forces.
+    assign walk_steal_start = write_phase & !decide_may_write_table & !walk_wait[6]
                             & ((walk_reading & table_conflict & (steal_clear != 4'd0)) | (!walk_reading & walk_ready));
     assign table_steal_read = walk_steal_start;
     assign table_steal_pending = walk_reading;
@@ -291,7 +296,7 @@ module shard_maintenance (
     assign tenant_steal_data = op_tenant[0] ? {steal_updated, steal_word[63:0]}
                                                    : {steal_word[127:64], steal_updated};
 
-    assign tenant_steal_start = write_phase & !decide_may_write_tenant
+    assign tenant_steal_start = write_phase & !decide_may_write_tenant & !tenant_wait[6]
                               & ((tenant_reading & tenant_conflict) | (!tenant_reading & tenant_request));
     assign tenant_steal_read = tenant_steal_start;
     assign tenant_steal_pending = tenant_reading;
@@ -365,9 +370,6 @@ module shard_maintenance (
     end
 
     // Slots waited by a pending operation
-    reg  [6:0] walk_wait;
-    reg  [6:0] tenant_wait;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             walk_wait <= 7'd0;

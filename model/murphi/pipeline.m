@@ -839,7 +839,9 @@ ruleset has_token: boolean; isn_equal: boolean do
     end;
 
     -- Stolen maintenance read
-    if maint.kind != NO_MAINT & !started then
+    -- An operation that has waited FORCE slots is left to the slot that it
+    -- forces, since passes on its word could cancel every read.
+    if maint.kind != NO_MAINT & !started & maint.wait < FORCE then
       if maint.state = WAITING then
         if walk_blocked() then
           return_walk();
