@@ -4,7 +4,8 @@ SYN-flood admission unit: design review
 This table keeps the result of the review of the plan, one row for each fault
 with its failing case, its severity, the fix that the specification now
 carries and the run that covers it. Rows 12 to 15 are cases that the
-specification already answered.
+specification already answered. Rows 16 and 17 were found by tests of the
+first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,27 @@ specification already answered.
        synchronous there too.
      - resets (each reset alone in each cycle of a crossing, at random phase
        between the clocks), the crossing check of sign-off
+   * - 16
+     - A flood of token drops on one tenant word cancels every stolen read
+       of a tenant operation on that word. The RTL started the read again
+       at once, so the operation never became idle, never took the slot
+       that its 64-slot wait forced, and a limits write took over 200
+       cycles while the walk took the forced slots.
+     - serious
+     - An operation that has waited 64 slots is no longer stolen and runs
+       as a full pass in the slot that it forces. The pipeline model takes
+       the same rule.
+     - word_flood (counts come back and a limits write takes effect under a
+       flood of one tenant word), the pipeline model
+   * - 17
+     - The in-flight table has 16 entries, but a first pass allocates only
+       while no SYN waits for its second pass, and the other live entries
+       (two message buffers, two queued jobs, two engines, the result
+       register and one second pass) bound the occupancy at about nine.
+       Entries 11 to 15 are never used, and a full table never stalls the
+       ingress.
+     - minor
+     - None in this pass. The spare entries cost flops but no function, and
+       the mutant of entry 11's reserved flag stays a listed survivor.
+     - none (at most 9 valid entries were seen in every run and in a
+       targeted stress run)

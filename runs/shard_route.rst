@@ -187,6 +187,7 @@ shard-r4   +35.2    +15.7     1 [2]      0         52.7%    4,599       39,127  
 shard-r5   +39.2    +13.6     0          0         47.8%    4,221       38,103         119.448 x 260.280
 shard-r6   +45.2    +11.4     1 [2]      3         51.4%    3,608       38,469         115.668 x 251.910
 shard-r7   +45.2    +15.5     0          0         51.4%    4,299       39,228         115.668 x 251.910
+shard-r8   +0.6     +14.7     0          0         51.3%    4,260       38,563         115.668 x 251.910
 =========  =======  ========  =========  ========  =======  ==========  =============  ======
 
 Setup is functional at SS and hold the worst of both modes at FF, in ps,
@@ -197,4 +198,11 @@ one track over the cut capacity, with free tracks beneath.
 The sign-off of shard-r3 passed every check but the shard's own mutant
 draw (21 of 30 caught, 70%) and the items of the pending list; structure
 failed on the unread ``test_mode`` input, which is now allowed with its
-reason. The whole sign-off of shard-r7 is recorded in ``signoff.csv``.
+reason.
+
+shard-r8 is shard-r7 on the RTL with the maintenance fix (an operation that
+has waited 64 slots runs as a full pass). The flow's extracted setup slack
+fell to +0.6 ps at SS on the clock gate enable of the first ingress slot,
+from ``req_valid``, a path that sign-off read at +59.1 ps in shard-r3 and
+that sets the margin of every run. The other figures are as in shard-r7.
+Its whole sign-off is recorded in ``signoff.csv``.

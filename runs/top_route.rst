@@ -58,7 +58,15 @@ run         shard views    setup (ps)   TNS (ns)     hold, FF  overflow  markers
 top-r1      shard-r3       -114.9       -0.37        +23.1     5 [1]     0         233,455
 top-r2      shard-r4       -336.9       -23.25       +14.5     2 [1]     0         n/r
 top-r3      shard-r5       +22.6        0            +6.9      0         0         256,843
+top-r4      shard-r7       +30.2        0            +13.0     2 [1]     0         241,200
+top-r5      shard-r8       +39.6        0            +15.1     1 [1]     0         241,291
 ==========  =============  ===========  ===========  ========  ========  ========  ===========
+
+top-r4 and top-r5 take the final shard outline (115.668 by 251.910 um),
+which makes the die 542.268 by 555.390 um with channels of 7.02 um. In
+top-r5 the top holds 75,458 cells, 22,695 of them taps and 8,561 hold
+cells, and its scan chains have 3 lockup latches; the shift simulation of
+all eight chains on its netlist passed (10,593 or 10,594 flops each).
 
 Slack is from the flow's extracted timing, setup functional at SS and hold
 the worst of both modes at FF. Area is the design area with the shards as

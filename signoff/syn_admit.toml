@@ -50,10 +50,10 @@ lib = { slow = "build/syn_shard/views/syn_shard_SS.lib", typical = "build/syn_sh
 name = "fakeram_256x128"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_shard*/scan_in*"]
+hold = { scan_en = 0, "u_shard*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's segments stitched after placement"
+reason = "scan flops are swapped in and the top's segments stitched after placement, each in front of a shard's scan_in[0]; with scan_en at 0 the shards' scan inputs reach no function, so they are held too"
 
 # Request bits that the unit does not use
 # The sequence number and the PSH, URG, ECE and CWR flags are fields of

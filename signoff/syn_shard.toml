@@ -83,6 +83,14 @@ scheme = "qualified"
 from = ["u_ring_node.cmd_op*", "u_ring_node.cmd_data*"]
 reason = "the command is held until acknowledged and is loaded through a clock gate that the synchronized toggle enables"
 
+# End of scan chain 3
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.out_data*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out[3] carries the last flop of chain 3, a ring_clk flop; it is read only in shift mode, where scan_clk drives both trees"
+
 # Test controls
 [[crossing]]
 scheme = "static"
