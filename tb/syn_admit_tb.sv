@@ -211,6 +211,7 @@ module syn_admit_tb;
     int             key_active[longint unsigned];
     int             key_last_done[longint unsigned];
     stored_t        stored_by_key[longint unsigned];
+    bit             same_set_used[bit [66:0]];
     cookie_record_t done_syns[$];
     logic [415:0]   idle_junk;
 
@@ -1668,11 +1669,23 @@ module syn_admit_tb;
         return 1;
     endfunction
 
+    // A tuple found by varying the ports can come up again for the same base, because the random
+    // stream can repeat a port word. It would then meet its twin in flight, so every tuple is handed
+    // out once.
     function automatic request_t same_set_request(request_t base, int tenant, int shard, int set);
         request_t r;
-        r = stimulus::same_set_request(hash_key_m, base, tenant, shard, set);
-        if (r == base)
-            report_error("bench: no tuple found for the set");
+        bit [66:0] hash;
+        for (int i = 0; i < 100; i++) begin
+            r = stimulus::same_set_request(hash_key_m, base, tenant, shard, set);
+            if (r == base)
+                break;
+            hash = keyed_hash(hash_key_m, request_tuple(r));
+            if (!same_set_used.exists(hash)) begin
+                same_set_used[hash] = 1;
+                return r;
+            end
+        end
+        report_error("bench: no tuple found for the set");
         return r;
     endfunction
 
