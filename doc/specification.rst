@@ -19,6 +19,11 @@ This document is the plan of record. Ports and ring-visible registers are
 tabulated in the interface specification, and the review of this plan is
 kept in the design review table.
 
+The RTL is frozen from the first full pass of layout and sign-off on, at
+the maintenance fix that made an operation waiting 64 slots run as a full
+pass. A later change to the RTL needs a reason from a report, a review or
+a failing test, and that reason goes into the design review table.
+
 .. contents::
    :local:
    :depth: 1

@@ -5,8 +5,9 @@ Each row is one run of the flow that decided something. Slacks are at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and the uncertainties of the
 specification, before the clock tree (ideal clocks) for placed runs, so hold is only
 repaired in routed runs, where it is read at FF. The DRC column is the
-router's violation count; global routing of the routed runs had no
-overflow. The record of each run is in the file named in the last
+router's violation count. Global routing of the routed runs left no edge
+short of tracks; the records give the few edges (five at most) that stayed
+one track over the cut capacity. The record of each run is in the file named in the last
 column.
 
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
@@ -18,8 +19,26 @@ shard-r1   syn_shard  routed       +48.6      0          +6.2      0      14,506
 shard-r3   syn_shard  routed       +49.6      0          +9.4      0      14,755 [2]   ``shard_route.rst``
 top-p1     syn_admit  placement    -32.1      -2.56      -4.8      n/a    222,205 [3]  ``top_place.rst``
 top-p2     syn_admit  placement    +49.0      0          -4.8      n/a    230,921 [3]  ``top_place.rst``
+shard-r4   syn_shard  routed       +35.2      0          +15.7     0      14,564 [4]   ``shard_route.rst``
+shard-r5   syn_shard  routed       +39.2      0          +13.6     0      14,472 [4]   ``shard_route.rst``
+shard-r6   syn_shard  routed       +45.2      0          +11.4     3      n/r          ``shard_route.rst``
+shard-r7   syn_shard  routed       +45.2      0          +15.5     0      14,587 [4]   ``shard_route.rst``
+shard-r8   syn_shard  routed       +0.6       0          +14.7     0      14,533 [4]   ``shard_route.rst``
+top-r1     syn_admit  routed       -114.9     -0.37      +23.1     0      233,455 [5]  ``top_route.rst``
+top-r2     syn_admit  routed       -336.9     -23.25     +14.5     0      n/r          ``top_route.rst``
+top-r3     syn_admit  routed       +22.6      0          +6.9      0      256,843 [5]  ``top_route.rst``
+top-r4     syn_admit  routed       +30.2      0          +13.0     0      241,200 [5]  ``top_route.rst``
+top-r5     syn_admit  routed       +39.6      0          +15.1     0      241,291 [5]  ``top_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
 utilization of a 111.3 by 244.9 um core. [3] placed design area of the top
-with the eight shards counted as macros, core 523.3 by 526.5 um.
+with the eight shards counted as macros, core 523.3 by 526.5 um. [4] routed design
+area without fill, SRAMs included. [5] routed design area of the top with
+the shards counted as macros. Routed runs give the flow's extracted timing;
+the sign-off figures of the last runs are in ``signoff_excerpts.rst``.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, written by ``signoff run --record``; its record check compares
+later runs against it. ``flat_timing.rst`` records the flat timing run
+flat-r5 of the routed levels.

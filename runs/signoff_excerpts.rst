@@ -1,55 +1,83 @@
 Sign-off report excerpts
 ========================
 
-Lines of the sign-off command's output for the runs that the README cites.
-A run with ``--only`` or ``--early`` ends in SIGNOFF PARTIAL at best.
+Lines of the sign-off command's whole runs that the README cites, one line
+a check with the items that did not pass, and the project's own checks of
+the same layouts.
 
-Routed shard, layout groups (run shard-r3)
-------------------------------------------
+Shard, whole run (shard-r8)
+---------------------------
 
-Every item of the seven groups passed. The groups were reported as failing
-only because the pending list still held rows for them, which have since
-been removed::
+Verdict: SIGNOFF OPEN. Figures: setup +6.9 ps (worst over modes and
+corners), hold +11.1 ps, static drop 0.45%, 0 DRC violations, utilization
+51.3%, power 50.0 mW, coverage 100.0% of lines and 99.7% of branches,
+mutants 73.3% (control 75.0%)::
 
-   placement    5 items, none failing
-   grid         8 items, none failing
-   routing      7 items, none failing (router_violations 0)
-   antenna      1 item, none failing (the kit has no antenna rules)
-   slack       37 items, none failing (setup +59.1 ps func SS, hold +4.5 ps func FF, +4.2 ps shift FF)
-   clocks      14 items, none failing (clock_slew_ps 35.29, port_skew_ns 0.090)
-   electrical  14 items, none failing
+   PASS  lock         2 items
+   PASS  design       14 items
+   PASS  bench        16 items
+   PASS  coverage     3 items
+   OPEN  mutants      2 items, all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   PASS  gatesim      24 items
+   PASS  size         2 items
+   PASS  equiv        6 items
+   PASS  rtl          7 items
+   PASS  structure    7 items
+   PASS  crossings    9 items
+   N/A   frozen       0 items
+   PASS  placement    4 items
+   PASS  macros       7 items
+   PASS  grid         7 items
+   PASS  routing      6 items
+   N/A   antenna      0 items
+   PASS  power        4 items
+   PASS  ir           2 items
+   PASS  drc          3 items
+   PASS  lvs          7 items
+   PASS  corners      11 items
+   PASS  parasitics   3 items
+   PASS  slack        36 items
+   PASS  clocks       13 items
+   PASS  electrical   13 items
+   PASS  sdc          23 items
+   PASS  constrained  19 items
+   PASS  exceptions   3 items
+   N/A   rebuilt      0 items
+   N/A   levels       0 items
+   N/A   goals        0 items
+   N/A   faults       0 items
+   N/A   record       0 items
 
-Testbench at both levels, in CI on a fresh clone
-------------------------------------------------
+Project checks of the same layouts
+----------------------------------
 
-::
+``make check-targets-shard`` (shard-r8) and ``make check-targets-top``
+(top-r5)::
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 7 s
-   PASS  bench        16 of 16 items passed, 88 s
-   figures: bench_flood_per_kcycle=1000 ... bench_shard_per_kcycle=500 bench_latency_max=13 bench_mac_latency_max=37
+   target utilization: PASS 51.27% (at most 52%)
+   target port_skew_clk: PASS 14.4 ps (at most 30.0 ps)
+   target port_skew_ring_clk: PASS 2.3 ps (at most 30.0 ps)
+   target insertion_clk: PASS 259.3 ps (view 270.7 ps, within 10%)
+   target insertion_ring_clk: FAIL 144.7 ps (view 131.3 ps, within 10%)
+   target clock_slew: PASS 28.1 ps (at most 60 ps)
+   target slvt_share: PASS 0.00% (at most 25%)
 
-Mutants over all modules, testbench of commit 35cd110
------------------------------------------------------
+   target channels: PASS 7.020 um (at most 12.0 um)
+   target m7_reserved_share: PASS 33.52% (at least 33.33%)
+   target m7_stripes_clear: PASS 0 boxes (at most 0)
+   target port_skew_clk: PASS 25.4 ps (at most 30.0 ps)
+   target port_skew_ring_clk: PASS 20.3 ps (at most 30.0 ps)
+   target insertion_clk: PASS 633.9 ps (reported)
+   target insertion_ring_clk: PASS 463.7 ps (reported)
+   target clock_slew: PASS 29.0 ps (at most 60 ps)
+   target slvt_share: PASS 0.00% (at most 25%)
 
-::
+``make scan-shift-shard scan-shift-top CHECK_STAGE=final`` on the same
+netlists::
 
-   note: survivor 2 (all): rtl/shard_table.v:634: u_shard5.u_table.second inverted in 'first | second'
-   note: survivor 3 (all): rtl/shard_inflight.v:125: u_shard1.u_inflight.reserved[11] stuck at 1
-   note: survivor 98 (control): rtl/shard_maintenance.v:320: u_shard2.u_maintenance.walk_steal_start stuck at 0
-   FAIL  mutants      2 of 3 items passed, 850 s
-         fail pending/*: nothing fails under the pending row syn_admit:mutants: remove the row
+   scan: chain 3 to scan_out[3], 2350 flops traced, 2350 measured, not inverting, 7051 checked, 0 miscompares
+   scan: 4 chains shifted over 9400 edges
+   scan: chain 7 to scan_out[7], 10594 flops traced, 10594 measured, not inverting, 31783 checked, 0 miscompares
+   scan: 8 chains shifted over 42376 edges
 
-The mutant items themselves passed (28 of 30 caught); the one failing item
-was the stale pending row, removed in the next commit.
-
-Early sign-off of the placed shard, in CI
------------------------------------------
-
-::
-
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    2 of 2 items passed, 8 s
-   PASS  exceptions   3 of 3 items passed, 82 s
-   PASS  constrained  19 of 19 items passed, 83 s
-   PASS  sdc          23 of 23 items passed, 83 s
+``make flat-timing`` (run flat-r5) is summarized in ``flat_timing.rst``.
