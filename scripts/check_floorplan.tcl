@@ -48,9 +48,12 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
+# The outline is sized for the routed shard, which adds the tree, hold
+# cells and repair, so the placed shard must lie below the target by no
+# more than that growth.
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-verdict utilization [expr {abs($utilization - $CORE_UTILIZATION) <= 1.0}] \
-    [format "%.2f%% of a %s x %s um core, target %s%%" $utilization [um [$core dx]] [um [$core dy]] $CORE_UTILIZATION]
+verdict utilization [expr {$utilization <= $CORE_UTILIZATION && $utilization >= $CORE_UTILIZATION - 5.0}] \
+    [format "%.2f%% of a %s x %s um core, target %s%% once routed" $utilization [um [$core dx]] [um [$core dy]] $CORE_UTILIZATION]
 
 # Pins
 # Every pin lies on the south edge, on M3 or M5. Request pins sit west of
@@ -263,9 +266,9 @@ verdict taps [expr {[llength $taps] > 0 && [llength $far] == 0}] \
     "[llength $taps] taps, [llength $far] of [llength $cells] cells beyond $MAX_TAP_REACH um" $far
 
 # Scan chains
-# Each chain runs from scan_in[k] through SI and QN of scan flops to
-# scan_out[k]; together they hold every scan flop once, in lengths that
-# differ by one at most.
+# Each chain runs from scan_in[k] through SI and QN of scan flops, and D
+# and Q of lockup latches, to scan_out[k]; together they hold every scan
+# flop once, in lengths that differ by one at most.
 set scan_flops {}
 foreach cell $cells {
     if {[[$cell getMaster] findMTerm SI] ne "NULL"} {
@@ -311,7 +314,8 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     }
     set net [$scan_in getNet]
     set length 0
-    while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+    set latches 0
+    while {$net ne "NULL" && $length <= [dict size $scan_flops] && $latches <= $length + 1} {
         set next ""
         foreach load [buffered_loads $net] {
             if {[[$load getMTerm] getName] eq "SI" && [dict exists $scan_flops [$load getInst]]} {
@@ -319,7 +323,20 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
                 break
             }
         }
-        if {$next eq ""} break
+        if {$next eq ""} {
+            set latch ""
+            foreach load [buffered_loads $net] {
+                set inst [$load getInst]
+                if {[[$load getMTerm] getName] eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+                    set latch $inst
+                    break
+                }
+            }
+            if {$latch eq ""} break
+            incr latches
+            set net [[$latch findITerm Q] getNet]
+            continue
+        }
         if {[dict get $scan_flops $next]} {
             lappend chain_problems "[$next getName] is on two chains"
             break
