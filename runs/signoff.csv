@@ -1,4 +1,26 @@
 name,figure,value
+syn_admit,bench_cycles,5910
+syn_admit,bench_flood_end_ns,5272
+syn_admit,bench_flood_per_kcycle,1000
+syn_admit,bench_flood_start_ns,1954
+syn_admit,bench_hot_others_latency_max,38
+syn_admit,bench_latency_max,13
+syn_admit,bench_mac_latency_max,37
+syn_admit,bench_random_flood_per_kcycle,924
+syn_admit,bench_shard_per_kcycle,500
+syn_admit,cell_area_um2,7525.73
+syn_admit,core_area_um2,296447
+syn_admit,die_area_um2,301170
+syn_admit,excepted_endpoints,300
+syn_admit,exceptions,12
+syn_admit,hold_slack_ns,0.011941
+syn_admit,max_delays_ns,0.909
+syn_admit,period_ns,0.909
+syn_admit,power_mw,20.5479
+syn_admit,setup_slack_ns,0.049813
+syn_admit,synth_cells,31497
+syn_admit,timed_endpoints,55713
+syn_admit,wire_length_um,619800
 syn_shard,bench_cycles,5910
 syn_shard,bench_flood_end_ns,5272
 syn_shard,bench_flood_per_kcycle,1000

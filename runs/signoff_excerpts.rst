@@ -48,6 +48,56 @@ mutants 73.3% (control 75.0%)::
    N/A   faults       0 items
    N/A   record       0 items
 
+Top, whole run (top-r5 on shard-r8)
+-----------------------------------
+
+The top's verdict is FAIL on one stale pending row: its gatesim items all
+passed (24 of 24), but the row for gatesim was still in the pending list
+when that check was judged, and has been removed since. Its levels check
+read "no run of its own has judged this GDS"; run again alone (``--only
+levels``) after both runs had ended, it reads the shard's report as OPEN.
+The cause of the first reading was not found.
+
+Verdict: SIGNOFF FAIL. Figures: setup +49.8 ps (worst over modes and
+corners), hold +11.9 ps, static drop 0.64%, 0 DRC violations, utilization
+81.4%, power 20.5 mW, coverage 100.0% of lines and 99.8% of branches,
+mutants 93.3% (control 100.0%)::
+
+   PASS  lock         2 items
+   PASS  design       14 items
+   PASS  bench        17 items
+   PASS  coverage     3 items
+   PASS  mutants      2 items
+   FAIL  gatesim      25 items, pending/*: nothing fails under the pending row syn_admit:gatesim: remove the row
+   PASS  size         2 items
+   PASS  equiv        6 items
+   PASS  rtl          7 items
+   PASS  structure    7 items
+   PASS  crossings    8 items
+   N/A   frozen       0 items
+   PASS  placement    4 items
+   PASS  macros       7 items
+   PASS  grid         7 items
+   PASS  routing      6 items
+   N/A   antenna      0 items
+   PASS  power        4 items
+   PASS  ir           2 items
+   PASS  drc          3 items
+   PASS  lvs          7 items
+   PASS  corners      11 items
+   PASS  parasitics   3 items
+   PASS  slack        39 items
+   PASS  clocks       13 items
+   PASS  electrical   13 items
+   PASS  sdc          24 items
+   PASS  constrained  19 items
+   PASS  exceptions   3 items
+   N/A   rebuilt      0 items
+   OPEN  levels       1 items, syn_shard: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        4 items
+   N/A   faults       0 items
+   N/A   record       0 items
+
 Project checks of the same layouts
 ----------------------------------
 
