@@ -1964,6 +1964,35 @@ module syn_admit_tb;
                 report_error($sformatf("bench: shard %0d is at tick %0d, wanted %0d", s, tick_now(s), target[s]));
     endtask
 
+    // Verdicts of queued requests against their expected reasons, step by step over the shards
+    task automatic check_reasons(int tags[$], int expected[$], string stage);
+        verdict_t v;
+        foreach (tags[i]) begin
+            wait_verdict(tags[i], v);
+            if (ver_reason(v) != expected[i])
+                report_error($sformatf("%s, step %0d shard %0d: reason %0d, expected %0d", stage, i / SHARDS,
+                                       i % SHARDS, ver_reason(v), expected[i]));
+        end
+    endtask
+
+    // SYNs of one tenant in clean sets of every shard, up to one past its quota
+    task automatic push_quota_fill(int tenant, int quota, ref int tags[$], ref int expected[$]);
+        for (int step = 0; step <= quota; step++)
+            for (int s = 0; s < SHARDS; s++) begin
+                tags.push_back(push_request(fresh_in_clean_set(tenant, FLAG_SYN, s), MODE_EXACT));
+                expected.push_back(step == quota ? REASON_STATELESS : REASON_INSERTED);
+            end
+    endtask
+
+    // The walk's visits once every tick has passed its target, applied to the model
+    task automatic settle_walk(int target[SHARDS], int cycles);
+        wait_tick(8'hff, target, 200);
+        wait_cycles(cycles);
+        wait_quiet(8'hff, 200);
+        for (int s = 0; s < SHARDS; s++)
+            model_walk(s, tick_now(s) & 255);
+    endtask
+
     // Evenly spread SYN flood
 
     task automatic test_workload();
@@ -2613,12 +2642,7 @@ module syn_admit_tb;
                     end
                 endcase
             end
-        foreach (tags[i]) begin
-            wait_verdict(tags[i], v);
-            if (ver_reason(v) != expected[i])
-                report_error($sformatf("two ticks later, step %0d shard %0d: reason %0d, expected %0d", i / SHARDS,
-                                       i % SHARDS, ver_reason(v), expected[i]));
-        end
+        check_reasons(tags, expected, "two ticks later");
 
         // Just past the expiry age
         foreach (target[s])
@@ -2654,34 +2678,13 @@ module syn_admit_tb;
         // Counts returned by the walk
         foreach (target[s])
             target[s] = base[s] + 6;
-        wait_tick(8'hff, target, 200);
-        wait_cycles(900);
-        wait_quiet(8'hff, 200);
-        for (int s = 0; s < SHARDS; s++)
-            model_walk(s, tick_now(s) & 255);
+        settle_walk(target, 900);
         tags.delete();
         expected.delete();
-        for (int step = 0; step < 3; step++)
-            for (int s = 0; s < SHARDS; s++) begin
-                tags.push_back(push_request(fresh_in_clean_set(5, FLAG_SYN, s), MODE_EXACT));
-                expected.push_back(step == 2 ? REASON_STATELESS : REASON_INSERTED);
-            end
-        for (int step = 0; step < 3; step++)
-            for (int s = 0; s < SHARDS; s++) begin
-                tags.push_back(push_request(fresh_in_clean_set(1, FLAG_SYN, s), MODE_EXACT));
-                expected.push_back(step == 2 ? REASON_STATELESS : REASON_INSERTED);
-            end
-        for (int step = 0; step < 9; step++)
-            for (int s = 0; s < SHARDS; s++) begin
-                tags.push_back(push_request(fresh_in_clean_set(6, FLAG_SYN, s), MODE_EXACT));
-                expected.push_back(step == 8 ? REASON_STATELESS : REASON_INSERTED);
-            end
-        foreach (tags[i]) begin
-            wait_verdict(tags[i], v);
-            if (ver_reason(v) != expected[i])
-                report_error($sformatf("after the walk, step %0d shard %0d: reason %0d, expected %0d", i / SHARDS,
-                                       i % SHARDS, ver_reason(v), expected[i]));
-        end
+        push_quota_fill(5, 2, tags, expected);
+        push_quota_fill(1, 2, tags, expected);
+        push_quota_fill(6, 8, tags, expected);
+        check_reasons(tags, expected, "after the walk");
 
         // Full sets returned by the walk
         // Tenant 7 fills one set of each shard, and a single visit then frees four entries and queues four
@@ -2703,24 +2706,11 @@ module syn_admit_tb;
         end
         foreach (target[s])
             target[s] = base[s] + 3;
-        wait_tick(8'hff, target, 200);
-        wait_cycles(1600);
-        wait_quiet(8'hff, 200);
-        for (int s = 0; s < SHARDS; s++)
-            model_walk(s, tick_now(s) & 255);
+        settle_walk(target, 1600);
         tags.delete();
         expected.delete();
-        for (int step = 0; step < 5; step++)
-            for (int s = 0; s < SHARDS; s++) begin
-                tags.push_back(push_request(fresh_in_clean_set(7, FLAG_SYN, s), MODE_EXACT));
-                expected.push_back(step == 4 ? REASON_STATELESS : REASON_INSERTED);
-            end
-        foreach (tags[i]) begin
-            wait_verdict(tags[i], v);
-            if (ver_reason(v) != expected[i])
-                report_error($sformatf("after the walk of full sets, step %0d shard %0d: reason %0d, expected %0d",
-                                       i / SHARDS, i % SHARDS, ver_reason(v), expected[i]));
-        end
+        push_quota_fill(7, 4, tags, expected);
+        check_reasons(tags, expected, "after the walk of full sets");
 
         // Entries that outlive a walk round
         // With the expiry raised to 20 ticks, entries five ticks old must still be in the table, although
@@ -3154,21 +3144,47 @@ module syn_admit_tb;
         report_error("every try was shed");
     endtask
 
-    task automatic test_maintenance();
-        int shard, base, id;
-        verdict_t v;
+    // Timers of the saturation tests, before their limits
+    task automatic add_saturation_config();
         add_config(2, 4);
         add_config(1, 2);
         add_config(3, 4);
         add_config(0, 400);
+    endtask
+
+    // A shard drawn at random once the unit is up, quiet, with its tick at that moment
+    task automatic quiet_random_shard(output int shard, output int base);
+        shard = random_below(SHARDS);
+        wait_quiet(1 << shard, 300);
+        base = tick_now(shard);
+    endtask
+
+    // Tenant 22's three entries, written at tick base, expire and its quota comes back once the walk has
+    // passed: three inserts and then a stateless SYN, each tried again while shed
+    task automatic counts_returned(int shard, int base, string stage);
+        verdict_t v;
+        while (tick_now(shard) < base + 3)
+            @(posedge clk);
+        wait_cycles(1600);
+        wait_quiet(1 << shard, 100);
+        model_walk(shard, tick_now(shard) & 255);
+        for (int n = 0; n < 4; n++) begin
+            retry_shed(22, shard, 1, v);
+            if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
+                report_error($sformatf("tenant 22 insert %0d %s got reason %0d", n, stage, ver_reason(v)));
+        end
+    endtask
+
+    task automatic test_maintenance();
+        int shard, base, id;
+        verdict_t v;
+        add_saturation_config();
         add_limits(22, 3, 8191, 0);
         add_limits(24, 0, 8191, 0);
         bring_up();
-        shard = random_below(SHARDS);
 
         // tenant 22 fills its quota
-        wait_quiet(1 << shard, 300);
-        base = tick_now(shard);
+        quiet_random_shard(shard, base);
         for (int n = 0; n < 3; n++)
             expect_reason(fresh_in_clean_set(22, FLAG_SYN, shard), REASON_INSERTED, v, "entry of tenant 22");
         expect_reason(fresh_in_clean_set(22, FLAG_SYN, shard), REASON_STATELESS, v, "tenant 22 at quota");
@@ -3187,16 +3203,7 @@ module syn_admit_tb;
             report_error($sformatf("tenant 23 after its limits write got reason %0d", ver_reason(v)));
 
         // Counts returned under saturation
-        while (tick_now(shard) < base + 3)
-            @(posedge clk);
-        wait_cycles(1600);
-        wait_quiet(1 << shard, 100);
-        model_walk(shard, tick_now(shard) & 255);
-        for (int n = 0; n < 4; n++) begin
-            retry_shed(22, shard, 1, v);
-            if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
-                report_error($sformatf("tenant 22 insert %0d under saturation got reason %0d", n, ver_reason(v)));
-        end
+        counts_returned(shard, base, "under saturation");
         stop_background();
         drain();
         $display("saturated shard %0d: %0d token drops, %0d in-flight drops, %0d shed", shard,
@@ -3210,19 +3217,14 @@ module syn_admit_tb;
     task automatic test_word_flood();
         int shard, base, tags[$];
         verdict_t v;
-        add_config(2, 4);
-        add_config(1, 2);
-        add_config(3, 4);
-        add_config(0, 400);
+        add_saturation_config();
         add_limits(21, 4, 4, 0);
         add_limits(22, 3, 8191, 0);
         bring_up();
-        shard = random_below(SHARDS);
 
         // Entries of tenants 21 and 22
         // Tenant 21 is then left with quota 0 and no tokens, and its count of four is kept.
-        wait_quiet(1 << shard, 300);
-        base = tick_now(shard);
+        quiet_random_shard(shard, base);
         tags.delete();
         for (int n = 0; n < 7; n++)
             tags.push_back(push_request(fresh_in_clean_set((n < 4) ? 21 : 22, FLAG_SYN, shard), MODE_EXACT,
@@ -3239,16 +3241,7 @@ module syn_admit_tb;
         bg_tenants = '{21};
         bg_flight_tenant = -1;
         start_background(100, shard);
-        while (tick_now(shard) < base + 3)
-            @(posedge clk);
-        wait_cycles(1600);
-        wait_quiet(1 << shard, 100);
-        model_walk(shard, tick_now(shard) & 255);
-        for (int n = 0; n < 4; n++) begin
-            retry_shed(22, shard, 1, v);
-            if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
-                report_error($sformatf("tenant 22 insert %0d under the flood got reason %0d", n, ver_reason(v)));
-        end
+        counts_returned(shard, base, "under the flood");
 
         // Limits write to the flooded word
         // Tenant 20 shares the word of tenant 21 and joins the flood once its limits write is due. Its
