@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 17,000 instances outside the shards; ceiling twice that
+# planned size: 17,000 instances outside the shards by the first estimate;
+# with the keyed mixer, synthesis gives about 31,500; ceiling 34,000
 cells = 34000
 
 [limits]
@@ -77,3 +78,9 @@ max = 14
 [[goal]]
 figure = "bench_mac_latency_max"
 max = 46
+
+# outline: eight shard outlines in two rows of four about the spine, with
+# channels of at most 12 um (542.268 x 555.390 um); the kit-update ECO keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 301180

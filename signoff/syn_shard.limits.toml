@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 26,000 instances; ceiling twice that
+# planned size: 26,000 instances by the first estimate; with two cookie
+# engines, which the flood rate needs, synthesis gives about 30,000;
+# ceiling 52,000
 cells = 52000
 
 [limits]
@@ -36,3 +38,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 52% utilization, from the first full pass (115.668 x 251.910 um);
+# the kit-update ECO keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 29140
