@@ -69,9 +69,11 @@ module shard_ingress (
             wire entry_clk;
             reg  [WIDTH-1:0] data;
 
+            // The free slot under the write pointer loads every cycle, so
+            // the gate's enable comes from registers and not from req_valid.
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push && write_pointer == i),
+                .enable      (!full && write_pointer == i),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -97,7 +99,9 @@ module shard_ingress (
 
     assign next_pointer = read_pointer + 2'd1;
     assign next_key = entries[next_pointer*WIDTH + 378 +: 64];
-    assign key_load = pop ? ((count >= 3'd2) | push) : (push & !head_valid);
+    // An empty FIFO's key register loads every cycle, as nothing reads it
+    // until head_valid rises.
+    assign key_load = pop | !head_valid;
 
     clock_gate u_key_gate (
         .clk         (clk),
