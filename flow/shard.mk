@@ -174,11 +174,20 @@ check-shard: $(SHARD_BUILD)/place.def
 	@grep check_floorplan $(SHARD_LOGS)/check_floorplan.log
 	python3 scripts/slvt_share.py $(SHARD_BUILD)/synth.v $(SHARD_BUILD)/place.def
 
-# Picture of the placed shard, drawn by OpenROAD from the DEF
-picture-shard: $(SHARD_BUILD)/place.def
-	@mkdir -p $(SHARD_BUILD)/reports
-	PICTURE_DEF=$(SHARD_BUILD)/place.def PICTURE_PNG=$(SHARD_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit scripts/def_picture.tcl > $(SHARD_LOGS)/picture.log 2>&1
+# Picture of the routed shard for the README, cells coloured by unit
+# It reads what the flow left and never starts it, and writes its log
+# outside the build folder, which may be a saved run.
+PICTURE_OUT := build/pictures
+PICTURE_LEFS = $(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl SC_LEF ADDITIONAL_LEFS)
+
+picture-shard:
+	@test -f $(SHARD_BUILD)/final.def || { echo "picture-shard: no $(SHARD_BUILD)/final.def"; exit 1; }
+	@mkdir -p $(PICTURE_OUT)
+	PICTURE_DEF=$(SHARD_BUILD)/final.def PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_SIZE=1000 \
+	PICTURE_TITLE=$(notdir $(SHARD_BUILD))/final.def PICTURE_PNG=doc/images/shard_routed.png \
+		klayout -zz -r scripts/layout_picture.py > $(PICTURE_OUT)/shard.log 2>&1 \
+		|| { tail -20 $(PICTURE_OUT)/shard.log; exit 1; }
+	@head -2 $(PICTURE_OUT)/shard.log
 
 # The check must fail cleanly on a floorplan that breaks its rules
 check-floorplan-case:

@@ -21,7 +21,7 @@ TOP_MODE_SDC := $(TOP_FUNC_SDC) constraints/syn_admit.shift.sdc
 include tools/top.mk
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-gds top-power-sources \
-	check-power-sources check-top check-top-case ci-top
+	check-power-sources check-top check-top-case ci-top picture-top
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -139,6 +139,20 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.md5
 	MERGE_BLOCKS=syn_shard MERGE_CELL_GDS="$(SHARD_CELL_GDS) $(TOP_SHARD_GDS)" MERGE_LAYER_MAP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		klayout -zz -r flow/shard/merge_gds.py > $(TOP_LOGS)/gds.log 2>&1 \
 		|| { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+
+# Picture of the routed top for the README, cells coloured by unit
+# Each shard is drawn with the SRAMs and cells of the routed shard in
+# SHARD_BUILD, which must be the shard that the top was built with.
+picture-top:
+	@for file in $(TOP_BUILD)/final.def $(SHARD_BUILD)/final.def $(SHARD_VIEWS_DIR)/syn_shard.lef; do \
+		test -f $$file || { echo "picture-top: no $$file"; exit 1; }; done
+	@mkdir -p $(PICTURE_OUT)
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_INNER_DEF=$(SHARD_BUILD)/final.def PICTURE_BLOCKS=syn_shard \
+	PICTURE_LEFS="$(PICTURE_LEFS) $(SHARD_VIEWS_DIR)/syn_shard.lef" PICTURE_SIZE=1100 \
+	PICTURE_TITLE=$(notdir $(TOP_BUILD))/final.def PICTURE_PNG=doc/images/top_routed.png \
+		klayout -zz -r scripts/layout_picture.py > $(PICTURE_OUT)/top.log 2>&1 \
+		|| { tail -20 $(PICTURE_OUT)/top.log; exit 1; }
+	@head -2 $(PICTURE_OUT)/top.log
 
 # Feed points for the drop analysis
 # The sign-off configuration includes the points under the bumps, which
