@@ -10,6 +10,7 @@ include flow/shard.mk
 include flow/top.mk
 include flow/targets.mk
 include flow/flat.mk
+include flow/eco.mk
 include tools/sim.mk
 
 .PHONY: ci model model-tests bench-shard bench-top mutants-top ci-shard ci-top signoff

@@ -1,0 +1,162 @@
+# Kit update by ECO: banned cells, router RC and extraction rules
+
+ECO_BUILD := build/eco
+ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+ifndef ROUTER
+include tools/flow.mk
+endif
+
+# Wire capacitance per unit length, raised by the kit update
+ECO_CAP_SCALE := M1=1.10 M2=1.10 M3=1.10 M4=1.10 M5=1.06 M6=1.06 M7=1.06
+
+.PHONY: eco eco-checks eco-banned-cells banned-cells-case check-banned-cells check-banned-cells-case \
+	eco-router-rc eco-router-rc-check eco-rcx-rules eco-rcx-check eco-rcx-check-top eco-rcx-check-case
+
+eco: eco-banned-cells eco-router-rc eco-rcx-rules
+
+eco-checks: banned-cells-case check-banned-cells-case eco-router-rc-check eco-rcx-check eco-rcx-check-case
+
+# Banned cells
+# Every flavour is read at SS, whose cells are those of the other corners.
+ECO_LIBERTY = $(sort $(foreach flavour,RVT LVT SLVT,$(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*.lib*)))
+ECO_LEFS = $(sort $(wildcard $(foreach flavour,R L SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef)) \
+	$(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_DF*.lef))
+ECO_BANNED := $(ECO_BUILD)/banned_cells.tcl $(ECO_BUILD)/banned_cells.txt $(ECO_BUILD)/banned_cells_diff.txt
+
+eco-banned-cells: $(ECO_BANNED)
+
+$(ECO_BANNED) &: flow/eco/banned_cells.py flow/settings/shard.tcl $(ECO_LIBERTY) $(ECO_LEFS)
+	@mkdir -p $(ECO_BUILD)
+	python3 flow/eco/banned_cells.py --liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) \
+		--tcl $(ECO_BUILD)/banned_cells.tcl --list $(ECO_BUILD)/banned_cells.txt --report $(ECO_BUILD)/banned_cells_diff.txt \
+		--today-slvt "$$(tclsh scripts/settings_value.tcl flow/settings/shard.tcl SLVT_SMALLEST_CELLS)" \
+		--today-dont-use "$$(tclsh scripts/settings_value.tcl flow/settings/shard.tcl DONT_USE_CELLS)"
+
+# The query must stop, and leave no list, on a Liberty without SLVT cells
+# and on a file that is not there
+ECO_CASE := $(ECO_BUILD)/case
+
+define banned_cells_case
+	@mkdir -p $(ECO_CASE)
+	@rm -f $(ECO_CASE)/banned_cells.tcl $(ECO_CASE)/banned_cells.txt
+	@if python3 flow/eco/banned_cells.py --liberty $(2) --lef $(ECO_LEFS) --tcl $(ECO_CASE)/banned_cells.tcl \
+		--list $(ECO_CASE)/banned_cells.txt > $(ECO_CASE)/banned_cells_$(1).log 2>&1; then \
+		echo "banned-cells-case: $(1) passed"; exit 1; fi
+	@grep -q "^banned_cells: ERROR $(3)" $(ECO_CASE)/banned_cells_$(1).log \
+		|| { echo "banned-cells-case: $(1) failed for another reason, see $(ECO_CASE)/banned_cells_$(1).log"; exit 1; }
+	@if ls $(ECO_CASE)/banned_cells.tcl $(ECO_CASE)/banned_cells.txt 2>/dev/null; then \
+		echo "banned-cells-case: $(1) left a list behind"; exit 1; fi
+	@echo "banned-cells-case: $(1) fails, $$(cat $(ECO_CASE)/banned_cells_$(1).log)"
+endef
+
+banned-cells-case:
+	$(call banned_cells_case,no_slvt,tests/cases/eco_no_slvt.lib,the Liberty files hold no SLVT cell)
+	$(call banned_cells_case,absent,$(ECO_CASE)/absent.lib,$(ECO_CASE)/absent.lib does not exist)
+
+# No banned instance in the ECO's layouts
+ECO_CHECK_LAYOUTS ?= $(SHARD_BUILD)/final.def $(TOP_BUILD)/final.def
+
+check-banned-cells: $(ECO_BUILD)/banned_cells.txt
+	python3 scripts/check_banned_cells.py $< $(ECO_CHECK_LAYOUTS)
+
+# The check must name exactly the two banned instances of the case
+check-banned-cells-case: $(ECO_BUILD)/banned_cells.txt
+	@mkdir -p $(ECO_CASE)
+	@if python3 scripts/check_banned_cells.py $< tests/cases/eco_banned_instances.def > $(ECO_CASE)/check_banned.log 2>&1; then \
+		echo "check-banned-cells-case: tests/cases/eco_banned_instances.def passed"; exit 1; fi
+	@grep -q "FAIL tests/cases/eco_banned_instances.def: 2 of 4 instances are banned" $(ECO_CASE)/check_banned.log \
+		&& grep -q "u_wide (AOI332xp33_ASAP7_75t_L)" $(ECO_CASE)/check_banned.log \
+		&& grep -q "u_small (INVxp33_ASAP7_75t_SL)" $(ECO_CASE)/check_banned.log \
+		|| { cat $(ECO_CASE)/check_banned.log; echo "check-banned-cells-case: wrong instances named"; exit 1; }
+	@cat $(ECO_CASE)/check_banned.log
+
+# Runs a check into a report: $(1) report, $(2) command. The report is
+# printed, and the check's own status is kept.
+define eco_report
+	@$(2) > $(1) 2>&1; status=$$?; cat $(1); exit $$status
+endef
+
+# Router RC
+# Built from the installed platform at every change of it, never committed
+eco-router-rc: $(ECO_BUILD)/setRC.tcl
+
+$(ECO_BUILD)/setRC.tcl: flow/eco/scale_router_rc.py $(ECO_PLATFORM)/setRC.tcl flow/eco.mk
+	@mkdir -p $(@D)
+	python3 flow/eco/scale_router_rc.py $(ECO_PLATFORM)/setRC.tcl $@ --scale $(ECO_CAP_SCALE)
+
+eco-router-rc-check: $(ECO_BUILD)/setRC.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	LAYER_RC_OLD=$(ECO_PLATFORM)/setRC.tcl LAYER_RC_OLD_REPORT=$(ECO_BUILD)/layer_rc_platform.txt \
+	LAYER_RC_NEW=$< LAYER_RC_NEW_REPORT=$(ECO_BUILD)/layer_rc_eco.txt \
+		$(ROUTER) scripts/report_layer_rc.tcl > $(ECO_BUILD)/logs/layer_rc.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/logs/layer_rc.log; exit 1; }
+	$(call eco_report,$(ECO_BUILD)/router_rc_check.txt,python3 scripts/check_rc_scaling.py router $(ECO_PLATFORM)/setRC.tcl $< \
+		--scale $(ECO_CAP_SCALE) --reports $(ECO_BUILD)/layer_rc_platform.txt $(ECO_BUILD)/layer_rc_eco.txt)
+
+# Extraction rules
+eco-rcx-rules: $(ECO_BUILD)/rcx_patterns.rules
+
+$(ECO_BUILD)/rcx_patterns.rules: flow/eco/scale_rcx_rules.py $(ECO_PLATFORM)/rcx_patterns.rules flow/eco.mk
+	@mkdir -p $(@D)
+	python3 flow/eco/scale_rcx_rules.py $(ECO_PLATFORM)/rcx_patterns.rules $@ --scale $(ECO_CAP_SCALE)
+
+# Extraction of a routed layout: $(1) database or DEF, $(2) rules, $(3) SPEF
+define eco_extract
+	@mkdir -p $(ECO_BUILD)/rcx $(ECO_BUILD)/logs
+	EXTRACT_LAYOUT=$(1) EXTRACT_RULES=$(2) EXTRACT_SPEF=$(3) \
+		$(ECO_EXTRACTOR) scripts/extract_spef.tcl > $(ECO_BUILD)/logs/$(notdir $(3)).log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/logs/$(notdir $(3)).log; exit 1; }
+	@test -s $(3) || { echo "no SPEF written to $(3)"; exit 1; }
+endef
+
+# The routed layouts and the signal layers that must have nets to compare.
+# The shard routes up to M6, so M7 is compared on the top. M1 carries pins
+# only, and is left to the comparison of the rules' tables. OpenROAD, which
+# can't read the router's database, takes the DEF instead:
+# ECO_EXTRACTOR="openroad -threads 2 -no_splash -exit" ECO_RCX_FORMAT=def
+ECO_EXTRACTOR ?= $(ROUTER)
+ECO_RCX_FORMAT ?= odb
+ECO_RCX_SHARD ?= $(SHARD_BUILD)/final
+ECO_RCX_TOP ?= $(TOP_BUILD)/final
+ECO_RCX_SHARD_LAYERS := M2 M3 M4 M5 M6
+ECO_RCX_TOP_LAYERS := M2 M3 M4 M5 M6 M7
+
+# Compares the nets of one level: $(1) name, $(2) layout stem, $(3) rules, $(4) layers
+define eco_rcx_nets
+	$(call eco_extract,$(2).$(ECO_RCX_FORMAT),$(ECO_PLATFORM)/rcx_patterns.rules,$(ECO_BUILD)/rcx/$(1)_platform.spef)
+	$(call eco_extract,$(2).$(ECO_RCX_FORMAT),$(3),$(ECO_BUILD)/rcx/$(1)_eco.spef)
+	$(call eco_report,$(ECO_BUILD)/rcx_$(1)_check.txt,python3 scripts/check_rc_scaling.py nets \
+		$(ECO_BUILD)/rcx/$(1)_platform.spef $(ECO_BUILD)/rcx/$(1)_eco.spef \
+		--scale $(ECO_CAP_SCALE) --def $(2).def --layers $(4))
+endef
+
+eco-rcx-check: $(ECO_BUILD)/rcx_patterns.rules
+	$(call eco_report,$(ECO_BUILD)/rcx_rules_check.txt,python3 scripts/check_rc_scaling.py rules \
+		$(ECO_PLATFORM)/rcx_patterns.rules $< --scale $(ECO_CAP_SCALE))
+	$(call eco_rcx_nets,shard,$(ECO_RCX_SHARD),$<,$(ECO_RCX_SHARD_LAYERS))
+
+eco-rcx-check-top: $(ECO_BUILD)/rcx_patterns.rules
+	$(call eco_rcx_nets,top,$(ECO_RCX_TOP),$<,$(ECO_RCX_TOP_LAYERS))
+
+# An unscaled copy of the rules must fail both the table comparison and
+# the comparison of the shard's nets on every layer
+eco-rcx-check-case:
+	@mkdir -p $(ECO_CASE)
+	cp $(ECO_PLATFORM)/rcx_patterns.rules $(ECO_CASE)/unscaled.rules
+	@if python3 scripts/check_rc_scaling.py rules $(ECO_PLATFORM)/rcx_patterns.rules $(ECO_CASE)/unscaled.rules \
+		--scale $(ECO_CAP_SCALE) > $(ECO_CASE)/rcx_rules.log 2>&1; then \
+		echo "eco-rcx-check-case: the unscaled rules passed the table comparison"; exit 1; fi
+	@grep -q "^check_rcx_rules: FAIL .* faults$$" $(ECO_CASE)/rcx_rules.log \
+		|| { echo "eco-rcx-check-case: the table comparison crashed, see $(ECO_CASE)/rcx_rules.log"; exit 1; }
+	@tail -1 $(ECO_CASE)/rcx_rules.log
+	$(call eco_extract,$(ECO_RCX_SHARD).$(ECO_RCX_FORMAT),$(ECO_CASE)/unscaled.rules,$(ECO_CASE)/shard_unscaled.spef)
+	$(call eco_extract,$(ECO_RCX_SHARD).$(ECO_RCX_FORMAT),$(ECO_PLATFORM)/rcx_patterns.rules,$(ECO_BUILD)/rcx/shard_platform.spef)
+	@if python3 scripts/check_rc_scaling.py nets $(ECO_BUILD)/rcx/shard_platform.spef $(ECO_CASE)/shard_unscaled.spef \
+		--scale $(ECO_CAP_SCALE) --def $(ECO_RCX_SHARD).def --layers $(ECO_RCX_SHARD_LAYERS) > $(ECO_CASE)/rcx_nets.log 2>&1; then \
+		echo "eco-rcx-check-case: the unscaled rules passed the comparison of nets"; exit 1; fi
+	@for layer in $(ECO_RCX_SHARD_LAYERS); do \
+		grep -q "^check_rcx_nets: FAIL $$layer: median ratio" $(ECO_CASE)/rcx_nets.log \
+			|| { echo "eco-rcx-check-case: $$layer was not caught, see $(ECO_CASE)/rcx_nets.log"; exit 1; }; \
+	done
+	@grep "FAIL M.: median" $(ECO_CASE)/rcx_nets.log
