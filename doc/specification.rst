@@ -621,20 +621,48 @@ column (238 um) and to the clock pins of the corner shards (192 um) are of
 similar length.
 
 Each shard builds one tree from its ``clk`` pin at the middle of its pin edge.
-The SRAM clock pins are leaves of the register tree, not of a separate macro
-tree, and each SRAM is clocked together with the registers beside its pins. A
-macro tree would clock the SRAMs early and widen the hold deficit at their
-inputs. The timing view of the shard gives its insertion delay (about 200 ps,
-estimate). The top-level tree takes each shard ``clk`` pin as a sink that is
-that much early. The registers of the top are then clocked level with those
-of the shards, and the port budgets between the levels hold on both sides.
+The SRAM clock pins are taken off the clock while the tree is built and then
+hang on the register tree, each behind a buffer of its own beside its pin.
+The net they hang on is chosen by timing, so that each SRAM is clocked 60 ps
+before the mean arrival at the registers at SS (about 35 ps at FF). The
+upper three SRAMs have their clock pins at the north wall, more than 90 um
+from any net of the register tree, and they are fed from its root through a
+branch with a buffer every 60 um. The early clock is on purpose. It gives
+the read path the time that the compare logic needs, and it covers most of
+the hold that the SRAM inputs ask for (see "Hold buffers at the SRAM
+inputs"), while the paths into the SRAMs keep more than 300 ps of setup.
+
+==============================================  ===================  ===================
+path, slack                                     SRAMs 18 to 52 ps    SRAMs 56 to 66 ps
+                                                late (shard-r8)      early (shard-r9)
+==============================================  ===================  ===================
+SRAM read to the compare register, SS setup     +29.6 ps             +110.5 ps
+registers to the SRAM inputs, SS setup          +324.1 ps            +313.0 ps
+registers to the SRAM inputs, FF hold           +21.9 ps             +29.7 ps
+hold cells in front of SRAM inputs              543                  9
+SRAM outputs to registers, FF hold              +186.1 ps            +140.7 ps
+==============================================  ===================  ===================
+
+The timing view of the shard gives the insertion delay of its registers
+from each clock pin, the earliest and the latest register over the slew at
+the pin. The SRAMs and the lockup latches are left out, because the top
+balances its own registers against the shard's. At SS and without derates
+``clk`` reaches the registers 217 to 250 ps after an ideal edge at the
+pin, and ``ring_clk`` 113 to 122 ps (run shard-r9). The top-level tree
+takes each shard ``clk`` pin as a sink that is that much early. The registers of the top are then
+clocked level with those of the shards, and the port budgets between the
+levels hold on both sides.
 
 ``ring_clk`` has its own mux and a small tree to the ring head node and to the
 ``ring_clk`` pin of each shard. At 10 ns its skew matters only for hold on the
 hops between ring nodes. In shift mode both muxes pass ``scan_clk``, which
 then reaches the flops through the two trees. Their insertion delays differ,
 and a scan chain that passes from one tree to the other must have a lockup
-latch (``DLLx*``) where it crosses.
+latch (``DLLx*``) where it crosses. The top brings the ``clk`` and
+``ring_clk`` pins of each shard within 10 ps of each other in shift mode.
+The shard's shift constraints let ``ring_clk`` arrive up to 10 ps before or
+after ``clk``, so that the shard's own hold repair covers the paths between
+its two trees.
 
 Clock gates are ``clock_gate`` instances with their test enable on
 ``scan_en``. The slew at the clock pins of registers must be at most 60 ps at
@@ -860,7 +888,8 @@ Setup margin for the kit update
    cells that the update bans (the smallest drive of each SLVT cell, and AOI
    and OAI cells with more than four inputs) are kept out of synthesis and
    repair from the first run, and the ECO then only has to win back the
-   capacitance.
+   capacitance. Repair in the flow aims at 40 ps, for the difference
+   between its estimates and the extracted layout (10 to 15 ps so far).
 
 SLVT budget
    At most 25% of the instances of each level may be SLVT, which is 6,500 in
@@ -876,11 +905,22 @@ Hold buffers at the SRAM inputs
    the 10% derate, and 63 ps with the hold uncertainty. A register beside the
    pin reaches it 35 to 49 ps after the clock at FF (``SDFHx4`` to
    ``SDFHx1`` driving the 5 fF pin). After the 5% early derate each pin is 16
-   to 29 ps short. A ``BUFx2`` adds about 21 ps at FF and the hold cell
-   ``HB1xp67`` about 34 ps. Each pin then takes one or two cells, 830 to
-   1,660 a shard, and we expect 1,000 to 1,600. The size budget of 26,000
-   holds 1,500. At the slow corner each of these cells costs 45 to 75 ps, and
-   the path from register to SRAM then needs about 240 ps of the cycle.
+   to 29 ps short if the SRAM is clocked level with the register, and 31 to
+   44 ps short of the repair margin below. A ``BUFx2`` adds about 21 ps at FF
+   and the hold cell ``HB1xp67`` about 34 ps, so each pin would take one or
+   two cells, 830 to 1,660 a shard. The SRAMs are therefore clocked 60 ps
+   early at SS, about 35 ps at FF (see "Clock structure"), which covers most
+   of the deficit. Run shard-r9 has 9 hold cells in front of 26 SRAM pins,
+   where run shard-r8, with the SRAMs clocked late, had 543 in front of 637.
+
+Hold margin
+   Hold inside a block reads 4 to 6 ps worse in the flat run than in the
+   block alone, so the shard's sign-off keeps at least 6 ps at FF in both
+   modes. Repair aims at the placement and global-route estimates, and
+   sign-off read 9 ps less than that target in run shard-r8. The shard
+   therefore repairs hold to 15 ps. The skew of up to 10 ps between its two
+   clock pins in shift mode is in the shift constraints, not in this margin,
+   because it concerns only the paths between the two trees.
 
 Throughput
    An engine completes a MAC every 16 cycles and starts the next one at once.

@@ -24,6 +24,7 @@ shard-r5   syn_shard  routed       +39.2      0          +13.6     0      14,472
 shard-r6   syn_shard  routed       +45.2      0          +11.4     3      n/r          ``shard_route.rst``
 shard-r7   syn_shard  routed       +45.2      0          +15.5     0      14,587 [4]   ``shard_route.rst``
 shard-r8   syn_shard  routed       +0.6       0          +14.7     0      14,533 [4]   ``shard_route.rst``
+shard-r9   syn_shard  routed       +61.9      0          +12.6     0      14,487 [4]   ``shard_route.rst``
 top-r1     syn_admit  routed       -114.9     -0.37      +23.1     0      233,455 [5]  ``top_route.rst``
 top-r2     syn_admit  routed       -336.9     -23.25     +14.5     0      n/r          ``top_route.rst``
 top-r3     syn_admit  routed       +22.6      0          +6.9      0      256,843 [5]  ``top_route.rst``

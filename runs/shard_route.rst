@@ -188,6 +188,7 @@ shard-r5   +39.2    +13.6     0          0         47.8%    4,221       38,103  
 shard-r6   +45.2    +11.4     1 [2]      3         51.4%    3,608       38,469         115.668 x 251.910
 shard-r7   +45.2    +15.5     0          0         51.4%    4,299       39,228         115.668 x 251.910
 shard-r8   +0.6     +14.7     0          0         51.3%    4,260       38,563         115.668 x 251.910
+shard-r9   +61.9    +12.6     0          0         51.1%    3,752       37,786         115.668 x 251.910
 =========  =======  ========  =========  ========  =======  ==========  =============  ======
 
 Setup is functional at SS and hold the worst of both modes at FF, in ps,
@@ -206,3 +207,143 @@ fell to +0.6 ps at SS on the clock gate enable of the first ingress slot,
 from ``req_valid``, a path that sign-off read at +59.1 ps in shard-r3 and
 that sets the margin of every run. The other figures are as in shard-r7.
 Its whole sign-off is recorded in ``signoff.csv``.
+
+Third round: SRAM clock, margins and views
+------------------------------------------
+
+Run shard-r9 takes the RTL whose ingress slot clock gates are enabled from
+registered state. The path from ``req_valid`` to the slot gates, which set
+the margin of shard-r8 (+9.4 ps at SS), now has +334.5 ps.
+
+The SRAM clock pins of shard-r8 saw the clock 18 to 52 ps after the
+registers' mean at SS, midway between early and late (334 ps late at
+table way 2). The upper three SRAMs have their clock pins at the
+north wall, more than 90 um from any net of the register tree, and their
+``BUFx6f`` sat at the end of a wire of 110 to 130 um from the leaf net
+above the nearest register, which took 87 ps. The SRAM read path into the
+compare register was the tightest functional path (+29.6 ps) and 637 SRAM
+pins had hold cells. The tree step now hangs each SRAM on the register
+tree net that brings its pin closest to 60 ps before the registers' mean,
+tried by timing on the four nets that an estimate ranks first, with a
+``BUFx12f`` beside the pin and one every 60 um along a longer branch. The
+upper SRAMs hang on the root net through four buffers, the lower ones on
+nets near them through one. Routed, the SRAM pins see the clock at 191 to
+201 ps against a register mean of 257.4 ps at SS (30 to 37 ps early at
+FF)::
+
+   u_way2.u_ram clocked from clknet_0_clk (clkbuf_0_clk, 286.8 um, 4 buffers), 221.6 ps at SS, -45.6 ps from the register mean
+   u_way0.u_ram clocked from clknet_leaf_4_clk (clkbuf_leaf_4_clk, 31.1 um, 1 buffers), 209.8 ps at SS, -57.4 ps from the register mean
+
+Hold is repaired to 15 ps in place of 20, as derived in the specification,
+and the shift constraints let ``ring_clk`` arrive up to 10 ps either side
+of ``clk``, the pin skew that the top will keep in shift mode. Setup is
+repaired to 40 ps. The hold cells are counted by the class of the
+endpoints that they delay (``scripts/hold_cells_by_endpoint.tcl`` on the
+routed database). A cell whose endpoints fall in several classes counts in
+the first of SRAM inputs, scan inputs from the ports, ports, scan hops and
+others.
+
+========================================  ========  ========
+hold cells, by endpoint class             shard-r8  shard-r9
+========================================  ========  ========
+scan hops, flop to flop through scan_in   1,051     651
+scan inputs from the ``scan_in`` ports    9         10
+ports with a hold budget of 0             1,376     1,505
+SRAM inputs                               543       9
+others                                    1,281     1,577
+all                                       4,260     3,752
+========================================  ========  ========
+
+The scan hops follow the leaf changes along the chains (642 after the
+reorder in shard-r9, 941 in shard-r8). Of the port cells, 1,327 sit in
+front of the ingress FIFO slots behind ``req_data``. Their hold budget of
+0 counts from the reference register's early clock, without reconvergence
+credit, so a slot register clocked 10 ps after the reference and the
+derates on both clock paths leave about 26 ps to fill at FF. Of the other
+cells, 511 delay the command word from the ring node to the crossing
+registers in shift mode (345 in shard-r8, before the pin skew was in the
+constraints), and 868 sit in front of the cookie unit's message and state
+registers, which the tree clocks up to 35 ps after the gated branches that
+feed them.
+
+The tree builder made 421 buffers for ``clk`` in shard-r9 and 872 in
+shard-r8, on nearly the same netlist, with the same latency (267 to
+283 ps) and skew.
+
+======================================  ==============  ==============
+figure                                  shard-r8        shard-r9
+======================================  ==============  ==============
+setup, functional, SS, flow             +0.6 ps         +61.9 ps
+hold, worst mode, FF, flow              +14.7 ps        +12.6 ps
+setup, SS, sign-off                     +6.9 ps         +64.7 ps
+hold, func and shift, FF, sign-off      +11.1 ps        +10.5, +9.8 ps
+setup endpoints below 60 ps, SS         256             0
+utilization                             51.3%           51.1%
+cells without taps, fill and SRAMs      38,563          37,786
+SRAM clock pins, SS, from the mean      +18 to +52 ps   -56 to -66 ps
+view insertion of ``clk``, SS [1]       270.7 ps        244.6 ps
+measured insertion of ``clk``, SS [1]   259.3 ps        244.3 ps
+view insertion of ``ring_clk``, SS      131.3 ps        124.9 ps
+measured insertion of ``ring_clk``, SS  144.7 ps        125.3 ps
+======================================  ==============  ==============
+
+Sign-off figures are from the slack, clocks and electrical groups, all of
+which passed. [1] at the pin slew that the SDC's driver gives. The
+shard-r8 figures are the check's old ones, with the driver's own delay
+counted into the measurement.
+
+========================================  ==========  ==========
+instances by class                        shard-r8    shard-r9
+========================================  ==========  ==========
+logic from synthesis                      18,792      19,455
+logic remapped by setup repair            2,582       1,728
+registers                                 9,397       9,397
+scan lockup latches                       1           1
+clock tree buffers and clock gates        978         540
+hold cells                                4,276       3,752
+repair buffers (setup, slew, ports)       2,537       2,913
+taps and end caps                         4,020       4,020
+SRAMs                                     6           6
+========================================  ==========  ==========
+
+The table comes from ``scripts/count_instances_by_class.tcl``. Hold cells
+are the ``HB`` cells and the cells that hold repair made (16 ``BUFx2``
+named ``hold`` in shard-r8). Repair buffers are those of setup, slew and
+port repair that were not turned into ``HB`` cells.
+
+View insertion
+   The check compared the view's insertion with the mean arrival at the
+   registers, and the two differed for two reasons. ``write_timing_model``
+   gives a clock pin the earliest and the latest arrival at any sink of its
+   tree, without derates. With the SRAMs and the lockup latch as sinks, the
+   SRAMs set the latest ``clk`` arrival in shard-r8 (334 ps) and the
+   earliest once they were clocked early (218.2 ps in the first views of
+   shard-r9, 18% off). The views now replace both tables by the earliest
+   and latest rising-edge register at each slew of the table, the same
+   registers that the check averages. The check timed the registers with
+   the SDC's driving cell on the clock port, whose own delay (8 to 13 ps)
+   is not part of the shard, because the top's tree drives the pin in its
+   place. That alone made the 10.2% of ``ring_clk`` in shard-r8, whose
+   view matched its registers at an ideal pin (120.4 against 120.8 ps).
+   The check now also times the registers without the driving cells, with
+   each clock port at the slew that its driver gave, and compares that
+   with the view. The clock case of ``make check-targets-case`` still
+   fails on ``insertion_clk`` (309.4 ps against 244.6).
+
+Size headroom for the kit-update ECO
+   The routed shard uses 51.1% of the core (14,487 um2 of 28,349). No setup
+   endpoint lies within 60 ps of the limit at SS, and 270 lie within 90 ps.
+   Taking three cells of 0.1 um2 for each of those 270 and an ``HB1xp67``
+   (0.058 um2) for each of the 408 endpoints whose hold slack at FF is under
+   20 ps bounds the ECO at about 105 um2, or 0.4 points. The frozen layout
+   then stays at or below 51.5%, and a smaller in-flight table lowers that
+   by about 1.3 points for its 1,000 flops alone.
+
+Not run or still open
+   The whole sign-off, the equivalence check of the new netlist and the
+   flat timing with the top were not run on shard-r9. The top's own views
+   and tree were not rebuilt on the new shard views. The port, cookie and
+   crossing cells above are left as they are. The ``top_bad`` case of
+   ``make check-targets-case`` fails on its ``channels`` item (11.826 um
+   against 12 um passes), which this round did not touch.
+

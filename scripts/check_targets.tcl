@@ -504,6 +504,61 @@ proc view_latency {file clock slew} {
 # must agree with the view within 10%, or the top's tree is built on a
 # wrong figure.
 set view_tolerance 10.0
+
+# Insertion from the clock pins
+# The SDC's driving cell adds its own delay at each clock port, where the
+# top's tree drives the pin in its place, and the view leaves it out. The
+# shard's registers are therefore timed once more in a mode read from the
+# same SDC without the driving cells, with each clock port at the slew that
+# its driver gave.
+set pin_arrivals [dict create]
+if {"insertion" in $items && $level eq "shard"} {
+    set port_slews [dict create]
+    foreach clock $clocks {
+        set source [lindex [get_property [get_clocks $clock] sources] 0]
+        dict set port_slews [get_full_name $source] [worst_slew $source $slow]
+    }
+    set ::without_drivers 1
+    foreach command {::set_driving_cell ::sta::set_driving_cell} {
+        if {[info commands $command] eq ""} continue
+        rename $command ${command}_as_read
+        proc $command {args} [string map [list COMMAND ${command}_as_read] {
+            if {!$::without_drivers} {
+                COMMAND {*}$args
+            }
+        }]
+    }
+    set slew_limits_as_read $clock_path_slew_limits
+    if {[catch {
+        define_mode_scenes pin
+        read_sdc -mode pin $::env(TARGET_SDC)
+        set_propagated_clock [all_clocks]
+        dict for {port slew} $port_slews {
+            set_input_transition $slew [get_ports $port]
+        }
+        foreach scene [sta::scenes] {
+            if {[string match pin_* [$scene name]]} {
+                read_spef -corner [$scene name] $::env(TARGET_SPEF)
+            }
+        }
+    } message]} {
+        unreadable "$::env(TARGET_SDC) without its driving cells" $message
+    }
+    set ::without_drivers 0
+    set clock_path_slew_limits $slew_limits_as_read
+    foreach clock $clocks {
+        set times {}
+        foreach pin [register_clock_pins -rise_clock $clock -edge_triggered] {
+            set time [arrival $pin $clock pin_slow]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        dict set pin_arrivals $clock $times
+    }
+    set_mode func
+}
+
 if {"insertion" in $items} {
     foreach clock $clocks {
         lassign [dict get $arrivals $clock] pins unread
@@ -522,6 +577,15 @@ if {"insertion" in $items} {
         }
         set source [lindex [get_property [get_clocks $clock] sources] 0]
         set port_slew [worst_slew $source $slow]
+        set from_pin [dict get $pin_arrivals $clock]
+        if {[llength $from_pin] != [llength $times]} {
+            verdict insertion_$clock 0 [format "%.1f ps" $mean] "view within $view_tolerance%" \
+                [concat $details [list "[llength $from_pin] of [llength $times] registers timed without the driving cell"]]
+            continue
+        }
+        set with_driver $mean
+        set mean [expr {[tcl::mathop::+ {*}$from_pin] / [llength $from_pin]}]
+        lappend details [format "%.1f ps from the pin, %.1f ps with the driving cell of the SDC" $mean $with_driver]
         if {[info exists ::env(TARGET_VIEW)]} {
             set no_view [catch {view_latency $::env(TARGET_VIEW) $clock $port_slew} view]
         } else {

@@ -152,8 +152,18 @@ set CTS_MAX_SKEW 20
 set CTS_ROUTING_LAYERS M4-M6
 
 # The SRAM clock pin loads 25 fF, more than the tree's small leaf cells
-# drive, so each SRAM gets a leaf buffer of this size.
-set CTS_SRAM_BUFFER BUFx6f_ASAP7_75t_L
+# drive, so each SRAM gets a buffer of its own. BUFx6f at the end of a
+# long wire took 87 ps and clocked the upper SRAMs 75 ps after the
+# registers (run shard-r8), so the buffer is larger and a long branch gets
+# one every CTS_SRAM_REACH um.
+set CTS_SRAM_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_SRAM_REACH 60
+
+# The SRAMs are clocked this much before the registers' mean at SS (ps).
+# Their inputs then need fewer hold cells, and the read path gains, while
+# the paths into the SRAMs keep more than 300 ps of setup slack (run
+# shard-r9).
+set CTS_SRAM_SKEW 60
 
 # Port buffers
 # The smallest buffer that the router would pick is the hold cell HB1xp67,
@@ -162,13 +172,16 @@ set CTS_SRAM_BUFFER BUFx6f_ASAP7_75t_L
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 
 # Timing repair after the tree (ps)
-# The setup margin keeps the 30 ps that the kit update needs. Hold on the
-# input ports lost 11 ps from the global routes to the extracted layout,
-# and sign-off read +4.2 ps at FF in run shard-r3 where repair had aimed
-# at 15. Flat timing at the top reads a shard's hold a few ps worse than
-# the shard alone, so hold is repaired to 20 ps.
-set SETUP_MARGIN 30
-set HOLD_MARGIN 20
+# Sign-off must keep the 30 ps of setup that the kit update needs. Repair
+# aims 10 ps higher, for the difference between its estimates and the
+# extracted layout (10 to 15 ps in runs shard-r8 and shard-r9). Run
+# shard-r9 then read +64.7 ps at sign-off.
+# Hold lost 9 ps from the repair target to sign-off in shard-r8 (20 ps
+# aimed, +11.1 ps read). Flat timing at the top needs 4 to 6 ps inside a
+# block, and the skew between the two clock pins in shift mode is in the
+# shift constraints, so hold is repaired to 15 ps.
+set SETUP_MARGIN 40
+set HOLD_MARGIN 15
 
 # Global routing
 # The platform's cut of 0.25 left two gcell edges over capacity at the pin

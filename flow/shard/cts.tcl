@@ -39,74 +39,108 @@ puts "cts: [expr {[llength $srams] / 2}] SRAM clock pins taken off the clock"
 clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
 source flow/stages/scan_reorder.tcl
 
-# Clock nets that reach the port through buffers and inverters alone
-proc ungated {net port} {
-    for {set depth 0} {$depth < 40} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] eq $port}]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        set master [[$driver getMaster] getName]
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of its own beside its pin, on a branch from a net
+# of the ungated register tree. The upper SRAMs have their clock pins at
+# the north wall, more than 90 um from any net of that tree, so a branch
+# longer than CTS_SRAM_REACH gets a buffer every CTS_SRAM_REACH along it,
+# first across and then up. The net is chosen by timing: of the four whose
+# estimate comes nearest, the one whose branch brings the pin closest to
+# CTS_SRAM_SKEW before the registers' mean arrival at SS.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rising-edge arrival at a pin at SS, midway between early and late, in ps
+proc slow_arrival {pin_name} {
+    with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin_name}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clk arrival at $pin_name"
     }
-    return 0
+    return [expr {($early + $late) / 2.0}]
 }
 
-# SRAM clock pins onto the register tree
-# The registers nearest to an SRAM clock pin can be 100 um away, and the
-# leaf net would then carry a long wire to the SRAM and slow every register
-# on it. Each SRAM instead gets a leaf buffer of its own beside its pin,
-# driven from the net that feeds the leaf buffer of the nearest ungated
-# register, so that it sits as deep in the tree as those registers.
-set leaves {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![string match *DF* [$master getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} continue
-    lappend leaves [list $clock_pin $net]
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    lappend arrivals [slow_arrival [get_full_name $pin]]
 }
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sram_target [expr {$register_mean - $CTS_SRAM_SKEW}]
+puts [format "cts: %d clk registers at %.1f ps on average at SS, SRAM clock pins aimed at %.1f ps" \
+    [llength $arrivals] $register_mean $sram_target]
+
+# Nets of the ungated tree below each clock port, through its buffers, with
+# their driver and its output arrival
+set tree_nets [dict create]
+foreach port [lsort -unique [dict values $srams]] {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set found {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set driver [$iterm getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} continue
+            set output [$driver findITerm Y]
+            lappend found [list [$output getNet] $driver [slow_arrival [$driver getName]/Y]]
+            lappend pending [$output getNet]
+        }
+    }
+    dict set tree_nets $port $found
+}
+
+# Builds a branch from a tap net to the SRAM buffer and returns what it made
+proc build_branch {tap driver buffer base} {
+    global CTS_SRAM_REACH CTS_SRAM_BUFFER dbu block
+    lassign [$driver getLocation] x0 y0
+    lassign [$buffer getLocation] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set segments [expr {int(ceil($length / ($CTS_SRAM_REACH * $dbu)))}]
+    set previous $tap
+    set made {}
+    if {$segments > 1} {
+        set master [[ord::get_db] findMaster $CTS_SRAM_BUFFER]
+        for {set index 0} {$index < $segments - 1} {incr index} {
+            set along [expr {$length * $index / double($segments)}]
+            set across [expr {abs($x1 - $x0)}]
+            if {$along <= $across} {
+                set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $along)}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across))}]
+            }
+            set repeater [odb::dbInst_create $block $master ${base}_clock_branch_$index]
+            set net [odb::dbNet_create $block ${base}_clock_branch_$index]
+            $net setSigType CLOCK
+            [$repeater findITerm A] connect $previous
+            [$repeater findITerm Y] connect $net
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            lappend made $repeater $net
+            set previous $net
+        }
+    }
+    [$buffer findITerm A] connect $previous
+    return $made
+}
+
+proc remove_branch {buffer made} {
+    [$buffer findITerm A] disconnect
+    foreach {repeater net} $made {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set sram_report {}
 foreach {inst port} $srams {
     set clock_pin [$inst findITerm clk]
     set box [$clock_pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance ""
-    foreach leaf $leaves {
-        lassign $leaf register_pin net
-        lassign [$register_pin getAvgXY] found register_x register_y
-        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-        if {$best ne "" && $distance >= $best_distance} continue
-        if {![ungated $net $port]} continue
-        set best $net
-        set best_distance $distance
-    }
-    if {$best eq ""} {
-        error "cts: no ungated register tree leaf for [$inst getName]"
-    }
-    set leaf_buffer ""
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf_buffer [$iterm getInst]
-        }
-    }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    $clock_pin connect $parent
 
     # Buffer outside the keep-out, on the side of the macro that holds the pin
     set macro_box [$inst getBBox]
@@ -117,14 +151,53 @@ foreach {inst port} $srams {
         set buffer_x [expr {[$macro_box xMax] + $offset}]
     }
     set sram_name [$inst getName]
-    set buffer [insert_buffer -buffer_cell $CTS_SRAM_BUFFER -load_pins [list $sram_name/clk] \
+    set base [string map {. _} $sram_name]
+    lassign [lindex [dict get $tree_nets $port] 0] first_net
+    $clock_pin connect $first_net
+    insert_buffer -buffer_cell $CTS_SRAM_BUFFER -load_pins [list $sram_name/clk] \
         -location [list [expr {$buffer_x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name [string map {. _} $sram_name]_clock_buffer -net_name [string map {. _} $sram_name]_clock]
+        -buffer_name ${base}_clock_buffer -net_name ${base}_clock
+    set buffer ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    [$buffer findITerm A] disconnect
 
-    # Repair would size this buffer as data logic, so it is kept as built
-    set_dont_touch $buffer
-    puts [format "cts: %s clocked from %s, beside the leaf buffer %s %.1f um away" \
-        $sram_name [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+    # Estimate: the SRAM buffer and about 0.6 ps for each um of branch at SS
+    set estimates {}
+    foreach candidate [dict get $tree_nets $port] {
+        lassign $candidate net driver tap_arrival
+        lassign [$driver getLocation] driver_x driver_y
+        set length [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $y)) / double($dbu)}]
+        set estimate [expr {$tap_arrival + 35.0 + 0.6 * $length}]
+        lappend estimates [list [expr {abs($estimate - $sram_target)}] $net $driver $length]
+    }
+    set results {}
+    foreach trial [lrange [lsort -real -index 0 $estimates] 0 3] {
+        lassign $trial gap net driver length
+        set made [build_branch $net $driver $buffer $base]
+        estimate_parasitics -placement
+        set arrival [slow_arrival $sram_name/clk]
+        lappend results [list [expr {abs($arrival - $sram_target)}] $net $driver $length]
+        remove_branch $buffer $made
+    }
+    lassign [lindex [lsort -real -index 0 $results] 0] gap net driver length
+    set made [build_branch $net $driver $buffer $base]
+    estimate_parasitics -placement
+    set arrival [slow_arrival $sram_name/clk]
+
+    # Repair would size these buffers as data logic, so they are kept as built
+    set_dont_touch [get_cells [$buffer getName]]
+    foreach {repeater branch_net} $made {
+        set_dont_touch [get_cells [$repeater getName]]
+    }
+    set line [format "%s clocked from %s (%s, %.1f um, %d buffers), %.1f ps at SS, %+.1f ps from the register mean" \
+        $sram_name [$net getName] [$driver getName] $length [expr {[llength $made] / 2 + 1}] \
+        $arrival [expr {$arrival - $register_mean}]]
+    puts "cts: $line"
+    lappend sram_report $line
 }
 detailed_placement
 
@@ -187,6 +260,10 @@ report_checks -path_delay min -scenes $all_scenes -group_path_count 10 -digits 1
 report_scene_slack $reports/cts_slack.txt
 report_check_types -scenes $all_scenes -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
 report_design_area > $reports/cts_area.txt
+set sram_file [open $reports/cts_sram_clock.txt w]
+puts $sram_file [format "register mean %.1f ps at SS before repair, SRAM target %.1f ps" $register_mean $sram_target]
+puts $sram_file [join $sram_report \n]
+close $sram_file
 
 write_db $build/cts.odb
 write_def $build/cts.def
