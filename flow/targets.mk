@@ -58,7 +58,7 @@ check-targets-case:
 	$(call target_case,shard_full,TARGET_LEVEL=shard TARGET_LAYOUT=tests/cases/targets_shard_full.def \
 		TARGET_ITEMS=utilization,utilization)
 	$(call target_case,top_bad,TARGET_LEVEL=top TARGET_LAYOUT=tests/cases/targets_top_bad.def \
-		TARGET_ITEMS="channels m7_reserved_share m7_stripes_clear" TOP_SHARD_LEF=$(TOP_SHARD_LEF),\
+		TARGET_ITEMS="channels m7_reserved_share m7_stripes_clear" TOP_SHARD_LEF=tests/cases/targets_top_bad_shard.lef,\
 		channels m7_reserved_share m7_stripes_clear)
 	$(call target_case,clock,TARGET_LEVEL=shard TARGET_LAYOUT=$(SHARD_BUILD)/final.odb \
 		TARGET_SPEF=$(SHARD_BUILD)/final.spef TARGET_SDC=tests/cases/targets_clock.sdc \
