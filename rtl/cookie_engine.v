@@ -4,7 +4,8 @@
 // register input, where the selects arrive early. The last round writes the MAC
 // register and loads the next job at the same edge, so jobs run back to back.
 module cookie_engine #(
-    parameter MESSAGE_BYTES = 42
+    parameter MESSAGE_BYTES = 42,
+    parameter ENTRIES = 9
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -12,14 +13,15 @@ module cookie_engine #(
     input  wire                       load,
     input  wire [127:0]               job_key,
     input  wire [8*MESSAGE_BYTES-1:0] job_message,
-    input  wire [3:0]                 job_id,
+    input  wire [$clog2(ENTRIES)-1:0] job_id,
     input  wire                       result_taken,
     output wire                       can_load,
     output reg                        finished,
-    output reg  [3:0]                 result_id,
+    output reg  [$clog2(ENTRIES)-1:0] result_id,
     output reg  [63:0]                result_mac
 );
 
+    localparam ID_BITS = $clog2(ENTRIES);
     localparam BLOCKS = MESSAGE_BYTES / 8 + 1;
     localparam ROUNDS = 2 * BLOCKS + 4;
     localparam COUNT_BITS = $clog2(ROUNDS);
@@ -34,7 +36,7 @@ module cookie_engine #(
     reg                     running;
     reg  [COUNT_BITS-1:0]   count;
     reg  [MESSAGE_BITS-1:0] message;
-    reg  [3:0]              job_tag;
+    reg  [ID_BITS-1:0]      job_tag;
     reg  [63:0]             state_v0;
     reg  [63:0]             state_v1;
     reg  [63:0]             state_v2;

@@ -4,31 +4,33 @@
 // register. An engine keeps its MAC until the result register takes it, and it
 // neither loads nor ends another job before then.
 module cookie_unit #(
-    parameter ENGINES = 2
+    parameter ENGINES = 2,
+    parameter ENTRIES = 9
 ) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         job_valid,
     output wire         job_ready,
-    input  wire [3:0]   job_id,
+    input  wire [$clog2(ENTRIES)-1:0] job_id,
     input  wire [127:0] job_key,
     input  wire [335:0] job_message,
     output reg          result_valid,
     input  wire         result_ready,
-    output reg  [3:0]   result_id,
+    output reg  [$clog2(ENTRIES)-1:0] result_id,
     output reg  [63:0]  result_mac
 );
 
+    localparam ID_BITS = $clog2(ENTRIES);
     localparam INDEX_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
     localparam [INDEX_BITS-1:0] LAST_ENGINE = ENGINES[INDEX_BITS-1:0] - 1'b1;
 
     reg                   head_valid;
-    reg  [3:0]            head_id;
+    reg  [ID_BITS-1:0]    head_id;
     reg  [127:0]          head_key;
     reg  [335:0]          head_message;
     reg                   tail_valid;
-    reg  [3:0]            tail_id;
+    reg  [ID_BITS-1:0]    tail_id;
     reg  [127:0]          tail_key;
     reg  [335:0]          tail_message;
     reg  [INDEX_BITS-1:0] last_served;
@@ -36,7 +38,7 @@ module cookie_unit #(
     reg  [ENGINES-1:0]    grant;
     reg  [INDEX_BITS-1:0] grant_index;
     reg  [63:0]           grant_mac;
-    reg  [3:0]            grant_id;
+    reg  [ID_BITS-1:0]    grant_id;
     reg                   engine_claimed;
     reg                   engine_granted;
     integer               engine;
@@ -52,7 +54,7 @@ module cookie_unit #(
     wire [ENGINES-1:0]    can_load;
     wire [ENGINES-1:0]    finished;
     wire [ENGINES-1:0]    taken;
-    wire [4*ENGINES-1:0]  engine_id;
+    wire [ID_BITS*ENGINES-1:0] engine_id;
     wire [64*ENGINES-1:0] engine_mac;
     wire                  head_clk;
     wire                  tail_clk;
@@ -120,7 +122,9 @@ module cookie_unit #(
     genvar index;
     generate
         for (index = 0; index < ENGINES; index = index + 1) begin : g_engine
-            cookie_engine u_engine (
+            cookie_engine #(
+                .ENTRIES (ENTRIES)
+            ) u_engine (
                 .clk          (clk),
                 .rst_n        (rst_n),
                 .scan_en      (scan_en),
@@ -131,7 +135,7 @@ module cookie_unit #(
                 .result_taken (taken[index]),
                 .can_load     (can_load[index]),
                 .finished     (finished[index]),
-                .result_id    (engine_id[4*index +: 4]),
+                .result_id    (engine_id[ID_BITS*index +: ID_BITS]),
                 .result_mac   (engine_mac[64*index +: 64])
             );
         end
@@ -160,11 +164,11 @@ module cookie_unit #(
 
     always @(*) begin
         grant_mac = 64'd0;
-        grant_id = 4'd0;
+        grant_id = {ID_BITS{1'b0}};
         for (source = 0; source < ENGINES; source = source + 1) begin
             if (grant[source]) begin
                 grant_mac = grant_mac | engine_mac[64*source +: 64];
-                grant_id = grant_id | engine_id[4*source +: 4];
+                grant_id = grant_id | engine_id[ID_BITS*source +: ID_BITS];
             end
         end
     end

@@ -1,8 +1,10 @@
-// In-flight table: 16 requests that wait for a MAC or a second pass.
+// In-flight table: requests that wait for a MAC or a second pass.
 // Every entry holds its key (set and fingerprint) for the match at issue, and
 // the request fields that its verdict and its second pass need. An entry is
 // allocated when a SYN or ACK first pass issues, and freed with the verdict.
-module shard_inflight (
+module shard_inflight #(
+    parameter ENTRIES = 9
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -13,7 +15,7 @@ module shard_inflight (
     input  wire [55:0]  lookup_fingerprint,
     output wire         lookup_hit,
     output wire         free_valid,
-    output wire [3:0]   free_index,
+    output wire [$clog2(ENTRIES)-1:0] free_index,
     input  wire         prepare,
     input  wire         allocate,
     input  wire         allocate_ack,
@@ -26,7 +28,7 @@ module shard_inflight (
 
     // Outcome of a pass at decide
     input  wire         decide_valid,
-    input  wire [3:0]   decide_id,
+    input  wire [$clog2(ENTRIES)-1:0] decide_id,
     input  wire         decide_release,
     input  wire         decide_second,
     input  wire         decide_reserved,
@@ -34,7 +36,7 @@ module shard_inflight (
 
     // Second pass pick and its entry
     output wire         second_valid,
-    output wire [3:0]   second_id,
+    output wire [$clog2(ENTRIES)-1:0] second_id,
     input  wire         second_take,
     output wire [7:0]   read_set,
     output wire [55:0]  read_fingerprint,
@@ -48,7 +50,7 @@ module shard_inflight (
 
     // Engine results
     input  wire         result_valid,
-    input  wire [3:0]   result_id,
+    input  wire [$clog2(ENTRIES)-1:0] result_id,
     input  wire [25:0]  result_mac,
     output wire         result_ready,
     input  wire         result_room,
@@ -57,7 +59,7 @@ module shard_inflight (
     output wire [92:0]  verdict_data
 );
 
-    localparam ENTRIES = 16;
+    localparam ID_BITS = $clog2(ENTRIES);
 
     reg  [ENTRIES-1:0] valid;
     reg  [ENTRIES-1:0] ready;
@@ -87,19 +89,19 @@ module shard_inflight (
     assign result_take = result_valid & result_ready;
 
     // Free entry, lowest index first
-    reg  [3:0] free_pick;
-    reg  [3:0] ready_pick;
-    reg        ready_any;
-    reg  [3:0] ready_pick_next;
+    reg  [ID_BITS-1:0] free_pick;
+    reg  [ID_BITS-1:0] ready_pick;
+    reg                ready_any;
+    reg  [ID_BITS-1:0] ready_pick_next;
     reg  [ENTRIES-1:0] ready_next;
     integer k;
     integer r;
 
     always @(*) begin
-        free_pick = 4'd0;
+        free_pick = {ID_BITS{1'b0}};
         for (k = ENTRIES - 1; k >= 0; k = k - 1)
             if (!valid[k])
-                free_pick = k[3:0];
+                free_pick = k[ID_BITS-1:0];
     end
 
     assign free_valid = !(&valid);
@@ -109,7 +111,7 @@ module shard_inflight (
     assign lookup_hit = |match;
 
     // Read port
-    wire [3:0]  read_id;
+    wire [ID_BITS-1:0] read_id;
     wire        read_is_ack;
     wire        read_second;
 
@@ -137,10 +139,10 @@ module shard_inflight (
             ready_next[result_id] = 1'b1;
         if (second_take)
             ready_next[ready_pick] = 1'b0;
-        ready_pick_next = 4'd0;
+        ready_pick_next = {ID_BITS{1'b0}};
         for (r = ENTRIES - 1; r >= 0; r = r - 1)
             if (ready_next[r])
-                ready_pick_next = r[3:0];
+                ready_pick_next = r[ID_BITS-1:0];
     end
 
     // Control bits
@@ -149,7 +151,7 @@ module shard_inflight (
             valid <= {ENTRIES{1'b0}};
             ready <= {ENTRIES{1'b0}};
             ready_any <= 1'b0;
-            ready_pick <= 4'd0;
+            ready_pick <= {ID_BITS{1'b0}};
         end else begin
             if (allocate)
                 valid[free_pick] <= 1'b1;
@@ -195,8 +197,9 @@ module shard_inflight (
 
             // The lowest free entry is loaded in every issue cycle with a
             // request at the head, and only the valid bit waits for the
-            // match. This keeps the match off the clock gate enables.
-            assign load = prepare && free_pick == i;
+            // match. This keeps the match off the clock gate enables. A full
+            // table loads nothing, because free_pick then names a live entry.
+            assign load = prepare && free_valid && free_pick == i;
             assign load_high = load | (decide_valid && !decide_release && decide_id == i && !is_ack[i]);
             assign load_low = load | (result_store && result_id == i);
 

@@ -2,7 +2,9 @@
 // A SYN or ACK first pass loads a free buffer with its addresses, ports and
 // protocol at issue. At decide the pass either releases the buffer or turns it
 // into a job, and jobs go to the engines oldest first.
-module shard_job (
+module shard_job #(
+    parameter ENTRIES = 9
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -21,7 +23,7 @@ module shard_job (
     input  wire         decide_valid,
     input  wire         decide_buffer,
     input  wire         decide_job,
-    input  wire [3:0]   decide_id,
+    input  wire [$clog2(ENTRIES)-1:0] decide_id,
     input  wire [9:0]   decide_tenant,
     input  wire [15:0]  decide_slot,
     input  wire [2:0]   decide_options,
@@ -32,10 +34,13 @@ module shard_job (
 
     output wire         job_valid,
     input  wire         job_ready,
-    output wire [3:0]   job_id,
+    output wire [$clog2(ENTRIES)-1:0] job_id,
     output wire [127:0] job_key,
     output wire [335:0] job_message
 );
+
+    localparam ID_BITS = $clog2(ENTRIES);
+    localparam DESCRIPTOR_BITS = ID_BITS + 30;
 
     reg  [1:0] busy;
     reg  [1:0] waiting;
@@ -76,7 +81,7 @@ module shard_job (
 
     // Buffer storage
     wire [2*297-1:0] messages;
-    wire [2*34-1:0]  descriptors;
+    wire [2*DESCRIPTOR_BITS-1:0] descriptors;
 
     genvar i;
     generate
@@ -84,7 +89,7 @@ module shard_job (
             wire message_clk;
             wire descriptor_clk;
             reg  [296:0] message;
-            reg  [3:0]   id;
+            reg  [ID_BITS-1:0] id;
             reg  [9:0]   tenant;
             reg  [15:0]  slot;
             reg  [2:0]   options;
@@ -116,25 +121,21 @@ module shard_job (
             end
 
             assign messages[i*297 +: 297] = message;
-            assign descriptors[i*34 +: 34] = {key_select, options, slot, tenant, id};
+            assign descriptors[i*DESCRIPTOR_BITS +: DESCRIPTOR_BITS] = {key_select, options, slot, tenant, id};
         end
     endgenerate
 
     // Job presented to the engines
     wire [296:0] message;
-    wire [33:0]  descriptor;
+    wire [DESCRIPTOR_BITS-1:0] descriptor;
     wire [2:0]   options;
     wire [15:0]  slot;
     wire [9:0]   tenant;
     wire         key_select;
 
     assign message = messages[present*297 +: 297];
-    assign descriptor = descriptors[present*34 +: 34];
-    assign key_select = descriptor[33];
-    assign options = descriptor[32:30];
-    assign slot = descriptor[29:14];
-    assign tenant = descriptor[13:4];
-    assign job_id = descriptor[3:0];
+    assign descriptor = descriptors[present*DESCRIPTOR_BITS +: DESCRIPTOR_BITS];
+    assign {key_select, options, slot, tenant, job_id} = descriptor;
     assign job_key = key_select ? secret1 : secret0;
 
     // Message bytes: addresses 0 to 31, ports 32 to 35, tenant 36 and 37,

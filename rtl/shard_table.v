@@ -4,7 +4,9 @@
 // compares them with the previous pass's write forwarded, decides, and writes
 // three edges after its read. Maintenance takes the odd edges that passes
 // leave free.
-module shard_table (
+module shard_table #(
+    parameter ENTRIES = 9
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -32,18 +34,18 @@ module shard_table (
 
     input  wire         lookup_hit,
     input  wire         free_valid,
-    input  wire [3:0]   free_index,
+    input  wire [$clog2(ENTRIES)-1:0] free_index,
     output wire         prepare,
     output wire         allocate,
     output wire         allocate_ack,
     output wire         decide_valid,
-    output wire [3:0]   decide_id,
+    output wire [$clog2(ENTRIES)-1:0] decide_id,
     output wire         decide_release,
     output wire         decide_second,
     output wire         decide_reserved,
     output wire [5:0]   decide_cookie_high,
     input  wire         second_valid,
-    input  wire [3:0]   second_id,
+    input  wire [$clog2(ENTRIES)-1:0] second_id,
     output wire         second_take,
     input  wire [7:0]   read_set,
     input  wire [55:0]  read_fingerprint,
@@ -126,6 +128,7 @@ module shard_table (
     output reg  [127:0] tenant_write_data
 );
 
+    localparam ID_BITS = $clog2(ENTRIES);
     localparam TYPE_FIRST = 2'd0;
     localparam TYPE_SECOND = 2'd1;
     localparam TYPE_MAINT = 2'd2;
@@ -193,7 +196,7 @@ module shard_table (
     reg  [1:0]  a_type;
     reg  [1:0]  a_kind;
     reg         a_drop;
-    reg  [3:0]  a_id;
+    reg  [ID_BITS-1:0] a_id;
     reg         a_buffer;
     reg         a_walk;
     reg         a_tenant_op;
@@ -348,7 +351,7 @@ module shard_table (
     reg  [1:0]  b_type;
     reg  [1:0]  b_kind;
     reg         b_drop;
-    reg  [3:0]  b_id;
+    reg  [ID_BITS-1:0] b_id;
     reg         b_buffer;
     reg         b_walk;
     reg         b_tenant_op;

@@ -33,6 +33,13 @@ module syn_shard #(
     output wire [7:0]   ring_out_data
 );
 
+    // In-flight table size
+    // A first pass that every other rule lets issue finds at most
+    // 2 * ENGINES + 5 entries taken, so a table of that size is the largest in
+    // which a full table can still hold the ingress by itself.
+    localparam ENTRIES = 2 * ENGINES + 5;
+    localparam ID_BITS = $clog2(ENTRIES);
+
     // Scan chains are stitched after synthesis, and the reset synchronizers
     // that test_mode controls sit at the top level
     assign scan_out = 4'b0000;
@@ -195,19 +202,19 @@ module syn_shard #(
     wire         write_phase;
     wire         lookup_hit;
     wire         free_valid;
-    wire [3:0]   free_index;
+    wire [ID_BITS-1:0] free_index;
     wire         prepare;
     wire         allocate;
     wire         allocate_ack;
     wire [31:0]  head_isn;
     wire         decide_valid;
-    wire [3:0]   decide_id;
+    wire [ID_BITS-1:0] decide_id;
     wire         decide_release;
     wire         decide_second;
     wire         decide_reserved;
     wire [5:0]   decide_cookie_high;
     wire         second_valid;
-    wire [3:0]   second_id;
+    wire [ID_BITS-1:0] second_id;
     wire         second_take;
     wire [7:0]   read_set;
     wire [55:0]  read_fingerprint;
@@ -219,7 +226,7 @@ module syn_shard #(
     wire [31:0]  read_isn;
     wire         read_reserved;
     wire         result_valid;
-    wire [3:0]   result_id;
+    wire [ID_BITS-1:0] result_id;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0]  result_mac;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -229,7 +236,9 @@ module syn_shard #(
     wire         result_verdict_valid;
     wire [92:0]  result_verdict_data;
 
-    shard_inflight u_inflight (
+    shard_inflight #(
+        .ENTRIES (ENTRIES)
+    ) u_inflight (
         .clk                (clk),
         .rst_n              (inflight_rst_n),
         .scan_en            (scan_en),
@@ -289,11 +298,13 @@ module syn_shard #(
     wire         job_decide_key_select;
     wire         job_valid;
     wire         job_ready;
-    wire [3:0]   job_id;
+    wire [ID_BITS-1:0] job_id;
     wire [127:0] job_key;
     wire [335:0] job_message;
 
-    shard_job u_job (
+    shard_job #(
+        .ENTRIES (ENTRIES)
+    ) u_job (
         .clk               (clk),
         .rst_n             (job_rst_n),
         .scan_en           (scan_en),
@@ -325,7 +336,8 @@ module syn_shard #(
     );
 
     cookie_unit #(
-        .ENGINES (ENGINES)
+        .ENGINES (ENGINES),
+        .ENTRIES (ENTRIES)
     ) u_cookie (
         .clk          (clk),
         .rst_n        (cookie_rst_n),
@@ -532,7 +544,9 @@ module syn_shard #(
     );
 
     // Table pipeline
-    shard_table u_table (
+    shard_table #(
+        .ENTRIES (ENTRIES)
+    ) u_table (
         .clk                     (clk),
         .rst_n                   (table_rst_n),
         .scan_en                 (scan_en),
