@@ -449,6 +449,73 @@ A plain verdict therefore leaves at edge 12, or 13 when the read must wait
 for its slot. The cycle budget under "Sizes and margins" gives the MAC
 cases.
 
+Test plan
+---------
+
+The testbench drives the top level through its ports and checks every
+verdict against its own model of the tables, the tenant words, the secrets
+and the time base. Each run is one ``+test=`` value. All runs together take
+under 40 seconds in the simulator, because the sign-off command repeats them
+for every netlist start and every mutant. It also allows twelve runs at
+most, and all twelve are in use, so a new check goes into an existing run
+as a step. A run sets the limits and timers it needs, brings the unit up
+over the ring and drains its requests before it ends. A row that names a
+step describes one step of that run, which checks a single behaviour.
+
+============================  ========================================================
+run and step                  what it checks
+============================  ========================================================
+``workload``                  an evenly spread SYN flood at one request a cycle
+                              (``flood_per_kcycle``)
+``random_flood``              a flood of random tuples (its rate is recorded), then
+                              every kind of request at random, and a burst of 40
+                              tokens in each shard
+``one_shard``                 a flood aimed at one shard (``shard_per_kcycle``), while
+                              the other shards keep their latency
+``latency``                   plain and MAC verdicts without contention in both slot
+                              phases (``latency_max``, ``mac_latency_max``)
+``handshake``                 the SYN and ACK rules, retransmissions, keys in flight,
+                              the token bucket, flags, IPv4 address bits, MSS codes,
+                              colliding tuples, eviction, replacement at quota and
+                              secret rotation
+``handshake``, address bits   for every bit of the set number, two sets whose numbers
+                              differ only in that bit take four entries each in every
+                              shard, and all eight ACKs are admitted from the table
+``handshake``, every way      a tenant at quota 1 holds one entry of a full set, in
+                              each way in turn, and its next SYN replaces that entry
+                              and leaves the other three in place
+``handshake``, high slots     a tick every cycle takes the slot counters past 16,384,
+                              and an ACK in the slot after its SYN still verifies in
+                              every shard
+``quota``                     quotas and eviction, a flood of one set, tenants of the
+                              second tenant SRAM, and a decrement behind a stream of
+                              table admits that must take a skipped slot
+``quota``, free write cycles  under token drops in every slot, a decrement is done
+                              within 60 cycles of its eviction, and a limits write
+                              within a few slots of the last cycle in which the core
+                              can have seen it
+``quota``, walk under writes  with a walk visit due every four cycles, table admits in
+                              every slot must lose at least one slot in 150 to it
+``aging``                     expiry by stamp at a short tick, cookie slots, and
+                              counts returned by the walk
+``ring``                      addressed and broadcast commands, headers for no node, a
+                              busy node and a new hash key
+``backpressure``              ``verdict_ready`` patterns, the output rate after a
+                              stall, and one shard behind a stalled output
+``resets``                    each reset alone and both together, in traffic and in
+                              the crossing of a command
+``maintenance``               a shard flooded with token and in-flight drops still
+                              returns counts and applies a limits write
+``maintenance``, full rate    token drops in every slot while a walk visit is due
+                              every four cycles, answered without a skipped slot
+``word_flood``                a flood of token drops on one tenant word still returns
+                              counts and applies a limits write to that word
+============================  ========================================================
+
+In the ``quota`` run a walk visit falls due only every 65,535 cycles until
+its last step, so that a skipped slot in its streams belongs to the
+operation under test.
+
 Floorplan
 ---------
 

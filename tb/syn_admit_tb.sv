@@ -1208,10 +1208,13 @@ module syn_admit_tb;
         return c.header_clk + int'(real'(hop + payload_bytes(c.op) - 1) * clocks_per_ring) - 4;
     endfunction
 
+    // Last cycle in which the core can first see the command
+    function automatic int command_seen_by(ring_command_t c, int hop);
+        return c.header_clk + int'(real'(hop + payload_bytes(c.op) + 3) * clocks_per_ring) + 16;
+    endfunction
+
     function automatic int command_window_hi(ring_command_t c, int hop);
-        int slack;
-        slack = (c.op == OP_LIMITS) ? 176 : 16;
-        return c.header_clk + int'(real'(hop + payload_bytes(c.op) + 3) * clocks_per_ring) + slack;
+        return command_seen_by(c, hop) + ((c.op == OP_LIMITS) ? 160 : 0);
     endfunction
 
     function automatic void apply_to_shard(ring_command_t c, int shard);
@@ -1353,6 +1356,13 @@ module syn_admit_tb;
             ring_queue.push_back(word);
         end
         return id;
+    endfunction
+
+    function automatic bit header_sent(int id);
+        foreach (ring_queue[i])
+            if (ring_queue[i].command == id && ring_queue[i].header)
+                return 0;
+        return 1;
     endfunction
 
     function automatic int ring_queue_end();
@@ -1667,6 +1677,23 @@ module syn_admit_tb;
             if (entry_valid[shard][set][w])
                 return 0;
         return 1;
+    endfunction
+
+    // Clean set whose number with one bit flipped is clean too, both claimed
+    function automatic int clean_set_pair(int shard, int address_bit);
+        int set, partner;
+        for (int i = 0; i < 10000; i++) begin
+            set = random_below(256);
+            partner = set ^ (1 << address_bit);
+            if (!set_dirty[shard][set] && !set_claimed[shard][set] && set_empty(shard, set) &&
+                !set_dirty[shard][partner] && !set_claimed[shard][partner] && set_empty(shard, partner)) begin
+                set_claimed[shard][set] = 1;
+                set_claimed[shard][partner] = 1;
+                return set;
+            end
+        end
+        report_error("bench: no clean pair of sets found");
+        return 0;
     endfunction
 
     // A tuple found by varying the ports can come up again for the same base, because the random
@@ -2196,6 +2223,8 @@ module syn_admit_tb;
         add_limits(3, 1, 500, 0);
         add_limits(4, 50, 2, 0);
         add_limits(5, 50, 500, 0);
+        add_limits(6, 1023, 8191, 0);
+        add_limits(7, 1, 500, 0);
         bring_up();
 
         // SYN then ACK, admitted from the table
@@ -2345,6 +2374,101 @@ module syn_admit_tb;
         expect_reason(ack_for(q1, ver_isn(vq)), REASON_TABLE, v, "ACK of the replacing entry");
         expect_reason(r1, REASON_INSERTED, v, "SYN after the count was returned");
 
+        // Sets that differ in one address bit
+        // For every bit of the set number, each shard fills two sets whose numbers differ only in that bit,
+        // and all eight entries must then be admitted from the table.
+        begin
+            request_t pair_syn[$];
+            logic [31:0] pair_isn[$];
+            int pair_tags[$], low_set, start;
+            for (int address_bit = 0; address_bit < 8; address_bit++)
+                for (int s = 0; s < SHARDS; s++) begin
+                    low_set = clean_set_pair(s, address_bit);
+                    other = fresh_request(6, FLAG_SYN, s);
+                    for (int n = 0; n < 8; n++)
+                        pair_syn.push_back(same_set_request(other, 6, s, (n < 4) ? low_set : low_set ^ (1 << address_bit)));
+                end
+
+            // Each shard gets a SYN every ten cycles, a little below the rate of its engines.
+            start = cycle + 4;
+            for (int step = 0; step < 64; step++)
+                for (int s = 0; s < SHARDS; s++)
+                    pair_tags.push_back(push_request(pair_syn[((step / 8) * SHARDS + s) * 8 + step % 8], MODE_EXACT,
+                                                     0, 1, 0, start + 10 * step));
+            foreach (pair_tags[i]) begin
+                wait_verdict(pair_tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, entry %0d of address bit %0d: reason %0d", i % SHARDS,
+                                           (i / SHARDS) % 8, i / (8 * SHARDS), ver_reason(v)));
+                pair_isn.push_back(ver_isn(v));
+            end
+            pair_tags.delete();
+            for (int step = 0; step < 64; step++)
+                for (int s = 0; s < SHARDS; s++) begin
+                    int i;
+                    i = step * SHARDS + s;
+                    pair_tags.push_back(push_request(ack_for(pair_syn[((step / 8) * SHARDS + s) * 8 + step % 8],
+                                                             pair_isn[i]), MODE_EXACT));
+                end
+            foreach (pair_tags[i]) begin
+                wait_verdict(pair_tags[i], v);
+                if (ver_reason(v) != REASON_TABLE)
+                    report_error($sformatf("shard %0d, ACK of entry %0d of address bit %0d: reason %0d", i % SHARDS,
+                                           (i / SHARDS) % 8, i / (8 * SHARDS), ver_reason(v)));
+            end
+        end
+
+        // Replacement at quota in every way
+        // Tenant 7 has quota 1 and holds one entry of a full set, in way 0 to 3 in turn. Its next SYN into
+        // the set must replace that entry and leave the other three in place.
+        for (int way = 0; way < 4; way++) begin
+            request_t fill[SHARDS][4], again[SHARDS];
+            logic [31:0] fill_isn[SHARDS][4], again_isn[SHARDS];
+            int tags[$], start, expected;
+            for (int s = 0; s < SHARDS; s++) begin
+                fill[s][0] = fresh_in_clean_set((way == 0) ? 7 : 6, FLAG_SYN, s);
+                set = set_of(fill[s][0]);
+                for (int n = 1; n < 4; n++)
+                    fill[s][n] = same_set_request(fill[s][0], (n == way) ? 7 : 6, s, set);
+                again[s] = same_set_request(fill[s][0], 7, s, set);
+            end
+            start = cycle + 4;
+            tags.delete();
+            for (int n = 0; n < 4; n++)
+                for (int s = 0; s < SHARDS; s++)
+                    tags.push_back(push_request(fill[s][n], MODE_EXACT, 0, 1, 0, start + 10 * n));
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, way %0d before the replacement: reason %0d", i % SHARDS,
+                                           i / SHARDS, ver_reason(v)));
+                fill_isn[i % SHARDS][i / SHARDS] = ver_isn(v);
+            end
+            tags.delete();
+            for (int s = 0; s < SHARDS; s++)
+                tags.push_back(push_request(again[s], MODE_EXACT));
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d: SYN at quota with its own entry in way %0d got reason %0d", i,
+                                           way, ver_reason(v)));
+                again_isn[i] = ver_isn(v);
+            end
+            tags.delete();
+            for (int n = 0; n < 5; n++)
+                for (int s = 0; s < SHARDS; s++)
+                    tags.push_back(push_request((n < 4) ? ack_for(fill[s][n], fill_isn[s][n])
+                                                        : ack_for(again[s], again_isn[s]), MODE_EXACT));
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                expected = (i / SHARDS == way) ? REASON_VERIFIED : REASON_TABLE;
+                if (ver_reason(v) != expected)
+                    report_error($sformatf("shard %0d, replacement in way %0d: ACK of %s %0d got reason %0d", i % SHARDS,
+                                           way, (i / SHARDS < 4) ? "way" : "the new entry, step", i / SHARDS,
+                                           ver_reason(v)));
+            end
+        end
+
         // Secret rotation
         m1 = fresh_request(2, FLAG_SYN, 0);
         expect_reason(m1, REASON_STATELESS, vm, "SYN before a rotation");
@@ -2359,6 +2483,68 @@ module syn_admit_tb;
         ring_settle();
         expect_reason(ack_for(m1, ver_isn(vm)), REASON_FAILED, v, "ACK two rotations later");
         expect_reason(ack_for(n1, ver_isn(vn)), REASON_VERIFIED, v, "ACK one rotation later");
+
+        // Cookies at high slot numbers
+        // A tick in every cycle and a slot in every tick take the slot counters past 16,384 in 15 us, so
+        // that the previous slot has bit 14 set. With slots of 250 cycles, an ACK in the slot after its SYN
+        // must then verify in every shard. The model does not follow the slot counter through this, so the
+        // requests are probes with their outcomes checked here.
+        void'(send_config(1, 0, 0, 1));
+        ring_settle();
+        wait_cycles(16600);
+        void'(send_config(1, 0, 2, 250));
+        ring_settle();
+        begin
+            request_t early[SHARDS], late[SHARDS];
+            logic [31:0] early_isn[SHARDS];
+            bit moved[SHARDS];
+            int tags[$], ack_tags[$], ack_shards[$];
+            for (int s = 0; s < SHARDS; s++) begin
+                early[s] = fresh_request(2, FLAG_SYN, s);
+                tags.push_back(push_request(early[s], MODE_PROBE));
+                moved[s] = 0;
+            end
+            foreach (tags[s]) begin
+                wait_verdict(tags[s], v);
+                if (ver_reason(v) != REASON_STATELESS)
+                    report_error($sformatf("shard %0d: SYN at a high slot number got reason %0d", s, ver_reason(v)));
+                early_isn[s] = ver_isn(v);
+            end
+
+            // SYNs until each shard's cookies carry the next slot
+            for (int round = 0; round < 12; round++) begin
+                tags.delete();
+                for (int s = 0; s < SHARDS; s++)
+                    if (!moved[s]) begin
+                        late[s] = fresh_request(2, FLAG_SYN, s);
+                        tags.push_back(push_request(late[s], MODE_PROBE));
+                    end else
+                        tags.push_back(-1);
+                foreach (tags[s]) begin
+                    if (tags[s] < 0)
+                        continue;
+                    wait_verdict(tags[s], v);
+                    if (ver_reason(v) != REASON_STATELESS)
+                        report_error($sformatf("shard %0d: SYN at a high slot number got reason %0d", s,
+                                               ver_reason(v)));
+                    if (ver_isn(v)[31:30] != early_isn[s][31:30]) begin
+                        moved[s] = 1;
+                        ack_tags.push_back(push_request(ack_for(early[s], early_isn[s]), MODE_PROBE));
+                        ack_tags.push_back(push_request(ack_for(late[s], ver_isn(v)), MODE_PROBE));
+                        ack_shards.push_back(s);
+                    end
+                end
+            end
+            foreach (moved[s])
+                if (!moved[s])
+                    report_error($sformatf("shard %0d: the cookie slot did not move in 12 rounds", s));
+            foreach (ack_tags[i]) begin
+                wait_verdict(ack_tags[i], v);
+                if (ver_reason(v) != REASON_VERIFIED)
+                    report_error($sformatf("shard %0d: ACK at a high slot number, in the %s slot, got reason %0d",
+                                           ack_shards[i / 2], (i % 2 == 0) ? "previous" : "current", ver_reason(v)));
+            end
+        end
     endtask
 
     // Quota and eviction
@@ -2381,6 +2567,13 @@ module syn_admit_tb;
         add_limits(701, 1, 8191, 0);
         add_limits(15, 4, 8191, 0);
         add_limits(16, 1023, 8191, 0);
+        add_limits(36, 1, 8191, 0);
+        add_limits(38, 1023, 8191, 0);
+        add_limits(40, 1023, 8191, 0);
+
+        // No walk visit falls due before the last step, so a skipped slot in the streams below belongs to
+        // the operation under test.
+        add_config(3, 65535);
         bring_up();
         shard = random_below(SHARDS);
 
@@ -2545,6 +2738,131 @@ module syn_admit_tb;
             end
             if (probe < 0)
                 report_error("every SYN of tenant 15 late in the stream was shed");
+        end
+
+        // Tenant operations in free write cycles
+        // Token drops of tenant 30, one in each slot, write nothing, so a decrement or a limits write must
+        // finish within a few slots of falling due. One that waits for the slot forced after 64 would
+        // leave the probes below with the old count or bucket. Tenant 36 (quota 1) loses its entry to an
+        // eviction by tenant 38 and must insert again 60 cycles later, and tenant 35 must get a cookie
+        // from its new bucket in the first slot after the core can have seen the limits write. After each
+        // SYN with a MAC the stream leaves out one token drop, once the second pass has taken its slot, so
+        // that the input FIFO does not back up.
+        for (int s = 0; s < SHARDS; s++) begin
+            request_t full, evict, refill, bucket;
+            int fill_tags[$], evict_tag, refill_tag, bucket_tag, id, start, at, seen_by;
+            int evict_at, refill_at, bucket_at;
+            full = fresh_in_clean_set(36, FLAG_SYN, s);
+            set = set_of(full);
+            fill_tags.push_back(push_request(full, MODE_EXACT));
+            for (int n = 0; n < 3; n++)
+                fill_tags.push_back(push_request(same_set_request(full, 38, s, set), MODE_EXACT, 0, 1, 0,
+                                                 cycle + 10 * (n + 1)));
+            foreach (fill_tags[i]) begin
+                wait_verdict(fill_tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, entry %0d of the full set: reason %0d", s, i, ver_reason(v)));
+            end
+            evict = same_set_request(full, 38, s, set);
+            refill = fresh_in_clean_set(36, FLAG_SYN, s);
+            bucket = fresh_in_clean_set(35, FLAG_SYN, s);
+            wait_cycles(20);
+
+            id = send_limits(0, s + 1, 35, 0, 4, 0);
+            start = cycle + 4;
+            evict_at = start + 10;
+            refill_at = evict_at + 60;
+            bucket_at = NEVER;
+            seen_by = NEVER;
+            for (int slot = 0; slot < 400; slot++) begin
+                at = start + 2 * slot;
+                wait_until(at - 2);
+                if (seen_by == NEVER && header_sent(id))
+                    seen_by = command_seen_by(ring_cmds[id], s + 1);
+                if (at == evict_at)
+                    evict_tag = push_request(evict, MODE_EXACT, 0, 1, 0, at);
+                else if (at == refill_at)
+                    refill_tag = push_request(refill, MODE_EXACT, 0, 1, 0, at);
+                else if (bucket_at == NEVER && seen_by != NEVER && at >= seen_by + 4) begin
+                    bucket_at = at;
+                    bucket_tag = push_request(bucket, MODE_EXACT, 0, 1, 0, at);
+                end else if (at == evict_at + 44 || at == refill_at + 44 || at == bucket_at + 44)
+                    ;
+                else
+                    void'(push_request(fresh_request(30, FLAG_SYN, s), MODE_LOOSE, 1, 0, 0, at));
+                if (at >= bucket_at + 50)
+                    break;
+            end
+            if (bucket_at == NEVER)
+                report_error($sformatf("shard %0d: the limits write was not sent during the stream", s));
+            wait_verdict(evict_tag, v);
+            if (ver_reason(v) != REASON_INSERTED)
+                report_error($sformatf("shard %0d: SYN that evicts tenant 36 got reason %0d", s, ver_reason(v)));
+            wait_verdict(refill_tag, v);
+            if (ver_reason(v) != REASON_INSERTED)
+                report_error($sformatf("shard %0d: tenant 36 still at quota 60 cycles after its entry was evicted", s));
+            if (bucket_at != NEVER) begin
+                wait_verdict(bucket_tag, v);
+                if (ver_reason(v) != REASON_STATELESS)
+                    report_error($sformatf("shard %0d: tenant 35 without its new bucket %0d cycles after the core %s",
+                                           s, bucket_at - seen_by, "can have seen the limits write"));
+            end
+            drain();
+        end
+
+        // Walk visits under a stream of table writes
+        // A walk visit is due every four cycles, and table admits in every slot leave it no free write
+        // cycle, so it must take a skipped slot after 64. A skipped slot delays the rest of the stream by
+        // two cycles, or the top sheds a request for it.
+        void'(send_config(1, 0, 3, 4));
+        ring_settle();
+        begin
+            request_t stored[SHARDS][$];
+            logic [31:0] stored_isn[SHARDS][$];
+            int tags[$], start, first_latency, last_latency, sheds, admits;
+            start = cycle + 4;
+            for (int n = 0; n < 150; n++)
+                for (int s = 0; s < SHARDS; s++) begin
+                    r = fresh_request(40, FLAG_SYN, s);
+                    stored[s].push_back(r);
+                    tags.push_back(push_request(r, MODE_LOOSE, 0, 1, 0, start + 10 * n));
+                end
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                stored_isn[i % SHARDS].push_back((ver_reason(v) == REASON_INSERTED) ? ver_isn(v) : 32'd0);
+            end
+            for (int s = 0; s < SHARDS; s++) begin
+                tags.delete();
+                wait_cycles(20);
+                start = cycle + 4;
+                foreach (stored[s][n])
+                    if (stored_isn[s][n] != 32'd0)
+                        tags.push_back(push_request(ack_for(stored[s][n], stored_isn[s][n]), MODE_LOOSE, 1, 1, 0,
+                                                    start + 2 * tags.size()));
+                sheds = 0;
+                admits = 0;
+                first_latency = -1;
+                last_latency = -1;
+                foreach (tags[i]) begin
+                    wait_verdict(tags[i], v);
+                    if (ver_reason(v) == REASON_SHED)
+                        sheds++;
+                    else if (ver_reason(v) == REASON_TABLE) begin
+                        admits++;
+                        last_latency = last_seen - last_accept;
+                        if (first_latency < 0)
+                            first_latency = last_latency;
+                    end
+                end
+                $display("walk under table admits, shard %0d: %0d admits, %0d shed, latency %0d to %0d", s, admits,
+                         sheds, first_latency, last_latency);
+                if (tags.size() - admits - sheds > 10)
+                    report_error($sformatf("shard %0d: %0d ACKs of the stream missed their entries", s,
+                                           tags.size() - admits - sheds));
+                if (sheds + (last_latency - first_latency) / 2 < 1)
+                    report_error($sformatf("shard %0d: the walk took no slot in a stream of %0d table admits", s,
+                                           tags.size()));
+            end
         end
     endtask
 
@@ -3182,6 +3500,29 @@ module syn_admit_tb;
         add_limits(22, 3, 8191, 0);
         add_limits(24, 0, 8191, 0);
         bring_up();
+
+        // Full rate while maintenance takes free write cycles
+        // A walk visit falls due every four cycles, and token drops, one in each slot, leave it every
+        // write cycle. The shard must answer each of them in its own slot and skip none.
+        for (int s = 0; s < SHARDS; s++) begin
+            int tags[$], start, latency, first_latency, latest;
+            wait_cycles(20);
+            start = cycle + 4;
+            for (int n = 0; n < 100; n++)
+                tags.push_back(push_request(fresh_request(21, FLAG_SYN, s), MODE_LOOSE, 0, 1, 0, start + 2 * n));
+            first_latency = -1;
+            latest = 0;
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                latency = last_seen - last_accept;
+                if (first_latency < 0)
+                    first_latency = latency;
+                latest = max_int(latest, latency);
+            end
+            if (latest > first_latency + 1)
+                report_error($sformatf("shard %0d skipped %0d slots under a stream of token drops", s,
+                                       (latest - first_latency) / 2));
+        end
 
         // tenant 22 fills its quota
         quiet_random_shard(shard, base);
