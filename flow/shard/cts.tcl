@@ -111,7 +111,7 @@ proc build_branch {tap driver buffer base} {
                 set x $x1
                 set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across))}]
             }
-            set repeater [odb::dbInst_create $block $master ${base}_clock_branch_$index]
+            set repeater [odb::dbInst_create $block $master ${base}_clock_repeater_$index]
             set net [odb::dbNet_create $block ${base}_clock_branch_$index]
             $net setSigType CLOCK
             [$repeater findITerm A] connect $previous
