@@ -5,12 +5,6 @@ create_clock -name scan_clk -period 10000 [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# The top brings the two clock pins of a shard within 10 ps of each other
-# in shift mode, so ring_clk may come up to 10 ps before or after clk.
-# Paths inside one tree get the difference back as reconvergence credit.
-set_clock_latency -source -early -10 [get_ports ring_clk]
-set_clock_latency -source -late 10 [get_ports ring_clk]
-
 # test_mode is held at 1 for the whole test.
 set_case_analysis 1 [get_ports test_mode]
 

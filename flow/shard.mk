@@ -7,7 +7,7 @@ SHARD_SETTINGS := flow/settings/shard.tcl flow/shard/open.tcl flow/shard/check_s
 SHARD_CORNER_SETTINGS := $(SHARD_SETTINGS) flow/shard/open_corners.tcl flow/shard/report_slack.tcl
 SHARD_LIBS := $(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl LIB_FILES ADDITIONAL_LIBS)
 SHARD_FUNC_SDC := constraints/syn_shard.func.sdc
-SHARD_MODE_SDC := $(SHARD_FUNC_SDC) constraints/syn_shard.shift.sdc
+SHARD_MODE_SDC := $(SHARD_FUNC_SDC) constraints/syn_shard.shift.sdc constraints/syn_shard.shift_repair.sdc
 SHARD_LOGS := $(SHARD_BUILD)/logs
 SHARD_RTL_COPY = $(addprefix $(SHARD_BUILD)/rtl/,$(notdir $(SHARD_RTL)))
 SHARD_VIEWS_DIR := $(SHARD_BUILD)/views
@@ -115,7 +115,7 @@ $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.def $(SHARD_BUILD)/g
 	$(call router_stage,global_route)
 
 # Detailed routing, fill and extracted timing at SS and FF
-$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl flow/stages/detail_route.tcl \
+$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl flow/stages/detail_route.tcl flow/stages/routed_finish.tcl \
 		$(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
 	$(content_stamp)
 

@@ -3,7 +3,9 @@
 TOP_BUILD ?= build/syn_admit
 TOP_DESIGN := design.json
 TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-TOP_SETTINGS := flow/settings/top.tcl flow/settings/shard.tcl flow/top/open.tcl tools/top.mk
+include tools/top.mk
+
+TOP_SETTINGS := flow/settings/top.tcl flow/settings/shard.tcl flow/top/open.tcl tools/top.mk $(TOP_ROUTER_SETUP)
 TOP_FUNC_SDC := constraints/syn_admit.func.sdc
 TOP_LOGS := $(TOP_BUILD)/logs
 
@@ -18,10 +20,8 @@ TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/top/open_corners.tcl flow/shard/open
 	flow/shard/check_supplies.tcl
 TOP_MODE_SDC := $(TOP_FUNC_SDC) constraints/syn_admit.shift.sdc
 
-include tools/top.mk
-
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-gds top-power-sources \
-	check-power-sources check-top check-top-case ci-top picture-top
+	top-cell-table check-power-sources check-top check-top-case ci-top picture-top
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -44,7 +44,7 @@ endef
 # Runs one router stage and stops on a fault in its log
 define top_stage
 	@mkdir -p $(TOP_LOGS)
-	TOP_BUILD=$(TOP_BUILD) TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
+	TOP_BUILD=$(TOP_BUILD) TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) ROUTER_SETUP=$(TOP_ROUTER_SETUP) \
 		$(TOP_ROUTER) flow/top/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
 	@if grep -E '$(TOP_ROUTER_LOG_FAULTS)' $(TOP_LOGS)/$(1).log; then \
@@ -105,26 +105,28 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUIL
 	$(call top_stage,detail_place)
 
 # Clock trees, repair at SS and FF, detailed placement
-$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
+$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/clock_balance.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
 	$(top_stamp)
 
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.md5
 	$(call top_stage,cts)
 
 # Global routing and repair on its wires
-$(TOP_BUILD)/global_route.md5: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/stages/global_route.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+$(TOP_BUILD)/global_route.md5: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/stages/global_route.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
 	$(top_stamp)
 
 $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.def $(TOP_BUILD)/global_route.guide &: $(TOP_BUILD)/global_route.md5
 	$(call top_stage,global_route)
 
-# Detailed routing, fill and extracted timing at SS and FF
+# Detailed routing, fill and extracted timing at SS and FF, then hold
+# repair on the extracted layout where it misses
 $(TOP_BUILD)/final.md5: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.guide flow/top/detail_route.tcl flow/stages/detail_route.tcl \
-		$(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+		flow/stages/routed_finish.tcl flow/top/hold_eco.tcl flow/top/clock_balance.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
 	$(top_stamp)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.md5
 	$(call top_stage,detail_route)
+	$(call top_stage,hold_eco)
 
 # GDS: the routed DEF streamed with the layouts of the cells and of the shard
 TOP_SHARD_GDS ?= build/syn_shard/final.gds
@@ -153,6 +155,23 @@ picture-top:
 		klayout -zz -r scripts/layout_picture.py > $(PICTURE_OUT)/top.log 2>&1 \
 		|| { tail -20 $(PICTURE_OUT)/top.log; exit 1; }
 	@head -2 $(PICTURE_OUT)/top.log
+
+# Instances by class, and hold cells by the ends of their paths
+# These read the stage that the flow left and never start it, so a missing
+# database fails instead of being built behind them.
+TOP_TABLE_STAGE ?= final
+
+top-cell-table:
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_LOGS)
+	CELL_TABLE_DB=$(TOP_BUILD)/$(TOP_TABLE_STAGE).odb CELL_TABLE_OUT=$(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_cells.txt \
+		TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
+		$(TOP_ROUTER) scripts/top_cell_table.tcl > $(TOP_LOGS)/cell_table.log 2>&1 \
+		|| { tail -5 $(TOP_LOGS)/cell_table.log; exit 1; }
+	HOLD_ENDS_DB=$(TOP_BUILD)/$(TOP_TABLE_STAGE).odb HOLD_ENDS_OUT=$(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_hold_ends.txt \
+		TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
+		$(TOP_ROUTER) scripts/top_hold_ends.tcl > $(TOP_LOGS)/hold_ends.log 2>&1 \
+		|| { tail -5 $(TOP_LOGS)/hold_ends.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_cells.txt $(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_hold_ends.txt
 
 # Feed points for the drop analysis
 # The sign-off configuration includes the points under the bumps, which

@@ -41,3 +41,49 @@ which are clocked earlier. The input ports then get a larger hold
 requirement, and the short path from ``verdict_ready`` misses by up to
 15.3 ps at SS. The top's own sign-off meets hold on the same path.
 Neither cause was mended in this pass.
+
+Run flat-r14
+------------
+
+Run flat-r14 times top-r14 with shard-r8 in the same way. Both causes are
+mended, and every session passes.
+
+The top's clock tree steps now bring the two clock pins of each shard
+level in shift mode (top route record). Counted as the clk pin's late
+arrival less the ring_clk pin's early one, the skew at the pins fell from
+36 to 43 ps to 4 to 13 ps at FF, and the command word from the ring node
+to the crossing meets hold in every shard at FF in shift mode, by +7.0 ps
+in shard 0 (skew 12.5 ps) and +11.6 ps in shards 1 and 5, where flat-r5
+missed by 21.4 ps.
+
+The flat run now counts the port budgets from the top's own registers,
+as sign-off does. Sign-off times the top with the shards as Liberty cells,
+so its mean clock arrival covers only the top's registers.
+``scripts/flat_timing.tcl`` reads the SDC's ``at_mean_arrival`` as a
+procedure of its own that takes the top register nearest the mean of the
+top's registers, leaving out every register inside a block instance, and
+the log gives that mean and the register (clk 668.0 ps over 9,410
+registers at SS). The register can differ from the one that sign-off
+names, because many registers lie within a fraction of a ps of the mean.
+``verdict_ready`` into ``u_east.verdict_valid`` now meets hold at every
+corner (+23.0 ps at FF in shift mode).
+
+=====  ======  ==========  ==========  ==============================================
+mode   corner  setup (ps)  hold (ps)   worst hold end
+=====  ======  ==========  ==========  ==============================================
+func   SS      +31.2       +36.5       ``req_data[405]`` to ``u_ingress.in_word[369]``
+func   TT      +179.2      +18.0       ``u_ingress.skid_head[332]`` to
+                                       ``u_mixer.first_word[332]``
+func   FF      +238.9      +2.0        as func TT
+shift  SS      +3532.6     +37.3       as func SS
+shift  TT      +4344.8     +18.0       as func TT
+shift  FF      +4722.5     +2.0        as func TT
+=====  ======  ==========  ==========  ==============================================
+
+Every net carried parasitics and no endpoint was unconstrained. The paths
+that cross a shard's boundary meet hold by +94.0 ps inward and +29.8 ps
+outward at FF. The worst hold at FF is the top's own (+2.0 ps, the same as
+its sign-off). The shard's parasitics and netlist are those of its
+sign-off export of shard-r8, and the top's those of top-r14, both written
+by ``signoff run ... --only parasitics``. Run flat-r7 on top-r7 had
+passed as well (+4.2 ps hold at FF).

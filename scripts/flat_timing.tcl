@@ -143,6 +143,42 @@ dict for {instance file} $spef_of {
     }
 }
 
+# Port budgets of a top
+# Sign-off times the top with its blocks as Liberty cells, so the mean
+# clock arrival that its port budgets count from covers the top's own
+# registers. Linked flat, the blocks' registers would count as well. The
+# shards' registers are clocked earlier than the top's, because each pin
+# gets the clock ahead of the shard's own tree, which moved the budgets by
+# several ps and failed hold from verdict_ready in run flat-r5. The SDC's
+# at_mean_arrival is therefore read as top_mean_arrival, which gives the
+# top register nearest the mean of the top's registers, as sign-off's
+# does at this corner.
+proc top_mean_arrival {clock} {
+    global block_instances top
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lindex [split $name /] 0] in $block_instances} continue
+        set cell [get_cells -of_objects $pin]
+        if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
+        with_output_to_variable text [list report_arrival -digits 6 $pin]
+        if {[regexp [string map [list CLOCK $clock] {\(CLOCK \^\) r ([-0-9.]+):([-0-9.]+)}] $text -> early late]} {
+            lappend arrivals [list [expr {($early + $late) / 2}] $name $pin]
+        }
+    }
+    if {![llength $arrivals]} {
+        fault "no register of $top outside its blocks is clocked by $clock"
+        return [list -clock $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+    set ranked [lmap item $arrivals {list [expr {abs([lindex $item 0] - $mean)}] {*}[lrange $item 1 2]}]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+    puts [format "flat_timing: %s arrives at %.1f on average over %d registers of %s, %s %.1f from it" \
+        $clock $mean [llength $arrivals] $top $name $offset]
+    return [list -clock $clock -reference_pin $pin]
+}
+
 # Constraints
 # Port delays come from the SDC itself, against the mean clock arrival at
 # the registers, which needs the parasitics read first and the tree marked
@@ -154,7 +190,20 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set_operating_conditions -analysis_type on_chip_variation
 set ::clock_tree_built 1
-read_sdc $sdc_file
+set sdc_read $sdc_file
+if {[llength $block_instances]} {
+    set stream [open $sdc_file]
+    set text [read $stream]
+    close $stream
+    if {![regsub -all {\mat_mean_arrival\M} $text top_mean_arrival text]} {
+        fault "$sdc_file asks for no mean clock arrival"
+    }
+    set sdc_read $out/constraints.sdc
+    set stream [open $sdc_read w]
+    puts -nonewline $stream $text
+    close $stream
+}
+read_sdc $sdc_read
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out/effective.sdc
 

@@ -134,7 +134,7 @@ set CORNER_TAGS {slow SS typical TT fast FF}
 # brings the hold checks between the two clock trees and along the chains.
 set MODE_SDC [dict create \
     func constraints/syn_shard.func.sdc \
-    shift constraints/syn_shard.shift.sdc]
+    shift constraints/syn_shard.shift_repair.sdc]
 
 # Clock tree
 # The platform estimates clock wires at the average of all layers, about

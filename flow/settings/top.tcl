@@ -33,6 +33,12 @@ set SHARD_HALO_Y 1.08
 set PIN_EDGE_BAND 2.7
 set TAP_DISTANCE 25
 
+# Rows of the head and tail columns are laid only this far from the
+# spine's centre line. In run top-r5 the head's cells stood within 60 um of
+# it and the tail had none outside the spine, while the rows over the
+# whole height took about 7,500 end caps and taps.
+set HEAD_TAIL_ROW_REACH 100.0
+
 # Horizontal nets across the busiest cut of the spine, between the third
 # and fourth shard columns: the dispatch word and its valids, the shed
 # verdicts bound for the tail, three pair streams, and credits, ready
@@ -102,6 +108,12 @@ set PLACE_DENSITY 0.55
 set KEEP_RESIZE_BELOW_OVERFLOW 0.3
 set SETUP_TARGET_PS -45
 
+# Signal wires are estimated on M4 and M5 until they are routed. The long
+# nets of the top run there, at 20 ohm/um, while the platform's average of
+# 32 ohm/um is fitted to blocks that route mostly on M2 and M3, and it made
+# placement buffer the spine's buses for wires slower than they are.
+set SIGNAL_WIRE_LAYERS {M4 M5}
+
 # Modes
 set MODE_SDC [dict create \
     func constraints/syn_admit.func.sdc \
@@ -115,14 +127,66 @@ set MODE_SDC [dict create \
 set CTS_MAX_SKEW 30
 set CTS_ROUTING_LAYERS M4-M6
 
+# Shift-mode skew at the shards' clock pins (ps)
+# In shift mode scan_clk reaches a shard's clk pin through the clk tree and
+# its ring_clk pin through the ring_clk tree, from the same port buffer.
+# Counted late against early, the clk pin got it 34 to 41 ps after the
+# ring_clk pin at FF and 50 to 60 ps at SS in run top-r5, most of it the
+# derates on the two trees, and flat timing then missed hold inside the
+# shards by 21.4 ps. The ring_clk pin gets tree cells in front of it until
+# the skew is within the limit at both corners.
+set SHIFT_PIN_SKEW 10
+
+# The first balance, after the tree, goes by the placement's estimates,
+# and routing took 8 to 13 ps off the skew at both corners in run top-r8,
+# which left the slow corner up to 18 ps past the limit. The chains are
+# tuned again on the global routes and on the extracted layout.
+set SHIFT_PIN_ROUTING 10
+set SHIFT_BALANCE_CELL BUFx4f_ASAP7_75t_L
+set SHIFT_BALANCE_MOST 8
+
+# The ring_clk tree clocks the ring head level with the shards' ring_clk
+# registers, about 150 ps ahead of the top's clk registers, and in shift
+# mode the paths from the head node into the core domain took 662 hold
+# cells in run top-r5. The tree's branches to the top's own registers get
+# tree cells in front of them until their mean arrival meets that of the
+# top's clk registers at both corners.
+set TOP_RING_BALANCE_MOST 24
+
+# Registers on port paths must be clocked within 30 ps of their clock's
+# mean. In run top-r6 the reset synchronizers next to the clock root came
+# out 38.6 ps early at SS, so port registers more than this early get tree
+# cells in front of their clock pins. The limit is well below 30 ps,
+# because the placement's estimates put those registers about 20 ps
+# nearer the mean than the extracted layout does (11 against 31 ps in run
+# top-r7).
+set PORT_REGISTER_SKEW 5
+
+# Scan chains in clock-tree order
+# Within each run on one clock, the leaf groups follow from the latest
+# clock to the earliest, so that a hop between two leaves launches no
+# earlier than it captures. Nearest first, 962 hold cells stood on hops
+# between the top's flops in run top-r5.
+set SCAN_LEAF_ORDER latency
+
 # Timing repair after the tree (ps)
 # A hop along a scan chain between two flops on one leaf buffer meets
 # hold by only 10 to 20 ps at FF. With the shard's margin of 15 ps nearly
 # every hop of the top's segments got a delay cell, 14,800 at global
-# routing alone in run top-r2, so the top repairs hold to 8 ps. Paths
-# inside the shards keep their own margin.
+# routing alone in run top-r2. With 8 ps the top took 6,189 hold cells in
+# run top-r12 against 4,515 with 4 ps in run top-r8, and neither margin
+# kept every path met once extracted (below), so the top repairs hold to
+# 4 ps. Paths inside the shards keep their own margin.
 set SETUP_MARGIN 20
-set HOLD_MARGIN 8
+set HOLD_MARGIN 4
+
+# Hold on the extracted layout
+# Paths from the ingress into the mixer met hold by 22 ps on the global
+# routes and missed by up to 1 ps extracted (runs top-r9 to top-r12). Ends
+# that miss this margin once extracted are repaired on the extracted
+# parasitics, and only those: with the margin of 8 ps, that repair put in
+# 10,750 cells. Sign-off read top-r6 1.6 ps below the flow.
+set HOLD_ECO_MARGIN 2
 
 # Global routing
 # With the shard's cut of 0.2, 46 gcell edges came out one or two tracks
@@ -130,3 +194,10 @@ set HOLD_MARGIN 8
 # (the request pins, about 9 a um). The top's layers are 10 to 20% used
 # elsewhere, so the cut is 0.15.
 set GRT_LAYER_ADJUSTMENT 0.15
+
+# Without the router's buffers on the nets into the shards, the result
+# pins' paths into the pair FIFOs take hold cells instead, and 16 to 22
+# gcell edges at the pair FIFOs came out one track over the cut capacity,
+# with free tracks beneath (runs top-r6 to top-r14). Detailed routing left
+# no violation in any of these runs.
+set GRT_MARKER_LIMIT 30

@@ -5,6 +5,12 @@ file mkdir $reports
 
 read_db $build/cts.odb
 set_dont_use $DONT_USE_CELLS
+
+# Router settings of the level, where its tool needs any
+if {[info exists ::env(ROUTER_SETUP)]} {
+    source $::env(ROUTER_SETUP)
+}
+
 set ::clock_tree_built 1
 foreach mode {func shift} {
     define_mode_scenes $mode
@@ -24,6 +30,12 @@ report_scene_slack $reports/global_route_slack_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
+
+# Steps of the level that need the global routes and come before hold
+# repair, where its script defines them
+if {[info procs level_route_steps] ne ""} {
+    level_route_steps
+}
 repair_timing -hold -hold_margin $HOLD_MARGIN
 global_connect
 detailed_placement

@@ -137,6 +137,35 @@ proc leaf_net {inst} {
     return [[$inst findITerm CLK] getNet]
 }
 
+# Late clock arrival at a leaf net's first register, in the first scene
+proc leaf_latency {net} {
+    global leaf_latencies
+    if {![dict exists $leaf_latencies $net]} {
+        set latency ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            with_output_to_variable text [list report_arrival -scene [[lindex [sta::scenes] 0] name] -digits 3 $pin]
+            regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> latency
+            break
+        }
+        if {$latency eq ""} {
+            error "scan reorder: no clock arrival on leaf net [$net getName]"
+        }
+        dict set leaf_latencies $net $latency
+    }
+    return [dict get $leaf_latencies $net]
+}
+set leaf_latencies [dict create]
+
+# Order of the leaf groups in a run: nearest first, or latest clock first
+# (SCAN_LEAF_ORDER latency), so that a hop between two leaves launches no
+# earlier than it captures and needs no hold cell in shift mode.
+set leaf_order [expr {[info exists SCAN_LEAF_ORDER] ? $SCAN_LEAF_ORDER : "nearest"}]
+if {$leaf_order eq "latency"} {
+    estimate_parasitics -placement
+}
+
 # Functional clock port at the root of a leaf net, through the tree's
 # buffers, clock gates and the clock muxes
 proc clock_root {net} {
@@ -208,7 +237,11 @@ proc reorder_run {run} {
     }
     set point [location $first]
     set order [list $first]
-    foreach net [nearest_order $centres $point] {
+    set leaves [nearest_order $centres $point]
+    if {$::leaf_order eq "latency"} {
+        set leaves [lmap item [lsort -real -decreasing -index 1 [lmap net $leaves {list $net [leaf_latency $net]}]] {lindex $item 0}]
+    }
+    foreach net $leaves {
         set members [lmap inst [dict get $groups $net] {list $inst [location $inst]}]
         foreach inst [nearest_order $members $point] {
             lappend order $inst

@@ -9,10 +9,16 @@ set build $::env(TOP_BUILD)
 read_db $build/place.odb
 set_dont_use $DONT_USE_CELLS
 
+# Router settings of the level, where its tool needs any
+if {[info exists ::env(ROUTER_SETUP)]} {
+    source $::env(ROUTER_SETUP)
+}
+
 # The tree is built in functional mode alone. Shift mode joins for repair.
 define_mode_scenes func
 read_sdc -mode func [dict get $MODE_SDC func]
 source $PLATFORM_DIR/setRC.tcl
+set_wire_rc -signal -layers $SIGNAL_WIRE_LAYERS
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
 
@@ -38,6 +44,15 @@ set ::clock_tree_built 1
 read_sdc -mode func [dict get $MODE_SDC func]
 define_mode_scenes shift
 read_sdc -mode shift [dict get $MODE_SDC shift]
+set reports $build/reports
+file mkdir $reports
+
+# Clock arrivals that the tree leaves apart
+source flow/top/clock_balance.tcl
+estimate_parasitics -placement
+report_shift_pins $reports/cts_shift_pins_before.txt
+balance_shift_pins
+balance_top_ring_registers
 
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
@@ -46,6 +61,11 @@ estimate_parasitics -placement
 # Setup and hold repair, both modes at SS and FF
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# Port registers against their clock's mean, once repair has sized the
+# tree's cells
+estimate_parasitics -placement
+balance_port_registers
 global_connect
 
 detailed_placement
@@ -55,8 +75,7 @@ source flow/shard/check_supplies.tcl
 
 # Clock tree and timing after the tree
 estimate_parasitics -placement
-set reports $build/reports
-file mkdir $reports
+report_shift_pins $reports/cts_shift_pins.txt
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 file delete -force $reports/cts_latency.txt

@@ -7,6 +7,13 @@ set build $::env(TOP_BUILD)
 read_db $build/scan_stitch.odb
 read_sdc constraints/syn_admit.func.sdc
 source $PLATFORM_DIR/setRC.tcl
+set_wire_rc -signal -layers $SIGNAL_WIRE_LAYERS
+
+# Router settings of the level, where its tool needs any
+if {[info exists ::env(ROUTER_SETUP)]} {
+    source $::env(ROUTER_SETUP)
+}
+
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Slew, load and fan-out repair, after the stitch has added the chain wires

@@ -6,3 +6,7 @@ source flow/top/open_corners.tcl
 source flow/shard/report_slack.tcl
 set build $::env(TOP_BUILD)
 source flow/stages/detail_route.tcl
+
+# Shift-mode skew at the shards' clock pins, extracted
+source flow/top/clock_balance.tcl
+report_shift_pins $reports/final_shift_pins.txt

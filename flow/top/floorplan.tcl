@@ -8,6 +8,11 @@ read_verilog $build/synth.v
 link_design syn_admit
 read_sdc constraints/syn_admit.func.sdc
 
+# Router settings of the level, where its tool needs any
+if {[info exists ::env(ROUTER_SETUP)]} {
+    source $::env(ROUTER_SETUP)
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -112,15 +117,47 @@ foreach inst $shards {
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] $y0 [expr {[$box xMax] + $halo_x}] $y1
 }
 
+# Rows
+# The floorplan lays rows over the whole core, and each row piece that is
+# left between the shards gets two end caps. Cells only stand in the
+# spine, in the head and tail columns near it, and in the middle channel
+# of the south row, which takes the wires of the south pins up to the
+# spine, so the pieces elsewhere are removed before the taps go in.
+set row_halo_y [expr {$SHARD_HALO_Y + $PIN_EDGE_BAND}]
+cut_rows -endcap_master $TAP_CELL_NAME -halo_width_x $SHARD_HALO_X -halo_width_y $row_halo_y
+
+set middle_column [expr {$SHARD_COLUMNS / 2}]
+set channel_x0 [expr {[lindex $shard_x $middle_column-1] + $shard_width}]
+set channel_x1 [lindex $shard_x $middle_column]
+set spine_y1 [expr {$spine_y0 + $spine_height}]
+set spine_centre [expr {round(($spine_y0 + $spine_y1) / 2 * $dbu)}]
+set reach [expr {round($HEAD_TAIL_ROW_REACH * $dbu)}]
+set row_count [llength [$block getRows]]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set in_spine [expr {$y > round($spine_y0 * $dbu) && $y < round($spine_y1 * $dbu)}]
+    set in_columns [expr {abs($y - $spine_centre) <= $reach \
+        && ([$box xMax] <= round($first_x * $dbu) || [$box xMin] >= round($tail_x * $dbu))}]
+    set in_channel [expr {$y < round($spine_y0 * $dbu) \
+        && [$box xMin] >= round($channel_x0 * $dbu) && [$box xMax] <= round($channel_x1 * $dbu)}]
+    if {!$in_spine && !$in_columns && !$in_channel} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts [format "floorplan: %d of %d row pieces kept, head and tail rows within %.1f um of the spine's centre line" \
+    [expr {$row_count - $removed}] $row_count $HEAD_TAIL_ROW_REACH]
+
 # Taps
-# The end caps are tap cells too, so the short rows in the channels
-# between shards, which carry the buffers of the south pins' long wires,
+# The end caps are tap cells too, so the short rows in the middle channel
 # are tapped at both ends. The pin-edge bands hold no cells and get none.
 tapcell -distance $TAP_DISTANCE \
     -tapcell_master $TAP_CELL_NAME \
     -endcap_master $TAP_CELL_NAME \
     -halo_width_x $SHARD_HALO_X \
-    -halo_width_y [expr {$SHARD_HALO_Y + $PIN_EDGE_BAND}]
+    -halo_width_y $row_halo_y
 
 # Routing layers
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -151,11 +188,7 @@ proc port_names {buses} {
     return $names
 }
 
-set middle_column [expr {$SHARD_COLUMNS / 2}]
-set channel_x0 [expr {[lindex $shard_x $middle_column-1] + $shard_width}]
-set channel_x1 [lindex $shard_x $middle_column]
 set centre_x [expr {($channel_x0 + $channel_x1) / 2}]
-set spine_y1 [expr {$spine_y0 + $spine_height}]
 
 set west_pins [port_names {req_valid req_data req_ready}]
 set east_pins [port_names {verdict_ready verdict_valid verdict_data}]
