@@ -8,6 +8,9 @@ TOP_SYNTHESIZE := gatesyn tools/synth_top.tcl
 # Place and route: $(TOP_ROUTER) SCRIPT > LOG
 TOP_ROUTER := laypnr -threads $(TOP_TOOL_THREADS) -no_splash -exit
 
+# Router settings that the stages source through ROUTER_SETUP
+TOP_ROUTER_SETUP := tools/top_router.tcl
+
 # Messages that stop a stage
 # A constraint that names nothing is only a warning in both tools, so the
 # logs are searched for it.
