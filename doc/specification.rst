@@ -725,11 +725,24 @@ levels hold on both sides.
 hops between ring nodes. In shift mode both muxes pass ``scan_clk``, which
 then reaches the flops through the two trees. Their insertion delays differ,
 and a scan chain that passes from one tree to the other must have a lockup
-latch (``DLLx*``) where it crosses. The top brings the ``clk`` and
-``ring_clk`` pins of each shard within 10 ps of each other in shift mode.
-The shard's shift constraints let ``ring_clk`` arrive up to 10 ps before or
-after ``clk``, so that the shard's own hold repair covers the paths between
-its two trees.
+latch (``DLLx*``) where it crosses.
+
+In shift mode ``scan_clk`` reaches each shard's ``clk`` and ``ring_clk``
+pins through the top's two trees, which part at the ``scan_clk`` port
+buffer. The top puts tree buffers in front of each ``ring_clk`` pin, so
+that the ``clk`` pin's late arrival comes at most about 10 ps after the
+``ring_clk`` pin's early arrival at SS and at FF (3.9 to 12.5 ps at FF in
+run top-r14, where one buffer moves it by about 8 ps). The ``ring_clk`` pin
+then arrives up to 130 ps after the ``clk`` pin's early arrival at SS and
+70 ps at FF, which only the paths from ``clk`` registers to ``ring_clk``
+registers see, and they meet hold by far more. The shard's repair
+constraints let ``ring_clk`` come up to 10 ps before or after ``clk`` in
+shift mode, and its hold margin of 15 ps covers the rest. Sign-off of the
+shard alone times one clock on both pins, so the flat run judges this
+budget. The ring head's own ``ring_clk`` registers are clocked level with
+the top's ``clk`` registers in the same way, because in shift mode every
+bit from the head node into the core domain would otherwise need the
+150 ps between them as hold delay.
 
 Clock gates are ``clock_gate`` instances with their test enable on
 ``scan_en``. The slew at the clock pins of registers must be at most 60 ps at
@@ -957,6 +970,19 @@ Setup margin for the kit update
    repair from the first run, and the ECO then only has to win back the
    capacitance. Repair in the flow aims at 40 ps, for the difference
    between its estimates and the extracted layout (10 to 15 ps so far).
+
+Utilization for the kit update
+   The ECO keeps the outline of the frozen shard, so the cells that it adds
+   count against the same 52%. Its additions are bounded from the frozen
+   layout's slack. With no setup end within 60 ps of the limit at SS, we
+   allow three cells for each of the ends within 90 ps (270 in run
+   shard-r9), and one ``HB1xp67`` for each of the ends that meet hold at FF
+   by less than 20 ps (408), about 105 um2 or 0.4 points of the core. The
+   frozen shard must therefore route at or below 51.6%. The floorplan sizes
+   the core for 52% once placed, and routing ends lower, because hold cells
+   and the tree are smaller than the growth that it allows (51.45% in run
+   shard-r11). The top is not bound this way, because its core is fixed by
+   the shards and the channels and its cells take 1.6% of it.
 
 SLVT budget
    At most 25% of the instances of each level may be SLVT, which is 6,500 in

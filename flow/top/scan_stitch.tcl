@@ -146,7 +146,7 @@ proc buffered_from {iterm bterm} {
                 set driver [$candidate getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
             return {}
         }
         lappend buffers $driver
