@@ -347,3 +347,36 @@ Not run or still open
    ``make check-targets-case`` fails on its ``channels`` item (11.826 um
    against 12 um passes), which this round did not touch.
 
+
+Run shard-r11
+-------------
+
+Run shard-r11 is the shard with the in-flight table of nine entries (commit
+``148245d``) and the ingress gates enabled from registered state, on the
+flow of run shard-r9 with one fix: the repeaters of the SRAM clock
+branches were named like their nets, which the netlist cannot hold, so
+sign-off could not read the first routed database (shard-r10). The shift
+mode's pin skew moved from the sign-off constraints into the repair's own
+(``constraints/syn_shard.shift_repair.sdc``), because sign-off takes no
+source latency on a port. The routed layout is the same as shard-r10's.
+
+=====================================  ==========  ==========
+figure                                 shard-r9    shard-r11
+=====================================  ==========  ==========
+core (um)                              113.508 x   110.862 x
+                                       249.750     243.810
+routed utilization                     51.1%       51.45%
+registers                              9,397       8,361
+cells without taps, SRAMs and fill     37,786      35,178
+hold cells                             3,752       3,268
+flow setup at SS (ps)                  +61.9       +60.1
+flow hold at FF (ps)                   +12.6       +14.4
+sign-off setup at SS (ps)              +64.7       +68.6
+sign-off hold at FF (ps)               +9.8        +10.6
+view insertion, clk / ring_clk (ps)    244.6 /     223.0 /
+                                       124.9       133.2
+=====================================  ==========  ==========
+
+The sign-off figures of shard-r11 are from its whole run, the view figures
+from ``make check-targets-shard``, which also finds the measured insertion
+of the routed tree within 1% of the view's (225.3 and 133.1 ps).

@@ -30,16 +30,16 @@ syn_shard,bench_latency_max,13
 syn_shard,bench_mac_latency_max,37
 syn_shard,bench_random_flood_per_kcycle,924
 syn_shard,bench_shard_per_kcycle,500
-syn_shard,cell_area_um2,5989.26
-syn_shard,core_area_um2,28348.6
-syn_shard,die_area_um2,29137.9
+syn_shard,cell_area_um2,5363.92
+syn_shard,core_area_um2,27029.3
+syn_shard,die_area_um2,27800
 syn_shard,excepted_endpoints,268
 syn_shard,exceptions,7
-syn_shard,hold_slack_ns,0.011123
+syn_shard,hold_slack_ns,0.010636
 syn_shard,max_delays_ns,0.909
 syn_shard,period_ns,0.909
-syn_shard,power_mw,49.9549
-syn_shard,setup_slack_ns,0.006883
-syn_shard,synth_cells,29938
-syn_shard,timed_endpoints,49105
-syn_shard,wire_length_um,313827
+syn_shard,power_mw,51.3883
+syn_shard,setup_slack_ns,0.068557
+syn_shard,synth_cells,27148
+syn_shard,timed_endpoints,43862
+syn_shard,wire_length_um,275413

@@ -5,48 +5,49 @@ Lines of the sign-off command's whole runs that the README cites, one line
 a check with the items that did not pass, and the project's own checks of
 the same layouts.
 
-Shard, whole run (shard-r8)
----------------------------
+Shard, whole run (shard-r11)
+----------------------------
 
-Verdict: SIGNOFF OPEN. Figures: setup +6.9 ps (worst over modes and
-corners), hold +11.1 ps, static drop 0.45%, 0 DRC violations, utilization
-51.3%, power 50.0 mW, coverage 100.0% of lines and 99.7% of branches,
-mutants 73.3% (control 75.0%)::
+Verdict: SIGNOFF PASS. Figures: setup +68.6 ps at SS (worst over modes and
+corners), hold +10.6 ps at FF, static drop 0.62%, 0 DRC violations,
+utilization 51.45%, power 51.4 mW, coverage 100.0% of lines and 99.7% of
+branches, mutants 90.0% (27 of 30, control 95.0%). The lines are those of
+the run's log, without their times::
 
-   PASS  lock         2 items
-   PASS  design       14 items
-   PASS  bench        16 items
-   PASS  coverage     3 items
-   OPEN  mutants      2 items, all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
-   PASS  gatesim      24 items
-   PASS  size         2 items
-   PASS  equiv        6 items
-   PASS  rtl          7 items
-   PASS  structure    7 items
-   PASS  crossings    9 items
-   N/A   frozen       0 items
-   PASS  placement    4 items
-   PASS  macros       7 items
-   PASS  grid         7 items
-   PASS  routing      6 items
-   N/A   antenna      0 items
-   PASS  power        4 items
-   PASS  ir           2 items
-   PASS  drc          3 items
-   PASS  lvs          7 items
-   PASS  corners      11 items
-   PASS  parasitics   3 items
-   PASS  slack        36 items
-   PASS  clocks       13 items
-   PASS  electrical   13 items
-   PASS  sdc          23 items
-   PASS  constrained  19 items
-   PASS  exceptions   3 items
-   N/A   rebuilt      0 items
-   N/A   levels       0 items
-   N/A   goals        0 items
-   N/A   faults       0 items
-   N/A   record       0 items
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
 
 Top, whole run (top-r5 on shard-r8)
 -----------------------------------
