@@ -5,7 +5,7 @@ This table keeps the result of the review of the plan, one row for each fault
 with its failing case, its severity, the fix that the specification now
 carries and the run that covers it. Rows 12 to 15 are cases that the
 specification already answered. Rows 16 and 17 were found by tests of the
-first full pass.
+first full pass, rows 18 and 19 by its sign-off and flat timing, and row 20 by the mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +214,49 @@ first full pass.
      - The in-flight table has 16 entries, but a first pass allocates only
        while no SYN waits for its second pass, and the other live entries
        (two message buffers, two queued jobs, two engines, the result
-       register and one second pass) bound the occupancy at about nine.
-       Entries 11 to 15 are never used, and a full table never stalls the
-       ingress.
+       register and one second pass) bound the occupancy at ten. Entries 11
+       to 15 were never used, and a full table never stalled the ingress.
      - minor
-     - None in this pass. The spare entries cost flops but no function, and
-       the mutant of entry 11's reserved flag stays a listed survivor.
-     - none (at most 9 valid entries were seen in every run and in a
-       targeted stress run)
+     - The table has nine entries, one below the bound, so that a full
+       table stalls a first pass that every other rule would let issue.
+       Every in-flight id takes its width from the size. The bench's
+       figures are unchanged.
+     - the bench's one_shard and random_flood runs, the ordering model
+       (the bound and the reachable full-table stall)
+   * - 18
+     - The ingress slots' clock gates took their enable from ``req_valid``.
+       The port's budget of 500 ps ends at the gate, which the tree clocks
+       about 170 ps before the registers, so the shard signed off at
+       +6.9 ps against the 30 ps that the kit update needs.
+     - serious
+     - The free slot under the write pointer loads every cycle and the key
+       register loads while the FIFO is empty, so neither gate reads a
+       port.
+     - sign-off setup of the shard (+60 ps at SS in run shard-r11), the
+       bench
+   * - 19
+     - In shift mode each shard's ``clk`` pin got ``scan_clk`` 36 to 43 ps
+       at FF after its ``ring_clk`` pin, through the top's two trees. The
+       shard alone times one clock on both pins and cannot see it, and the
+       flat run missed hold by 21.4 ps inside two shards.
+     - serious
+     - The top puts tree buffers in front of each ``ring_clk`` pin until
+       the two pins are within about 10 ps, and the shard's repair
+       constraints carry 10 ps either way between them.
+     - flat timing in shift mode at every corner
+   * - 20
+     - The shard's mutant draw of the first pass left eight survivors: an
+       address bit of a table way stuck (sets 8 apart alias), the way pick
+       of an at-quota replacement inverted, bit 14 of the previous slot
+       stuck, the walk's done flag stuck, and equivalents and unused
+       entries. At the top, a tenant operation that never steals a read
+       was not caught, because no test timed tenant operations.
+     - minor
+     - Tests, with the design and the draw unchanged: sets that differ in
+       one address bit, replacement at quota in every way and cookies at
+       high slot numbers (handshake run), tenant operations in free write
+       cycles and the walk under table writes (quota run), and the full
+       rate without a skipped slot (maintenance run). The survivors left
+       are equivalent or need traffic that the specification does not
+       order (see the test plan).
+     - the steps named, the mutant check at both levels

@@ -25,11 +25,14 @@ shard-r6   syn_shard  routed       +45.2      0          +11.4     3      n/r   
 shard-r7   syn_shard  routed       +45.2      0          +15.5     0      14,587 [4]   ``shard_route.rst``
 shard-r8   syn_shard  routed       +0.6       0          +14.7     0      14,533 [4]   ``shard_route.rst``
 shard-r9   syn_shard  routed       +61.9      0          +12.6     0      14,487 [4]   ``shard_route.rst``
+shard-r11  syn_shard  routed       +60.1      0          +14.4     0      13,905 [4]   ``shard_route.rst``
 top-r1     syn_admit  routed       -114.9     -0.37      +23.1     0      233,455 [5]  ``top_route.rst``
 top-r2     syn_admit  routed       -336.9     -23.25     +14.5     0      n/r          ``top_route.rst``
 top-r3     syn_admit  routed       +22.6      0          +6.9      0      256,843 [5]  ``top_route.rst``
 top-r4     syn_admit  routed       +30.2      0          +13.0     0      241,200 [5]  ``top_route.rst``
 top-r5     syn_admit  routed       +39.6      0          +15.1     0      241,291 [5]  ``top_route.rst``
+top-r14    syn_admit  routed       +37.6      0          +2.5      0      240,088 [5]  ``top_route.rst``
+top-r15    syn_admit  routed       +40.1      0          +13.9     0      229,244 [5]  ``top_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%

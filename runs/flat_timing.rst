@@ -87,3 +87,22 @@ its sign-off). The shard's parasitics and netlist are those of its
 sign-off export of shard-r8, and the top's those of top-r14, both written
 by ``signoff run ... --only parasitics``. Run flat-r7 on top-r7 had
 passed as well (+4.2 ps hold at FF).
+
+Run flat-r15
+------------
+
+Run flat-r15 times top-r15 with shard-r11, from the netlists and
+parasitics that their sign-off runs exported, in the same way as flat-r14.
+Every session passes, with every net annotated and no endpoint
+unconstrained.
+
+=====  ======  ==========  ==========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  ==========
+func   SS      +48.8       +40.6
+func   TT      +179.4      +21.7
+func   FF      +244.4      +9.4
+shift  SS      +3362.7     +40.6
+shift  TT      +4236.3     +21.7
+shift  FF      +4688.6     +9.4
+=====  ======  ==========  ==========

@@ -253,3 +253,32 @@ Slack is from the flow's extracted timing, setup functional at SS and hold
 the worst of both modes at FF. Area is the design area with the shards as
 macros. [1] gcell edges one track over the cut capacity, with free tracks
 beneath.
+
+Run top-r15
+-----------
+
+Run top-r15 is the top of run top-r14's flow on the views of shard-r11,
+whose outline is 113.022 by 245.970 um (115.668 by 251.910 before). The
+floorplan follows the shard, so the die is 534.438 by 543.510 um and the
+channels are 7.94 um; the M9 feed points were written again for it. Its
+first try stopped in the scan stitch, because placement repair had put
+clock inverters (``CKINVDCx20``) on the wire from ``scan_in[0]`` to the
+first shard, which the stitch did not take as repeaters.
+
+=====================================  ==========  ==========
+figure                                 top-r14     top-r15
+=====================================  ==========  ==========
+shard views                            shard-r8    shard-r11
+cells besides the shards               51,695      51,210
+hold cells                             4,500       4,517
+repair buffers                         6,823       6,967
+taps and end caps                      6,865       6,821
+flow setup at SS (ps)                  +37.6       +40.1
+flow hold at FF (ps)                   +2.5        +13.9
+sign-off setup at SS (ps)              +47.2       +48.9
+sign-off hold at FF (ps)               +2.0        +9.5
+=====================================  ==========  ==========
+
+The cell counts are from ``make top-cell-table``. The sign-off figures of
+top-r15 are from its run of every check but levels, which needs the
+shard's whole run to have ended first.
