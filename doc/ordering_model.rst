@@ -37,6 +37,18 @@ stolen write cycles with the cancel rule of "Maintenance operations", and the
 forcing rule with a shorter wait. Engines finish one or two cycles after
 their job. Requests, ticks and walk periods can arrive before any slot.
 
+``inflight.m`` counts the in-flight entries of one shard cycle by cycle:
+the first passes in the job buffers, the jobs queued for the two engines,
+the engines and their finished results, the passes between issue and
+decide, the SYNs that wait for their second pass and the verdict queue. It
+checks that every entry is in exactly one of these places, that the
+occupancy never exceeds ten with an unlimited table, and it covers both a
+state with ten entries and one in which a table of nine is full while
+every other rule would let a first pass issue. Seen failing once: with the
+bound set to nine, the model finds a state in which every other rule
+admits a first pass and nine entries are held, and stops there with its
+trace.
+
 Sizes
 -----
 

@@ -182,7 +182,7 @@ unit               job
 =================  ==========================================================
 ingress            four-entry input FIFO, credit return to the top
 in-flight match    keys (set and fingerprint) of requests that wait for a MAC
-                   or a second pass, 16 entries
+                   or a second pass, 9 entries
 table pipeline     one read-modify-write pass over the four ways and the
                    tenant word in each two-cycle slot
 tenant logic       count, quota and SYN token bucket, 64 bits a tenant
@@ -284,6 +284,13 @@ Request handling
    - A full in-flight table stalls the ingress until an entry is freed. An
      entry is taken when a SYN or ACK pass issues and given back at its
      decide edge when the request was answered there.
+   - The table has nine entries. A first pass takes an entry only while a
+     job buffer is free and no SYN waits for its second pass, so at most
+     ten requests can hold one: the two job buffers, the two engines and
+     the results that they have finished, the passes between issue and
+     decide, and one second pass. With nine entries the full table alone
+     holds a first pass in some states, which the ordering model reaches
+     and the bench's floods meet. Sixteen entries left seven never used.
    - Bad-flags and in-flight drops take a slot but read and write nothing.
    - An ACK whose cookie names an invalid secret, or a time slot that is
      neither the current nor the previous one, is dropped (reason 7) in its

@@ -13,8 +13,8 @@ from model.formats import (ACK, FIN, PSH, RST, SYN, URG, Dispatch, Entry, Kind,
                            Reason, Request, TenantWord, Verdict, classify,
                            tenant_location)
 from model.keyed_hash import mix, request_words, route
-from model.shard import (DECREMENT_ENTRIES, EXPIRY, SLOT_TICKS, TICK_PERIOD,
-                         InFlightFull, Shard)
+from model.shard import (DECREMENT_ENTRIES, EXPIRY, INFLIGHT_ENTRIES, SLOT_TICKS,
+                         TICK_PERIOD, InFlightFull, Shard)
 from model.siphash import halfsiphash24, siphash24
 
 SECRET_A = 0x0F0E0D0C0B0A09080706050403020100
@@ -348,7 +348,7 @@ def test_bad_flags_and_in_flight_limit():
     shard = ready_shard()
     verdict = shard.process(flow(1, kind=Kind.BAD_FLAGS, mss=536))
     assert (verdict.action, verdict.reason, verdict.isn, verdict.mss) == (2, Reason.BAD_FLAGS, 0, 536)
-    handles = [shard.first_pass(syn(number, set=number)) for number in range(16)]
+    handles = [shard.first_pass(syn(number, set=number)) for number in range(INFLIGHT_ENTRIES)]
     assert all(isinstance(handle, int) for handle in handles)
     with pytest.raises(InFlightFull):
         shard.first_pass(syn(20, set=20))
@@ -564,11 +564,11 @@ def test_count_invariant_after_random_traffic():
         tenant = 1 + number % 3
         set = (number // 3) % 2
         result = None
-        if choice < 0.30 and len(shard.inflight) < 16:
+        if choice < 0.30 and len(shard.inflight) < INFLIGHT_ENTRIES:
             tag += 1
             flows[tag] = number
             result = shard.first_pass(syn(number, tenant=tenant, set=set, tag=tag))
-        elif choice < 0.42 and len(shard.inflight) < 16:
+        elif choice < 0.42 and len(shard.inflight) < INFLIGHT_ENTRIES:
             tag += 1
             isn = cookies.get(number, generator.getrandbits(32))
             if generator.random() < 0.1:

@@ -8,7 +8,7 @@ build=${1:-$root/build/murphi}
 mkdir -p "$build" || exit 1
 
 status=0
-for model in messages pipeline; do
+for model in messages pipeline inflight; do
     log=$build/$model.log
 
     if ! rumur --threads 4 --output "$build/$model.c" "$here/$model.m"; then
