@@ -221,8 +221,8 @@ first full pass, rows 18 and 19 by its sign-off and flat timing, and row 20 by t
        table stalls a first pass that every other rule would let issue.
        Every in-flight id takes its width from the size. The bench's
        figures are unchanged.
-     - the bench's one_shard and random_flood runs, the ordering model
-       (the bound and the reachable full-table stall)
+     - the ordering model (the bound and the reachable full-table stall);
+       no bench run reaches the stall yet
    * - 18
      - The ingress slots' clock gates took their enable from ``req_valid``.
        The port's budget of 500 ps ends at the gate, which the tree clocks
