@@ -19,10 +19,15 @@ This document is the plan of record. Ports and ring-visible registers are
 tabulated in the interface specification, and the review of this plan is
 kept in the design review table.
 
-The RTL is frozen from the first full pass of layout and sign-off on, at
+The RTL was frozen after the first full pass of layout and sign-off, at
 the maintenance fix that made an operation waiting 64 slots run as a full
-pass. A later change to the RTL needs a reason from a report, a review or
-a failing test, and that reason goes into the design review table.
+pass. It changed twice since, each time for a reason in the design review
+table: the ingress clock gates take their enable from registers (row 18,
+from the sign-off's setup report), and the in-flight table has nine
+entries (row 17, from the review of cells without function). It is frozen
+again at the second of these changes. A later change needs a reason from
+a report, a review or a failing test, and that reason goes into the design
+review table.
 
 .. contents::
    :local:
