@@ -552,6 +552,10 @@ ring, the clocks, the resets and the test ports enter on the south edge.
                  +------+---------+--+---------+--+---------+--+---------+------+
                           ring, clocks, resets and test under the middle channel
 
+The coordinates below are those of the outline of run top-r5 (shards of
+115.668 by 251.910 um). Run top-r15 has the same regions with shards of
+113.022 by 245.970 um and channels of 7.94 um.
+
 ==================  ================  ================
 region              x (um)            y (um)
 ==================  ================  ================
@@ -578,7 +582,7 @@ Top level
    a margin of 2.16 um inside the die.
 
    The channels between neighbouring shards in a row are 6.48 um wide before
-   that rounding and 7.02 um after it (run top-r4), inside the 12 um that
+   that rounding and 7.94 um after it (run top-r15), inside the 12 um that
    the requirements allow. The row keep-out beside each shard (3.78 um) is more
    than half a channel, so the channels hold no cells, only the wires of the
    south ports. The spine is not a channel. It is the logic and bus region of
@@ -619,8 +623,9 @@ Top level
    more.
 
 Shard
-   The shard core is 113.51 by 249.75 um (2,102 sites by 925 rows) inside a
-   margin of 1.08 um, and the outline is 115.67 by 251.91 um (run shard-r7). It
+   The shard core is 110.862 by 243.810 um (2,053 sites by 903 rows) inside a
+   margin of 1.08 um, and the outline is 113.022 by 245.970 um (run
+   shard-r11, with the in-flight table of nine entries). It
    is described here as placed in the north row (R0), with its pin edge on the
    south. The SRAMs fill the northern part against the far wall, and the logic
    that talks to the top fills a strip along the pin edge. Coordinates are
@@ -881,12 +886,15 @@ Spine height
 
 Top outline
    The width is the core margin (2.16 um), the head column (27.2 um), four
-   shards (4 x 115.67 um), three channels (7.02 um each), the tail column
-   (27.0 um) and the margin again, 542.3 um in all. The height is the two
-   margins, two shards (2 x 251.91 um) and the spine (47.25 um), 555.4 um.
-   The top is 0.301 mm2 (run top-r4). The head column holds about 2,300 um2 of
-   cells (estimate) within about 100 um of the centre line of the spine, and
-   the tail column holds the east merge and the verdict output. Head and tail
+   shards (4 x 113.022 um), three channels (7.94 um each), the tail column
+   (27.0 um) and the margin again, 534.4 um in all. The height is the two
+   margins, two shards (2 x 245.97 um) and the spine (47.25 um), 543.5 um.
+   The top is 0.290 mm2 (run top-r15). The head column holds its cells
+   within about 100 um of the centre line of the spine, and rows are laid
+   only there, in the spine and in the middle channel of the south row,
+   which carries the wires of the south pins. The east merge and its
+   verdict output register sit in the spine near its middle, and the tail
+   column holds only the verdict pins. Head and tail
    are equally wide, which puts the middle channel at the centre of the die.
 
 Cycle budget
@@ -994,7 +1002,8 @@ Utilization for the kit update
    the core for 52% once placed, and routing ends lower, because hold cells
    and the tree are smaller than the growth that it allows (51.45% in run
    shard-r11). The top is not bound this way, because its core is fixed by
-   the shards and the channels and its cells take 1.6% of it.
+   the shards and the channels and its own cells take 2.4% of it (run
+   top-r15).
 
 SLVT budget
    At most 25% of the instances of each level may be SLVT, which is 6,500 in
