@@ -49,86 +49,86 @@ the run's log, without their times::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
 
-Top, whole run (top-r5 on shard-r8)
------------------------------------
+Top, run of every check but levels (top-r15 on shard-r11)
+---------------------------------------------------------
 
-The top's verdict is FAIL on one stale pending row: its gatesim items all
-passed (24 of 24), but the row for gatesim was still in the pending list
-when that check was judged, and has been removed since. Its levels check
-read "no run of its own has judged this GDS"; run again alone (``--only
-levels``) after both runs had ended, it reads the shard's report as OPEN.
-The cause of the first reading was not found.
+The top's levels check needs the shard's whole run to have ended, so the
+top was run with every other check while the shard's run went on, and
+levels alone once the shard's run had passed (``--only levels``: PASS, 1 of
+1 items). It is not a whole run, so its verdict is PARTIAL. The first full
+pass's levels check had read "no run of its own has judged this GDS"
+because the top's whole run began at 12:11 and the shard's at 12:30, which
+emptied the shard's report folder while the top ran; ``make signoff`` runs
+the shard first.
 
-Verdict: SIGNOFF FAIL. Figures: setup +49.8 ps (worst over modes and
-corners), hold +11.9 ps, static drop 0.64%, 0 DRC violations, utilization
-81.4%, power 20.5 mW, coverage 100.0% of lines and 99.8% of branches,
-mutants 93.3% (control 100.0%)::
+Verdict: SIGNOFF PARTIAL, 28 passed, levels and record not run. Figures:
+setup +48.9 ps at SS, hold +9.5 ps at FF, static drop 0.56%, 0 DRC
+violations, coverage 100% of lines, mutants 29 of 30 (control 20 of 20).
+The lines are those of the run's log, without their times::
 
-   PASS  lock         2 items
-   PASS  design       14 items
-   PASS  bench        17 items
-   PASS  coverage     3 items
-   PASS  mutants      2 items
-   FAIL  gatesim      25 items, pending/*: nothing fails under the pending row syn_admit:gatesim: remove the row
-   PASS  size         2 items
-   PASS  equiv        6 items
-   PASS  rtl          7 items
-   PASS  structure    7 items
-   PASS  crossings    8 items
-   N/A   frozen       0 items
-   PASS  placement    4 items
-   PASS  macros       7 items
-   PASS  grid         7 items
-   PASS  routing      6 items
-   N/A   antenna      0 items
-   PASS  power        4 items
-   PASS  ir           2 items
-   PASS  drc          3 items
-   PASS  lvs          7 items
-   PASS  corners      11 items
-   PASS  parasitics   3 items
-   PASS  slack        39 items
-   PASS  clocks       13 items
-   PASS  electrical   13 items
-   PASS  sdc          24 items
-   PASS  constrained  19 items
-   PASS  exceptions   3 items
-   N/A   rebuilt      0 items
-   OPEN  levels       1 items, syn_shard: no run of its own has judged this GDS; see 'signoff help levels'
-   PASS  goals        4 items
-   N/A   faults       0 items
-   N/A   record       0 items
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+
 
 Project checks of the same layouts
 ----------------------------------
 
-``make check-targets-shard`` (shard-r8) and ``make check-targets-top``
-(top-r5)::
+``make check-targets-shard`` (shard-r11) and ``make check-targets-top``
+(top-r15)::
 
-   target utilization: PASS 51.27% (at most 52%)
-   target port_skew_clk: PASS 14.4 ps (at most 30.0 ps)
-   target port_skew_ring_clk: PASS 2.3 ps (at most 30.0 ps)
-   target insertion_clk: PASS 259.3 ps (view 270.7 ps, within 10%)
-   target insertion_ring_clk: FAIL 144.7 ps (view 131.3 ps, within 10%)
-   target clock_slew: PASS 28.1 ps (at most 60 ps)
-   target slvt_share: PASS 0.00% (at most 25%)
+   target utilization: PASS 51.45% (at most 52%)
+   target port_skew_clk: PASS 7.8 ps (at most 30.0 ps)
+   target port_skew_ring_clk: PASS 1.7 ps (at most 30.0 ps)
+   target insertion_clk: PASS 225.3 ps (view 223.0 ps, within 10%)
+   target insertion_ring_clk: PASS 133.1 ps (view 133.2 ps, within 10%)
+   target clock_slew: PASS 34.6 ps (at most 60 ps)
 
-   target channels: PASS 7.020 um (at most 12.0 um)
-   target m7_reserved_share: PASS 33.52% (at least 33.33%)
+   target channels: PASS 7.938 um (at most 12.0 um)
+   target m7_reserved_share: PASS 33.53% (at least 33.33%)
    target m7_stripes_clear: PASS 0 boxes (at most 0)
-   target port_skew_clk: PASS 25.4 ps (at most 30.0 ps)
-   target port_skew_ring_clk: PASS 20.3 ps (at most 30.0 ps)
-   target insertion_clk: PASS 633.9 ps (reported)
-   target insertion_ring_clk: PASS 463.7 ps (reported)
-   target clock_slew: PASS 29.0 ps (at most 60 ps)
-   target slvt_share: PASS 0.00% (at most 25%)
+   target port_skew_clk: PASS 19.3 ps (at most 30.0 ps)
+   target port_skew_ring_clk: PASS 17.4 ps (at most 30.0 ps)
+   target insertion_clk: PASS 561.8 ps (reported)
+   target insertion_ring_clk: PASS 555.3 ps (reported)
+   target clock_slew: PASS 29.1 ps (at most 60 ps)
 
 ``make scan-shift-shard scan-shift-top CHECK_STAGE=final`` on the same
 netlists::
 
-   scan: chain 3 to scan_out[3], 2350 flops traced, 2350 measured, not inverting, 7051 checked, 0 miscompares
-   scan: 4 chains shifted over 9400 edges
-   scan: chain 7 to scan_out[7], 10594 flops traced, 10594 measured, not inverting, 31783 checked, 0 miscompares
-   scan: 8 chains shifted over 42376 edges
+   scan: chain 3 to scan_out[3], 2091 flops traced, 2091 measured, inverting, 6274 checked, 0 miscompares
+   scan: 4 chains shifted over 8364 edges
+   scan: chain 3 to scan_out[3], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
+   scan: chain 7 to scan_out[7], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
+   scan: 8 chains shifted over 38232 edges
 
-``make flat-timing`` (run flat-r5) is summarized in ``flat_timing.rst``.
+``make flat-timing`` (run flat-r15) is summarized in ``flat_timing.rst``.
