@@ -3215,7 +3215,74 @@ module syn_admit_tb;
                 vready_mode = 0;
                 drain();
             end
+        full_table(random_below(SHARDS));
         $display("req_ready low in %0d cycles", ready_low_count);
+    endtask
+
+    // One shard with a full in-flight table
+    // The schedule is the shortest trace of the in-flight model, with the engines' 16 rounds counted, to a
+    // state in which the full table alone holds a first pass. Nine bad-flags verdicts first take the
+    // shard's credits and the path behind them while verdict_ready is low, so that each later one-cycle
+    // pulse of verdict_ready returns one credit to the shard seven cycles later. Nine SYNs are then in
+    // flight, and in the slot after the first second pass every other rule would let the tenth SYN issue.
+    // It waits at the head of the input FIFO with three more behind it, so a request sent after them is
+    // shed. A table with room for the tenth takes it at once, and that request then gets through.
+    task automatic full_table(int shard);
+        int heads[$], syns[$], credits[$], tags[$];
+        int tenant, parity, start, probe;
+        verdict_t v;
+        heads = '{1, 5, 15, 17, 19, 21, 23, 25, 29, 31, 33, 35, 37, 39, 41, 45};
+        syns = '{1, 1, 0, 1, 0, 1, 0, 0, 1, 1, 0, 1, 1, 0, 1, 1};
+        credits = '{28, 30, 36, 41};
+        tenant = 3;
+        void'(send_limits(1, 0, tenant, 16, 16, 0));
+        ring_settle();
+
+        // Slot parity
+        // The schedule takes requests that issue seven cycles after their acceptance. Their read waits
+        // one cycle for its slot, so a plain verdict of theirs leaves after 13 cycles, not 12.
+        timed_request(fresh_request(tenant, FLAG_RST, shard), 0, REASON_BAD_FLAGS, v, "full table, parity");
+        parity = (last_seen - last_accept == 13) ? 0 : 1;
+        wait_cycles(20);
+        start = cycle + 4;
+        if ((start & 1) != parity)
+            start++;
+
+        // Credits and verdict path taken
+        vready_mode = 1;
+        for (int i = 0; i < 9; i++)
+            tags.push_back(push_request(fresh_request(tenant, FLAG_RST, shard), MODE_EXACT, 0, 1, 0,
+                                        start + 2 * i));
+
+        // Schedule
+        // The request that issues at edge e of the trace is accepted at start + e - 1, and the pulse for
+        // a credit at edge e is sent then too.
+        start = start + 48;
+        foreach (heads[i])
+            tags.push_back(push_request(syns[i] ? fresh_in_clean_set(tenant, FLAG_SYN, shard)
+                                                : fresh_request(tenant, FLAG_RST, shard),
+                                        MODE_EXACT, 0, 1, 0, start + heads[i] - 1));
+        for (int i = 1; i <= 3; i++)
+            tags.push_back(push_request(fresh_in_clean_set(tenant, FLAG_SYN, shard), MODE_EXACT, 1, 1, 0,
+                                        start + 44 + i));
+        probe = push_request(fresh_request(tenant, FLAG_RST, shard), MODE_EXACT, 1, 1, 0, start + 60);
+        foreach (credits[i]) begin
+            wait_until(start + credits[i] - 1);
+            vready_mode = 0;
+            @(posedge clk);
+            vready_mode = 1;
+        end
+        wait_until(start + 100);
+        vready_mode = 0;
+        drain();
+
+        // Verdicts
+        foreach (tags[i])
+            wait_verdict(tags[i], v);
+        wait_verdict(probe, v);
+        if (ver_reason(v) != REASON_SHED)
+            report_error($sformatf("shard %0d took a request while nine SYNs were in flight (reason %0d)", shard,
+                                   ver_reason(v)));
     endtask
 
     // Resets
