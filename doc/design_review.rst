@@ -219,10 +219,13 @@ first full pass, rows 18 and 19 by its sign-off and flat timing, and row 20 by t
      - minor
      - The table has nine entries, one below the bound, so that a full
        table stalls a first pass that every other rule would let issue.
-       Every in-flight id takes its width from the size. The bench's
+       Every in-flight id takes its width from the size. A full table then
+       showed a fault that sixteen entries had hidden: the head request's
+       key was loaded into entry 0, the fall-back of the free pick, over a
+       live entry. An entry now loads only while one is free. The bench's
        figures are unchanged.
-     - the ordering model (the bound and the reachable full-table stall);
-       no bench run reaches the stall yet
+     - the ordering model (the bound and the reachable full-table stall),
+       the backpressure run (a shard driven into the full-table stall)
    * - 18
      - The ingress slots' clock gates took their enable from ``req_valid``.
        The port's budget of 500 ps ends at the gate, which the tree clocks

@@ -294,8 +294,8 @@ Request handling
      ten requests can hold one: the two job buffers, the two engines and
      the results that they have finished, the passes between issue and
      decide, and one second pass. With nine entries the full table alone
-     holds a first pass in some states, which the ordering model reaches.
-     No bench run drives a shard into such a state yet. Sixteen entries left seven never used.
+     holds a first pass in some states, which the ordering model reaches
+     and the backpressure run drives a shard into. Sixteen entries left seven never used.
    - Bad-flags and in-flight drops take a slot but read and write nothing.
    - An ACK whose cookie names an invalid secret, or a time slot that is
      neither the current nor the previous one, is dropped (reason 7) in its
