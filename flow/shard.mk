@@ -108,14 +108,14 @@ $(SHARD_BUILD)/cts.odb $(SHARD_BUILD)/cts.def &: $(SHARD_BUILD)/cts.md5
 	$(call router_stage,cts)
 
 # Global routing and repair on its wires
-$(SHARD_BUILD)/global_route.md5: $(SHARD_BUILD)/cts.odb flow/shard/global_route.tcl flow/stages/global_route.tcl $(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
+$(SHARD_BUILD)/global_route.md5: $(SHARD_BUILD)/cts.odb flow/shard/global_route.tcl flow/stages/global_route.tcl flow/stages/open_modes.tcl $(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
 	$(content_stamp)
 
 $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.def $(SHARD_BUILD)/global_route.guide &: $(SHARD_BUILD)/global_route.md5
 	$(call router_stage,global_route)
 
 # Detailed routing, fill and extracted timing at SS and FF
-$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl flow/stages/detail_route.tcl flow/stages/routed_finish.tcl \
+$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl flow/stages/detail_route.tcl flow/stages/routed_finish.tcl flow/stages/open_modes.tcl \
 		$(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
 	$(content_stamp)
 

@@ -7,19 +7,7 @@ file delete -force $reports/route_drc.rpt $reports/route_drc_first.rpt
 
 read_db $build/global_route.odb
 read_guides $build/global_route.guide
-set_dont_use $DONT_USE_CELLS
-
-# Router settings of the level, where its tool needs any
-if {[info exists ::env(ROUTER_SETUP)]} {
-    source $::env(ROUTER_SETUP)
-}
-
-set ::clock_tree_built 1
-foreach mode {func shift} {
-    define_mode_scenes $mode
-    read_sdc -mode $mode [dict get $MODE_SDC $mode]
-}
-source $PLATFORM_DIR/setRC.tcl
+source flow/stages/open_modes.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
 
 # Fill

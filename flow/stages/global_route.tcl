@@ -4,19 +4,7 @@ set reports $build/reports
 file mkdir $reports
 
 read_db $build/cts.odb
-set_dont_use $DONT_USE_CELLS
-
-# Router settings of the level, where its tool needs any
-if {[info exists ::env(ROUTER_SETUP)]} {
-    source $::env(ROUTER_SETUP)
-}
-
-set ::clock_tree_built 1
-foreach mode {func shift} {
-    define_mode_scenes $mode
-    read_sdc -mode $mode [dict get $MODE_SDC $mode]
-}
-source $PLATFORM_DIR/setRC.tcl
+source flow/stages/open_modes.tcl
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
