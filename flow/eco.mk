@@ -15,7 +15,7 @@ ECO_CAP_SCALE := M1=1.10 M2=1.10 M3=1.10 M4=1.10 M5=1.06 M6=1.06 M7=1.06
 
 eco: eco-banned-cells eco-router-rc eco-rcx-rules
 
-eco-checks: banned-cells-case check-banned-cells-case eco-router-rc-check eco-rcx-check eco-rcx-check-case
+eco-checks: banned-cells-case check-banned-cells-case eco-router-rc-check eco-rcx-check eco-rcx-check-case check-eco-origins-case
 
 # Banned cells
 # Every flavour is read at SS, whose cells are those of the other corners.
@@ -55,7 +55,7 @@ banned-cells-case:
 	$(call banned_cells_case,absent,$(ECO_CASE)/absent.lib,$(ECO_CASE)/absent.lib does not exist)
 
 # No banned instance in the ECO's layouts
-ECO_CHECK_LAYOUTS ?= $(SHARD_BUILD)/final.def $(TOP_BUILD)/final.def
+ECO_CHECK_LAYOUTS ?= $(ECO_SHARD)/final.def $(ECO_TOP)/final.def
 
 check-banned-cells: $(ECO_BUILD)/banned_cells.txt
 	python3 scripts/check_banned_cells.py $< $(ECO_CHECK_LAYOUTS)
@@ -160,3 +160,150 @@ eco-rcx-check-case:
 			|| { echo "eco-rcx-check-case: $$layer was not caught, see $(ECO_CASE)/rcx_nets.log"; exit 1; }; \
 	done
 	@grep "FAIL M.: median" $(ECO_CASE)/rcx_nets.log
+
+# Frozen design
+# The closed layouts of both levels, copied as make built them from the
+# committed files. The ECO starts from these copies, and the frozen
+# sign-off configurations keep judging the flows' own folders.
+FROZEN_DIR := build/frozen
+FROZEN_SHARD := $(FROZEN_DIR)/syn_shard
+FROZEN_TOP := $(FROZEN_DIR)/syn_admit
+FROZEN_FILES := final.odb final.def final.v final.spef final.gds global_route.guide synth.v
+FROZEN_SHARD_VIEWS := syn_shard.lef syn_shard_SS.lib syn_shard_TT.lib syn_shard_FF.lib syn_shard.views.sdc
+
+.PHONY: freeze eco-shard eco-top eco-layouts check-eco-origins check-eco-origins-case
+
+freeze: $(FROZEN_SHARD)/frozen.md5 $(FROZEN_TOP)/frozen.md5
+
+$(FROZEN_SHARD)/frozen.md5: $(addprefix $(SHARD_BUILD)/,$(FROZEN_FILES)) $(addprefix $(SHARD_VIEWS_DIR)/,$(FROZEN_SHARD_VIEWS))
+	@mkdir -p $(@D)/views
+	cp $(addprefix $(SHARD_BUILD)/,$(FROZEN_FILES)) $(@D)/
+	cp $(addprefix $(SHARD_VIEWS_DIR)/,$(FROZEN_SHARD_VIEWS)) $(@D)/views/
+	cd $(@D) && md5sum $(FROZEN_FILES) $(addprefix views/,$(FROZEN_SHARD_VIEWS)) > $(@F)
+
+$(FROZEN_TOP)/frozen.md5: $(addprefix $(TOP_BUILD)/,$(FROZEN_FILES))
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
+	cd $(@D) && md5sum $(FROZEN_FILES) > $(@F)
+
+# ECO stages
+# One stage per level on the frozen database, with the kit update's RC,
+# rules and banned cells. The top's router settings serve both levels:
+# hold is repaired only at the ends that miss, and no crosstalk buffers
+# are added.
+ECO_SHARD := $(ECO_BUILD)/syn_shard
+ECO_TOP := $(ECO_BUILD)/syn_admit
+ECO_KIT := $(ECO_BUILD)/setRC.tcl $(ECO_BUILD)/rcx_patterns.rules $(ECO_BUILD)/banned_cells.tcl
+ECO_STAGE_FILES := flow/stages/kit_eco.tcl flow/settings/eco.tcl flow/stages/routed_finish.tcl flow/stages/open_modes.tcl \
+	$(TOP_ROUTER_SETUP) $(ECO_KIT)
+
+# $(1) level's folder under flow/, $(2) start, $(3) output, $(4) extra variables
+define eco_stage
+	@mkdir -p $(3)/logs
+	ECO_KIT_DIR=$(ECO_BUILD) ECO_START=$(2) ECO_OUT=$(3) ROUTER_SETUP=$(TOP_ROUTER_SETUP) $(4) \
+		$(ROUTER) flow/$(1)/kit_eco.tcl > $(3)/logs/kit_eco.log 2>&1 \
+		|| { tail -20 $(3)/logs/kit_eco.log; exit 1; }
+	@if grep -E '$(TOP_ROUTER_LOG_FAULTS)' $(3)/logs/kit_eco.log; then \
+		echo "kit eco: faults in $(3)/logs/kit_eco.log"; exit 1; fi
+	@cat $(3)/reports/eco_changes.txt | head -6
+endef
+
+# $(1) DEF, $(2) GDS, $(3) log, $(4) extra LEFs, $(5) blocks, $(6) extra GDS
+define eco_merge_gds
+	MERGE_DEF=$(1) MERGE_GDS_OUT=$(2) \
+	MERGE_LEFS="$(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl TECH_LEF SC_LEF ADDITIONAL_LEFS) $(4)" \
+	MERGE_BLOCKS="$(5)" MERGE_CELL_GDS="$(SHARD_CELL_GDS) $(6)" MERGE_LAYER_MAP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		klayout -zz -r flow/shard/merge_gds.py > $(3) 2>&1 \
+		|| { tail -20 $(3); exit 1; }
+endef
+
+eco-layouts: eco-shard eco-top
+
+# Shard
+eco-shard: $(ECO_SHARD)/final.gds $(ECO_SHARD)/views.done
+
+$(ECO_SHARD)/eco.md5: $(FROZEN_SHARD)/frozen.md5 $(ECO_STAGE_FILES) flow/shard/kit_eco.tcl $(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
+	$(content_stamp)
+
+$(ECO_SHARD)/final.odb $(ECO_SHARD)/final.def $(ECO_SHARD)/final.v $(ECO_SHARD)/final.spef &: $(ECO_SHARD)/eco.md5
+	$(call eco_stage,shard,$(FROZEN_SHARD),$(ECO_SHARD))
+
+$(ECO_SHARD)/gds.md5: $(ECO_SHARD)/final.def flow/shard/merge_gds.py flow/settings/shard.tcl
+	$(content_stamp)
+
+$(ECO_SHARD)/final.gds: $(ECO_SHARD)/gds.md5
+	$(call eco_merge_gds,$(ECO_SHARD)/final.def,$@,$(ECO_SHARD)/logs/gds.log)
+
+# Views, a corner per session as the frozen shard's
+$(ECO_SHARD)/views.md5: $(ECO_SHARD)/final.odb $(ECO_SHARD)/final.spef flow/shard/views.tcl $(SHARD_CORNER_SETTINGS) \
+		$(SHARD_VIEWS_DIR)/syn_shard.views.sdc
+	$(content_stamp)
+
+define eco_view
+	SHARD_BUILD=$(ECO_SHARD) VIEW_CORNER=$(1) $(ROUTER) flow/shard/views.tcl > $(ECO_SHARD)/logs/views_$(1).log 2>&1 \
+		|| { tail -20 $(ECO_SHARD)/logs/views_$(1).log; exit 1; }
+	@if grep -E '$(ROUTER_LOG_FAULTS)' $(ECO_SHARD)/logs/views_$(1).log; then \
+		echo "views $(1): faults in $(ECO_SHARD)/logs/views_$(1).log"; exit 1; fi
+endef
+
+$(ECO_SHARD)/views.done: $(ECO_SHARD)/views.md5
+	@mkdir -p $(ECO_SHARD)/views
+	cp $(SHARD_VIEWS_DIR)/syn_shard.views.sdc $(ECO_SHARD)/views/
+	$(call eco_view,slow)
+	$(call eco_view,typical)
+	$(call eco_view,fast)
+	cd $(ECO_SHARD) && md5sum views/syn_shard.lef views/syn_shard_*.lib > $(@F)
+
+# Top, on the shard's ECO views and layout
+eco-top: $(ECO_TOP)/final.gds
+
+ECO_TOP_SHARD := TOP_SHARD_LEF=$(ECO_SHARD)/views/syn_shard.lef TOP_SHARD_LIB=$(ECO_SHARD)/views/syn_shard_SS.lib
+
+$(ECO_TOP)/eco.md5: $(FROZEN_TOP)/frozen.md5 $(ECO_SHARD)/views.done $(ECO_STAGE_FILES) flow/top/kit_eco.tcl flow/top/clock_balance.tcl \
+		$(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+	$(content_stamp)
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef &: $(ECO_TOP)/eco.md5
+	$(call eco_stage,top,$(FROZEN_TOP),$(ECO_TOP),$(ECO_TOP_SHARD))
+
+$(ECO_TOP)/gds.md5: $(ECO_TOP)/final.def $(ECO_SHARD)/final.gds $(ECO_SHARD)/views.done flow/shard/merge_gds.py flow/settings/shard.tcl
+	$(content_stamp)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.md5
+	$(call eco_merge_gds,$(ECO_TOP)/final.def,$@,$(ECO_TOP)/logs/gds.log,$(ECO_SHARD)/views/syn_shard.lef,syn_shard,$(ECO_SHARD)/final.gds)
+
+# Macros where the frozen layout put them
+check-eco-origins: $(ECO_SHARD)/final.def $(ECO_TOP)/final.def
+	python3 scripts/check_frozen_origins.py $(FROZEN_SHARD)/final.def $(ECO_SHARD)/final.def --masters fakeram_256x128
+	python3 scripts/check_frozen_origins.py $(FROZEN_TOP)/final.def $(ECO_TOP)/final.def --masters syn_shard fakeram_256x128
+
+# The check must name both SRAMs of the case, one flipped and one moved,
+# and not the standard cell that moved with them
+check-eco-origins-case:
+	@mkdir -p $(ECO_CASE)
+	@if python3 scripts/check_frozen_origins.py tests/cases/eco_origins_frozen.def tests/cases/eco_origins_moved.def \
+		--masters fakeram_256x128 > $(ECO_CASE)/origins.log 2>&1; then \
+		echo "check-eco-origins-case: the moved SRAMs passed"; exit 1; fi
+	@grep -q "FAIL u_way0.u_ram was fakeram_256x128 FIXED (1080 76728) S, is .* FS$$" $(ECO_CASE)/origins.log \
+		&& grep -q "FAIL u_way1.u_ram was .*(1080 160848) N, is .*(1296 160848) N$$" $(ECO_CASE)/origins.log \
+		&& grep -q "FAIL 2 of 2 macros differ" $(ECO_CASE)/origins.log \
+		&& ! grep -q u_keep $(ECO_CASE)/origins.log \
+		|| { cat $(ECO_CASE)/origins.log; echo "check-eco-origins-case: wrong faults named"; exit 1; }
+	@cat $(ECO_CASE)/origins.log
+
+# The project's checks of the ECO levels
+# Flat timing reads the netlists and parasitics of the ECO's sign-off
+# runs, and the targets read the ECO's layouts and views.
+ECO_SIGNOFF_SHARD := build/signoff/syn_shard_eco
+ECO_SIGNOFF_TOP := build/signoff/syn_admit_eco
+
+.PHONY: eco-flat-timing eco-check-targets
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_eco \
+		FLAT_SHARD_NETLIST=$(ECO_SIGNOFF_SHARD)/layout/final.v FLAT_SHARD_PARASITICS=$(ECO_SIGNOFF_SHARD)/parasitics \
+		FLAT_TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v FLAT_TOP_PARASITICS=$(ECO_SIGNOFF_TOP)/parasitics
+
+eco-check-targets:
+	$(MAKE) --no-print-directory check-targets-shard check-targets-top TARGETS_OUT=build/targets_eco \
+		TARGET_SHARD=$(ECO_SHARD) TARGET_SHARD_VIEWS=$(ECO_SHARD)/views TARGET_TOP=$(ECO_TOP) $(ECO_TOP_SHARD)

@@ -1,6 +1,9 @@
 # Specification targets that sign-off does not measure, on the final layouts
 
-TARGETS_OUT := build/targets
+TARGETS_OUT ?= build/targets
+TARGET_SHARD ?= $(SHARD_BUILD)
+TARGET_SHARD_VIEWS ?= $(SHARD_VIEWS_DIR)
+TARGET_TOP ?= $(TOP_BUILD)
 TARGET_FILL_CELLS = $(shell tclsh scripts/settings_value.tcl flow/settings/shard.tcl FILL_CELLS)
 
 .PHONY: check-targets-shard check-targets-top check-targets-case
@@ -11,12 +14,12 @@ TARGET_FILL_CELLS = $(shell tclsh scripts/settings_value.tcl flow/settings/shard
 # Shard, routed
 check-targets-shard:
 	@mkdir -p $(TARGETS_OUT)
-	@TARGET_LEVEL=shard TARGET_LAYOUT=$(SHARD_BUILD)/final.odb TARGET_SPEF=$(SHARD_BUILD)/final.spef \
-		TARGET_SDC=$(SHARD_FUNC_SDC) TARGET_VIEW=$(SHARD_VIEWS_DIR)/syn_shard_SS.lib \
+	@TARGET_LEVEL=shard TARGET_LAYOUT=$(TARGET_SHARD)/final.odb TARGET_SPEF=$(TARGET_SHARD)/final.spef \
+		TARGET_SDC=$(SHARD_FUNC_SDC) TARGET_VIEW=$(TARGET_SHARD_VIEWS)/syn_shard_SS.lib \
 		TARGET_REPORT=$(TARGETS_OUT)/syn_shard.txt \
 		$(ROUTER) scripts/check_targets.tcl > $(TARGETS_OUT)/syn_shard.log 2>&1; layout=$$?; \
 	grep '^target ' $(TARGETS_OUT)/syn_shard.log; \
-	python3 scripts/check_targets.py $(SHARD_BUILD)/final.v --level syn_shard --fill "$(TARGET_FILL_CELLS)" \
+	python3 scripts/check_targets.py $(TARGET_SHARD)/final.v --level syn_shard --fill "$(TARGET_FILL_CELLS)" \
 		--report $(TARGETS_OUT)/syn_shard.txt; netlist=$$?; \
 	test $$layout -eq 0 -a $$netlist -eq 0
 
@@ -28,13 +31,13 @@ TOP_TARGET_ITEMS ?= $(if $(filter final,$(TOP_TARGET_STAGE)),,channels m7_reserv
 
 check-targets-top:
 	@mkdir -p $(TARGETS_OUT)
-	@TARGET_LEVEL=top TARGET_LAYOUT=$(TOP_BUILD)/$(TOP_TARGET_STAGE).def TARGET_SPEF=$(TOP_BUILD)/final.spef \
+	@TARGET_LEVEL=top TARGET_LAYOUT=$(TARGET_TOP)/$(TOP_TARGET_STAGE).def TARGET_SPEF=$(TARGET_TOP)/final.spef \
 		TARGET_SDC=$(TOP_FUNC_SDC) TARGET_ITEMS="$(TOP_TARGET_ITEMS)" \
 		TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
 		TARGET_REPORT=$(TARGETS_OUT)/syn_admit.txt \
 		$(ROUTER) scripts/check_targets.tcl > $(TARGETS_OUT)/syn_admit.log 2>&1; layout=$$?; \
 	grep '^target ' $(TARGETS_OUT)/syn_admit.log; \
-	python3 scripts/check_targets.py $(TOP_BUILD)/$(TOP_TARGET_STAGE).v --level syn_admit --fill "$(TARGET_FILL_CELLS)" \
+	python3 scripts/check_targets.py $(TARGET_TOP)/$(TOP_TARGET_STAGE).v --level syn_admit --fill "$(TARGET_FILL_CELLS)" \
 		--report $(TARGETS_OUT)/syn_admit.txt; netlist=$$?; \
 	test $$layout -eq 0 -a $$netlist -eq 0
 
