@@ -34,11 +34,13 @@ bench-top: | build
 mutants-top: | build
 	signoff run signoff/syn_admit.toml -j 4 --only mutants --out build/signoff/syn_admit.mutants
 
-# Sign-off of both levels, from the committed files to GDS
+# Sign-off of both levels, from the committed files to GDS, then of the
+# kit-update ECO
 # The shard is built and judged whole first, because the top's levels
 # check needs the shard's run on the same GDS. The project's own checks of
-# the final netlists and layouts follow. Every step runs, and any failure
-# fails the target.
+# the final netlists and layouts follow. The frozen layouts are then
+# copied, and the ECO is applied and judged the same way. Every step runs,
+# and any failure fails the target.
 SIGNOFF_JOBS ?= 6
 
 signoff: | build
@@ -51,7 +53,15 @@ signoff: | build
 		"flat timing=$(MAKE) flat-timing" \
 		"targets=$(MAKE) check-targets-shard check-targets-top" \
 		"scan shift=$(MAKE) scan-shift-shard scan-shift-top CHECK_STAGE=final" \
-		"four-state reset check of the netlists=$(MAKE) xcheck-shard-netlist xcheck-top-netlist CHECK_STAGE=final"
+		"four-state reset check of the netlists=$(MAKE) xcheck-shard-netlist xcheck-top-netlist CHECK_STAGE=final" \
+		"freeze=$(MAKE) freeze" \
+		"kit update=$(MAKE) eco eco-checks" \
+		"ECO layouts=$(MAKE) eco-layouts" \
+		"ECO origins and banned cells=$(MAKE) check-eco-origins check-banned-cells" \
+		"shard ECO sign-off=signoff run signoff/syn_shard_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_shard_eco" \
+		"top ECO sign-off=signoff run signoff/syn_admit_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit_eco" \
+		"ECO flat timing=$(MAKE) eco-flat-timing" \
+		"ECO targets=$(MAKE) eco-check-targets"
 
 # Continuous integration
 ci: | build
