@@ -11,6 +11,13 @@ read_guides $start/global_route.guide
 source flow/stages/open_modes.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
 
+# Frozen setup under the rules it was closed with
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $start/final.spef
+}
+set frozen_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {expr {1e12 * [sta::worst_slack_scene $scene max]}}]]
+report_scene_slack $reports/eco_frozen_slack.txt
+
 # Kit update
 # The new RC replaces the platform's, which open_modes read, and the
 # banned cells join the level's own list.
@@ -56,7 +63,8 @@ if {[info procs eco_level_clocks] ne ""} {
     eco_level_clocks
 }
 repair_design
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+puts [format "kit eco: setup repaired up to the frozen worst slack, %.1f ps" $frozen_setup]
+repair_timing -setup -setup_margin $frozen_setup
 set hold_margin [dict get $ECO_HOLD_MARGIN $level]
 if {[info procs repair_missed_hold] ne ""} {
     repair_missed_hold $hold_margin
