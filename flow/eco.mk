@@ -307,3 +307,16 @@ eco-flat-timing:
 eco-check-targets:
 	$(MAKE) --no-print-directory check-targets-shard check-targets-top TARGETS_OUT=build/targets_eco \
 		TARGET_SHARD=$(ECO_SHARD) TARGET_SHARD_VIEWS=$(ECO_SHARD)/views TARGET_TOP=$(ECO_TOP) $(ECO_TOP_SHARD)
+
+# Cells and nets that the ECO changed, counted from the frozen and the ECO
+# layouts, beside the ECO stage's own count
+.PHONY: eco-change-report
+
+eco-change-report:
+	@for level in syn_shard syn_admit; do \
+		echo "$$level, ECO stage:"; head -6 $(ECO_BUILD)/$$level/reports/eco_changes.txt | sed 's/^/   /'; \
+		echo "$$level, layouts:"; \
+		python3 scripts/eco_change_report.py $(FROZEN_DIR)/$$level/final.def $(ECO_BUILD)/$$level/final.def \
+			--fill "$(TARGET_FILL_CELLS)" --list $(ECO_BUILD)/$$level/reports/eco_layout_changes.txt \
+			| tee $(ECO_BUILD)/$$level/reports/eco_layout_counts.txt | sed 's/^/   /' || exit 1; \
+	done

@@ -166,7 +166,7 @@ set report [open $reports/eco_changes.txt w]
 foreach kind {added resized swapped removed} {
     puts $report [format "%-14s %6d" $kind [dict get $counts $kind]]
 }
-puts $report [format "%-14s %6d" "nets rerouted" [dict size $nets]]
+puts $report [format "%-14s %6d" "nets opened" [dict size $nets]]
 puts $report [format "%-14s %6d added, %d removed, %d changed" "fill" [dict get $counts fill_added] [dict get $counts fill_removed] [dict get $counts fill_resized]]
 puts $report ""
 puts $report [join $lines \n]
