@@ -2,17 +2,69 @@ Sign-off report excerpts
 ========================
 
 Lines of the sign-off command's whole runs that the README cites, one line
-a check with the items that did not pass, and the project's own checks of
-the same layouts.
+a check with its items, and the project's own checks of the same layouts.
+The lines are those of each run's log, without their times.
 
-Shard, whole run (shard-r11)
-----------------------------
+Shard, whole run shard-r12
+--------------------------
+
+The layout is that of run shard-r11, rebuilt by ``make`` from the
+committed files: the DEF's content stamp was unchanged, so its GDS was
+not made again, and the GDS that this run judged has the SHA-256 that
+top-r15 read (``18a77566``). It is judged whole with the testbench's
+full-table step, which came after shard-r11's own run.
 
 Verdict: SIGNOFF PASS. Figures: setup +68.6 ps at SS (worst over modes and
-corners), hold +10.6 ps at FF, static drop 0.62%, 0 DRC violations,
+corners), hold +10.6 ps at FF, static drop 0.62% (VSS), 0 DRC violations,
 utilization 51.45%, power 51.4 mW, coverage 100.0% of lines and 99.7% of
-branches, mutants 90.0% (27 of 30, control 95.0%). The lines are those of
-the run's log, without their times::
+branches, mutants 90.0% (27 of 30, control 95.0%)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+Top, whole run top-r16
+----------------------
+
+The layout is that of run top-r15 on the shard of shard-r11 (DEF SHA-256
+``e6c5391e``, the same as top-r15's), judged whole once shard-r12 had
+passed. Its levels check reads shard-r12's report.
+
+Verdict: SIGNOFF PASS. Figures: setup +48.9 ps at SS, hold +9.5 ps at FF,
+static drop 1.61% (VSS) against 2%, 0 DRC violations, power 429.9 mW with
+the eight shards, coverage 100.0% of lines and 99.8% of branches, mutants
+96.7% (29 of 30, control 100%)::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -23,24 +75,68 @@ the run's log, without their times::
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
    PASS  grid         7 of 7 items passed
-   PASS  crossings    9 of 9 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  macros       7 of 7 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
-   PASS  slack        36 of 36 items passed
+   PASS  slack        39 of 39 items passed
    PASS  corners      11 of 11 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  power        4 of 4 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        17 of 17 items passed
    PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  ir           2 of 2 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  clocks       13 of 13 items passed
    PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+Shard after the kit-update ECO, whole run shard-e2
+--------------------------------------------------
+
+Verdict: SIGNOFF PASS. Figures: setup +66.9 ps at SS, hold +9.6 ps at FF,
+static drop 0.64% (VSS), 0 DRC violations, power 51.5 mW, mutants 27 of
+30 (control 19 of 20). The frozen check compares the layout with the
+frozen shard's: ports, pins, pin order and outline unchanged, 8 cells
+resized, 1 moved, none added or removed, 42 nets rerouted::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
    PASS  sdc          23 of 23 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
    PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
@@ -48,57 +144,6 @@ the run's log, without their times::
    PASS  goals        1 of 1 items passed
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
-
-Top, run of every check but levels (top-r15 on shard-r11)
----------------------------------------------------------
-
-The top's levels check needs the shard's whole run to have ended, so the
-top was run with every other check while the shard's run went on, and
-levels alone once the shard's run had passed (``--only levels``: PASS, 1 of
-1 items). It is not a whole run, so its verdict is PARTIAL. The first full
-pass's levels check had read "no run of its own has judged this GDS"
-because the top's whole run began at 12:11 and the shard's at 12:30, which
-emptied the shard's report folder while the top ran; ``make signoff`` runs
-the shard first.
-
-Verdict: SIGNOFF PARTIAL, 28 passed, levels and record not run. Figures:
-setup +48.9 ps at SS, hold +9.5 ps at FF, static drop 0.56%, 0 DRC
-violations, coverage 100% of lines, mutants 29 of 30 (control 20 of 20).
-The lines are those of the run's log, without their times::
-
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed
-   N/A   frozen       the configuration freezes nothing
-   N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed
-   PASS  placement    4 of 4 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  design       14 of 14 items passed
-   PASS  crossings    8 of 8 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  slack        39 of 39 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  macros       7 of 7 items passed
-   PASS  bench        17 of 17 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  power        4 of 4 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  clocks       13 of 13 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  sdc          24 of 24 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  goals        5 of 5 items passed
-   N/A   faults       no [[fault]] is listed for this run
-
 
 Project checks of the same layouts
 ----------------------------------
@@ -125,9 +170,18 @@ Project checks of the same layouts
 ``make scan-shift-shard scan-shift-top CHECK_STAGE=final`` on the same
 netlists::
 
+   scan: chain 0 to scan_out[0], 2090 flops traced, 2090 measured, not inverting, 6275 checked, 0 miscompares
+   scan: chain 1 to scan_out[1], 2090 flops traced, 2090 measured, not inverting, 6275 checked, 0 miscompares
+   scan: chain 2 to scan_out[2], 2090 flops traced, 2090 measured, not inverting, 6275 checked, 0 miscompares
    scan: chain 3 to scan_out[3], 2091 flops traced, 2091 measured, inverting, 6274 checked, 0 miscompares
    scan: 4 chains shifted over 8364 edges
+   scan: chain 0 to scan_out[0], 9557 flops traced, 9557 measured, inverting, 28676 checked, 0 miscompares
+   scan: chain 1 to scan_out[1], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
+   scan: chain 2 to scan_out[2], 9557 flops traced, 9557 measured, inverting, 28676 checked, 0 miscompares
    scan: chain 3 to scan_out[3], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
+   scan: chain 4 to scan_out[4], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
+   scan: chain 5 to scan_out[5], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
+   scan: chain 6 to scan_out[6], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
    scan: chain 7 to scan_out[7], 9558 flops traced, 9558 measured, not inverting, 28675 checked, 0 miscompares
    scan: 8 chains shifted over 38232 edges
 
