@@ -295,7 +295,7 @@ Request handling
      the results that they have finished, the passes between issue and
      decide, and one second pass. With nine entries the full table alone
      holds a first pass in some states, which the ordering model reaches
-     and the backpressure run drives a shard into. Sixteen entries left seven never used.
+     and the backpressure run drives every shard into. Sixteen entries left seven never used.
    - Bad-flags and in-flight drops take a slot but read and write nothing.
    - An ACK whose cookie names an invalid secret, or a time slot that is
      neither the current nor the previous one, is dropped (reason 7) in its
@@ -514,6 +514,10 @@ run and step                  what it checks
                               busy node and a new hash key
 ``backpressure``              ``verdict_ready`` patterns, the output rate after a
                               stall, and one shard behind a stalled output
+``backpressure``, full table  nine SYNs fill the in-flight table of each shard in
+                              turn and hold back a tenth, and the ninth, whose
+                              tenant is at quota 0, stays stateless after its
+                              second pass from entry 8
 ``resets``                    each reset alone and both together, in traffic and in
                               the crossing of a command
 ``maintenance``               a shard flooded with token and in-flight drops still

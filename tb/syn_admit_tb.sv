@@ -3164,6 +3164,7 @@ module syn_admit_tb;
         int low_before;
         add_limits(1, 1023, 8191, 0);
         add_limits(2, 0, 8191, 0);
+        add_limits(3, 16, 16, 0);
         bg_tenants = '{0, 1, 1, 1};
         bring_up();
         start_background(60, -1);
@@ -3215,7 +3216,8 @@ module syn_admit_tb;
                 vready_mode = 0;
                 drain();
             end
-        full_table(random_below(SHARDS));
+        for (int s = 0; s < SHARDS; s++)
+            full_table(s);
         $display("req_ready low in %0d cycles", ready_low_count);
     endtask
 
@@ -3227,16 +3229,18 @@ module syn_admit_tb;
     // flight, and in the slot after the first second pass every other rule would let the tenth SYN issue.
     // It waits at the head of the input FIFO with three more behind it, so a request sent after them is
     // shed. A table with room for the tenth takes it at once, and that request then gets through.
+    // The ninth SYN takes the last free entry, 8. Its tenant has quota 0, so its first pass reserves
+    // nothing and its second pass, which reads that entry, must leave it stateless (reason 3).
     task automatic full_table(int shard);
         int heads[$], syns[$], credits[$], tags[$];
-        int tenant, parity, start, probe;
+        int tenant, over_quota, syn_count, parity, start, probe;
+        request_t r;
         verdict_t v;
         heads = '{1, 5, 15, 17, 19, 21, 23, 25, 29, 31, 33, 35, 37, 39, 41, 45};
         syns = '{1, 1, 0, 1, 0, 1, 0, 0, 1, 1, 0, 1, 1, 0, 1, 1};
         credits = '{28, 30, 36, 41};
         tenant = 3;
-        void'(send_limits(1, 0, tenant, 16, 16, 0));
-        ring_settle();
+        over_quota = 2;
 
         // Slot parity
         // The schedule takes requests that issue seven cycles after their acceptance. Their read waits
@@ -3258,10 +3262,15 @@ module syn_admit_tb;
         // The request that issues at edge e of the trace is accepted at start + e - 1, and the pulse for
         // a credit at edge e is sent then too.
         start = start + 48;
-        foreach (heads[i])
-            tags.push_back(push_request(syns[i] ? fresh_in_clean_set(tenant, FLAG_SYN, shard)
-                                                : fresh_request(tenant, FLAG_RST, shard),
-                                        MODE_EXACT, 0, 1, 0, start + heads[i] - 1));
+        syn_count = 0;
+        foreach (heads[i]) begin
+            syn_count += syns[i];
+            if (!syns[i])
+                r = fresh_request(tenant, FLAG_RST, shard);
+            else
+                r = fresh_in_clean_set(syn_count == 9 ? over_quota : tenant, FLAG_SYN, shard);
+            tags.push_back(push_request(r, MODE_EXACT, 0, 1, 0, start + heads[i] - 1));
+        end
         for (int i = 1; i <= 3; i++)
             tags.push_back(push_request(fresh_in_clean_set(tenant, FLAG_SYN, shard), MODE_EXACT, 1, 1, 0,
                                         start + 44 + i));
