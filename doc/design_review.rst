@@ -5,7 +5,7 @@ This table keeps the result of the review of the plan, one row for each fault
 with its failing case, its severity, the fix that the specification now
 carries and the run that covers it. Rows 12 to 15 are cases that the
 specification already answered. Rows 16 and 17 were found by tests of the
-first full pass, rows 18 and 19 by its sign-off and flat timing, and row 20 by the mutant check.
+first full pass, rows 18 and 19 by its sign-off and flat timing, and rows 20 and 21 by the mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +263,14 @@ first full pass, rows 18 and 19 by its sign-off and flat timing, and row 20 by t
        are equivalent or need traffic that the specification does not
        order (see the test plan).
      - the steps named, the mutant check at both levels
+   * - 21
+     - The top's mutant that reads in-flight entry 8's reserved flag as 1
+       survived the full-table step. Every SYN of that step was under
+       quota and reserved in its first pass, and the step ran on one
+       shard, so the flag read back its true value.
+     - minor
+     - The full-table step runs on every shard, and the ninth SYN, which
+       always takes entry 8, belongs to a tenant at quota 0, so its
+       second pass must leave it stateless. A hand-made copy of the mutant
+       fails the backpressure run in each shard.
+     - the backpressure run's full-table step, the mutant check at the top

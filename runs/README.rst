@@ -33,6 +33,10 @@ top-r4     syn_admit  routed       +30.2      0          +13.0     0      241,20
 top-r5     syn_admit  routed       +39.6      0          +15.1     0      241,291 [5]  ``top_route.rst``
 top-r14    syn_admit  routed       +37.6      0          +2.5      0      240,088 [5]  ``top_route.rst``
 top-r15    syn_admit  routed       +40.1      0          +13.9     0      229,244 [5]  ``top_route.rst``
+shard-e1   syn_shard  ECO          +51.1      0          +14.6     0      13,905 [4]   ``eco.rst``
+shard-e2   syn_shard  ECO          +58.3      0          +14.6     0      13,905 [4]   ``eco.rst``
+top-e1     syn_admit  ECO          +24.7      0          +14.7     0      229,244 [5]  ``eco.rst``
+top-e2     syn_admit  ECO          +37.6      0          +14.7     0      229,244 [5]  ``eco.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
@@ -42,7 +46,12 @@ area without fill, SRAMs included. [5] routed design area of the top with
 the shards counted as macros. Routed runs give the flow's extracted timing;
 the sign-off figures of the last runs are in ``signoff_excerpts.rst``.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level, written by ``signoff run --record``; its record check compares
-later runs against it. ``flat_timing.rst`` records the flat timing run
-flat-r5 of the routed levels.
+ECO rows start from the frozen layouts of shard-r11 and top-r15 and give
+the flow's timing extracted with the kit update's rules. The whole
+sign-off runs shard-r12 and top-r16 judged the layouts of shard-r11 and
+top-r15 again, as ``make`` rebuilds them, with the final testbench steps of
+that commit. ``signoff.csv`` holds the main figures of the last whole
+sign-off run of each level and of each ECO level (shard-r12, top-r16,
+shard-e2 and top-e2), written by ``signoff run --record``; its record
+check compares later runs against it. ``flat_timing.rst`` records the
+flat timing runs of the routed levels.

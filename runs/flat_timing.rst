@@ -106,3 +106,25 @@ shift  SS      +3362.7     +40.6
 shift  TT      +4236.3     +21.7
 shift  FF      +4688.6     +9.4
 =====  ======  ==========  ==========
+
+Runs flat-r16 and flat-e2
+-------------------------
+
+Run flat-r16 repeats flat-r15 on the exports of the whole runs shard-r12
+and top-r16, the signed-off frozen design, and gives the same figures at
+every mode and corner. Run flat-e2 (``make eco-flat-timing``) times the
+ECO's levels from the exports of shard-e2 and top-e2, whose parasitics
+come from the kit update's extraction rules. Every session of both runs
+passes, with every net annotated and no endpoint unconstrained.
+
+=====  ======  ===================  ===================
+mode   corner  flat-r16 (ps)        flat-e2 (ps)
+               setup / hold         setup / hold
+=====  ======  ===================  ===================
+func   SS      +48.8 / +40.6        +48.9 / +42.0
+func   TT      +179.4 / +21.7       +176.9 / +22.8
+func   FF      +244.4 / +9.4        +242.2 / +10.2
+shift  SS      +3362.7 / +40.6      +3305.3 / +42.0
+shift  TT      +4236.3 / +21.7      +4199.9 / +22.8
+shift  FF      +4688.6 / +9.4       +4663.6 / +10.2
+=====  ======  ===================  ===================

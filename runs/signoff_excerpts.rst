@@ -145,8 +145,56 @@ resized, 1 moved, none added or removed, 42 nets rerouted::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
 
-Project checks of the same layouts
-----------------------------------
+Top after the kit-update ECO, whole run top-e2
+----------------------------------------------
+
+The top's ECO on the shard's ECO views, judged whole once shard-e2 had
+passed. Its levels check reads shard-e2's report.
+
+Verdict: SIGNOFF PASS. Figures: setup +48.8 ps at SS, hold +10.3 ps at
+FF, static drop 1.61% (VSS), 0 DRC violations, power 431.4 mW, mutants
+29 of 30 (control 20 of 20). The frozen check: ports, pins, pin order and
+outline unchanged, 50 cells resized (20 of them Vt swaps), 6 moved, none
+added or removed, 139 nets rerouted::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+
+Project checks of the frozen layouts
+------------------------------------
 
 ``make check-targets-shard`` (shard-r11) and ``make check-targets-top``
 (top-r15)::
@@ -186,3 +234,68 @@ netlists::
    scan: 8 chains shifted over 38232 edges
 
 ``make flat-timing`` (run flat-r15) is summarized in ``flat_timing.rst``.
+
+Project checks of the ECO layouts
+---------------------------------
+
+``make check-eco-origins`` and ``make check-banned-cells``::
+
+   check_frozen_origins: PASS 6 fakeram_256x128: origin, orientation and status as frozen
+   check_frozen_origins: PASS 8 syn_shard, 0 fakeram_256x128: origin, orientation and status as frozen
+   check_banned_cells: PASS build/eco/syn_shard/final.def: none of 97,305 instances is banned
+   check_banned_cells: PASS build/eco/syn_admit/final.def: none of 165,109 instances is banned
+
+``make eco-check-targets`` (shard-e2, then top-e2)::
+
+   target utilization: PASS 51.45% (at most 52%)
+   target port_skew_clk: PASS 7.8 ps (at most 30.0 ps)
+   target port_skew_ring_clk: PASS 1.8 ps (at most 30.0 ps)
+   target insertion_clk: PASS 228.3 ps (view 226.2 ps, within 10%)
+   target insertion_ring_clk: PASS 135.3 ps (view 135.4 ps, within 10%)
+   target clock_slew: PASS 35.5 ps (at most 60 ps)
+   target slvt_share: PASS 0.00% (at most 25%)
+
+   target channels: PASS 7.938 um (at most 12.0 um)
+   target m7_reserved_share: PASS 33.53% (at least 33.33%)
+   target m7_stripes_clear: PASS 0 boxes (at most 0)
+   target port_skew_clk: PASS 21.1 ps (at most 30.0 ps)
+   target port_skew_ring_clk: PASS 17.9 ps (at most 30.0 ps)
+   target insertion_clk: PASS 569.3 ps (reported)
+   target insertion_ring_clk: PASS 562.2 ps (reported)
+   target clock_slew: PASS 30.0 ps (at most 60 ps)
+   target slvt_share: PASS 0.00% (at most 25%)
+
+``make eco-change-report``::
+
+   syn_shard, ECO stage:
+      added               0
+      resized             8
+      swapped             0
+      removed             0
+      nets opened        24
+      fill                4 added, 2 removed, 0 changed
+   syn_shard, layouts:
+      eco_change_report: cells added         0
+      eco_change_report: cells resized       8
+      eco_change_report: cells swapped       0
+      eco_change_report: cells removed       0
+      eco_change_report: cells moved         1
+      eco_change_report: nets rerouted      42
+      eco_change_report: fill 4 added, 2 removed, 0 changed
+   syn_admit, ECO stage:
+      added               0
+      resized            30
+      swapped            20
+      removed             0
+      nets opened       178
+      fill               27 added, 13 removed, 18 changed
+   syn_admit, layouts:
+      eco_change_report: cells added         0
+      eco_change_report: cells resized      30
+      eco_change_report: cells swapped      20
+      eco_change_report: cells removed       0
+      eco_change_report: cells moved         6
+      eco_change_report: nets rerouted     139
+      eco_change_report: fill 27 added, 13 removed, 18 changed
+
+``make eco-flat-timing`` (run flat-e2) is summarized in ``flat_timing.rst``.

@@ -1,0 +1,101 @@
+Kit-update ECO
+==============
+
+The kit update raises wire capacitance per unit length by 10% on M1 to M4
+and by 6% on M5 to M7, in the router's RC and in the extraction rules, and
+bans the smallest drive of each SLVT family and every AOI and OAI cell of
+more than four inputs. ``make eco`` derives the three inputs from the
+installed kit (``build/eco/setRC.tcl``, ``build/eco/rcx_patterns.rules``,
+``build/eco/banned_cells.tcl``), and ``make eco-layouts`` runs one ECO
+stage on each frozen routed database (``flow/stages/kit_eco.tcl``): the
+shard first, then the top on the shard's new views. Neither frozen layout
+holds a banned cell, because synthesis and repair had them as don't-use
+from the first run.
+
+First attempt, runs shard-e1 and top-e1
+---------------------------------------
+
+The first stage repaired only what the new capacitance broke: setup below
+10 ps, hold below 8 ps (shard) and 2 ps (top), slew and capacitance. Under
+the new rules the flow's extracted timing read, at SS in functional mode:
+
+=====  ===============  ===============  ==========
+level  frozen rules     new rules        hold at FF
+=====  ===============  ===============  ==========
+shard  +60.1 ps         +51.1 ps         +14.6 ps
+top    +40.1 ps         +24.7 ps         +14.7 ps
+=====  ===============  ===============  ==========
+
+Nothing missed a target, so the stage changed no cell and the routed
+databases came out equal to the frozen ones. The shard's ECO sign-off run
+stopped at its frozen check::
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+
+The setup margin of the frozen design was kept so that the ECO could win
+back what the capacitance takes (specification, section "Setup margin for
+the kit update"). The stage now reads the frozen layout's worst setup
+slack with its own rules in the same session, and repairs every end below
+it under the new RC.
+
+Runs shard-e2 and top-e2
+------------------------
+
+=====  ==========================  ===========  ===========  ========  ==========
+level  ends repaired               setup, new   setup after  target    hold at FF
+                                   rules                               after
+=====  ==========================  ===========  ===========  ========  ==========
+shard  3 (cookie engine 1 rounds)  +51.1 ps     +58.3 ps     +60.1 ps  +14.6 ps
+top    34 (mixer, verdict word)    +24.7 ps     +37.6 ps     +40.1 ps  +14.7 ps
+=====  ==========================  ===========  ===========  ========  ==========
+
+These are the flow's extracted figures. The repair reached its target
+before routing (59.0 ps in the shard, 40.1 ps at the top) and lost 1 to
+3 ps in the incremental routing of the changed nets. No end needed a hold
+cell, and neither level had a slew or capacitance miss under the new RC.
+
+The changes, from ``make eco-change-report``, which compares the frozen
+and the ECO DEF of each level, agree with the stage's own count and with
+the sign-off command's frozen check:
+
+=====  =====  =======  ==========  =======  =====  ==============
+level  added  resized  Vt-swapped  removed  moved  nets rerouted
+=====  =====  =======  ==========  =======  =====  ==============
+shard  0      8        0           0        1      42
+top    0      30       20          0        6      139
+=====  =====  =======  ==========  =======  =====  ==============
+
+Of the shard's eight, three were sized up on the paths, four sized down
+off them (two ``BUFx3`` became ``HB1xp67``), and one changed size and
+flavour. The top's 20 swaps are RVT cells on the mixer's paths taken to
+LVT. SLVT stays at 0% at both levels, since the flow's libraries are RVT
+and LVT. The stage's net count is smaller (24 and 178 nets opened for the
+router), because the router also rewired neighbours of the opened nets at
+the shard, and at the top some opened nets came out on their old tracks.
+
+Sign-off, worst paths
+---------------------
+
+=====================  =============================================  ========  =================================================
+run                    worst setup path at SS                         slack     worst hold at FF
+=====================  =============================================  ========  =================================================
+shard-r12 (frozen)     engine 1 ``state_v0[2]`` to ``state_v0[57]``   +68.6 ps  +10.6 ps, ``table_write_data[4]`` to way 3 SRAM
+shard-e2 (ECO)         ``req_data[303]`` to ingress slot 3            +66.9 ps  +9.6 ps, the same path
+top-r16 (frozen)       mixer ``lane_state[19]`` to ``mixed_v0[16]``   +48.9 ps  +9.5 ps, mixer ``request_word[361]`` to dispatch
+top-e2 (ECO)           mixer ``lane_state[400]`` to ``mixed_v3[25]``  +48.8 ps  +10.3 ps, the same path
+=====================  =============================================  ========  =================================================
+
+The sign-off command reads the new capacitance as a smaller loss than the
+flow's extraction does (1.7 ps on the shard's worst path, against 9 ps),
+and the repaired engine path is no longer the shard's worst.
+
+Both ECO levels read SIGNOFF PASS in their whole runs, with the frozen
+check's figures as above, and flat timing of the ECO's levels (run
+flat-e2) passes in both modes at every corner, hold +10.2 ps at FF. The
+project's target checks pass on the ECO layouts. The new capacitance adds
+3.0 ps of clock insertion in the shard (its views follow within 1%) and
+7.5 ps at the top, and the top's port registers spread 1.8 ps more
+(21.1 ps against 30 ps). Utilization stays at 51.45%, and every SRAM and
+shard stands where the frozen layout put it. The excerpts are in
+``signoff_excerpts.rst``.
