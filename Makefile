@@ -61,7 +61,8 @@ signoff: | build
 		"shard ECO sign-off=signoff run signoff/syn_shard_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_shard_eco" \
 		"top ECO sign-off=signoff run signoff/syn_admit_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit_eco" \
 		"ECO flat timing=$(MAKE) eco-flat-timing" \
-		"ECO targets=$(MAKE) eco-check-targets"
+		"ECO targets=$(MAKE) eco-check-targets" \
+		"ECO scan shift and four-state reset check=$(MAKE) eco-netlist-checks"
 
 # Continuous integration
 ci: | build

@@ -320,3 +320,10 @@ eco-change-report:
 			--fill "$(TARGET_FILL_CELLS)" --list $(ECO_BUILD)/$$level/reports/eco_layout_changes.txt \
 			| tee $(ECO_BUILD)/$$level/reports/eco_layout_counts.txt | sed 's/^/   /' || exit 1; \
 	done
+
+# Scan shift and four-state reset check of the ECO's netlists
+.PHONY: eco-netlist-checks
+
+eco-netlist-checks:
+	$(MAKE) --no-print-directory scan-shift-shard scan-shift-top xcheck-shard-netlist xcheck-top-netlist \
+		CHECK_STAGE=eco CHECK_SHARD_NETLIST=$(ECO_SHARD)/final.v CHECK_TOP_NETLIST=$(ECO_TOP)/final.v
