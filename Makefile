@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/targets.mk
 include flow/flat.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tools/sim.mk
 
 .PHONY: ci model model-tests bench-shard bench-top mutants-top ci-shard ci-top signoff
@@ -62,7 +63,8 @@ signoff: | build
 		"top ECO sign-off=signoff run signoff/syn_admit_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit_eco" \
 		"ECO flat timing=$(MAKE) eco-flat-timing" \
 		"ECO targets=$(MAKE) eco-check-targets" \
-		"ECO scan shift and four-state reset check=$(MAKE) eco-netlist-checks"
+		"ECO scan shift and four-state reset check=$(MAKE) eco-netlist-checks" \
+		"hand-off sets=$(MAKE) handoff"
 
 # Continuous integration
 ci: | build
