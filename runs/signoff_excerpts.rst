@@ -298,4 +298,59 @@ Project checks of the ECO layouts
       eco_change_report: nets rerouted     139
       eco_change_report: fill 27 added, 13 removed, 18 changed
 
+``make eco-netlist-checks`` on the ECO's netlists::
+
+   scan: 4 chains shifted over 8364 edges
+   scan: 8 chains shifted over 38232 edges
+   xcheck: 1202 core and 109 ring cycles checked, cfg_ready rose at core cycle 903
+   xcheck: 2273 core and 207 ring cycles checked, req_ready rose at core cycle 1646
+
+Every chain of both levels shifted with 0 miscompares, with the lengths
+and polarities of the frozen netlists, and no control output was unknown
+after reset.
+
 ``make eco-flat-timing`` (run flat-e2) is summarized in ``flat_timing.rst``.
+
+Hand-off read-back
+------------------
+
+``make handoff`` read each set's SDC back in a fresh timing session with
+the set's netlist and SPEF, a session for each level, mode and corner, and
+compared the worst slack with the whole runs' (ps). Frozen set, against
+shard-r12 and top-r16:
+
+   =========  =====  ======  ===============  ================  ==============  ===============  ==================
+   level      mode   corner  setup, sign-off  setup, read back  hold, sign-off  hold, read back  largest difference
+   =========  =====  ======  ===============  ================  ==============  ===============  ==================
+   syn_shard  func   SS      68.557           68.557            38.255          38.255           0.000
+   syn_shard  func   TT      168.309          168.309           21.306          21.306           0.000
+   syn_shard  func   FF      216.619          216.619           10.636          10.636           0.000
+   syn_shard  shift  SS      4731.638         4731.642          41.751          41.751           0.004
+   syn_shard  shift  TT      4815.893         4815.893          25.409          25.409           0.000
+   syn_shard  shift  FF      4850.445         4850.445          10.636          10.636           0.000
+   syn_admit  func   SS      48.928           48.928            40.580          40.580           0.000
+   syn_admit  func   TT      182.086          182.086           21.741          21.741           0.000
+   syn_admit  func   FF      246.803          246.803           9.510           9.510            0.000
+   syn_admit  shift  SS      3983.176         3983.176          40.580          40.580           0.000
+   syn_admit  shift  TT      4624.558         4624.558          21.741          21.741           0.000
+   syn_admit  shift  FF      4828.643         4828.643          9.510           9.510            0.000
+   =========  =====  ======  ===============  ================  ==============  ===============  ==================
+
+ECO set, against shard-e2 and top-e2:
+
+   =========  =====  ======  ===============  ================  ==============  ===============  ==================
+   level      mode   corner  setup, sign-off  setup, read back  hold, sign-off  hold, read back  largest difference
+   =========  =====  ======  ===============  ================  ==============  ===============  ==================
+   syn_shard  func   SS      66.850           66.850            39.046          39.046           0.000
+   syn_shard  func   TT      165.519          165.519           21.867          21.867           0.000
+   syn_shard  func   FF      214.822          214.822           9.628           9.628            0.000
+   syn_shard  shift  SS      4713.981         4713.981          41.964          41.964           0.000
+   syn_shard  shift  TT      4814.644         4814.644          25.841          25.841           0.000
+   syn_shard  shift  FF      4849.474         4849.474          9.628           9.628            0.000
+   syn_admit  func   SS      48.825           48.825            41.936          41.936           0.000
+   syn_admit  func   TT      178.846          178.846           22.830          22.830           0.000
+   syn_admit  func   FF      243.826          243.826           10.327          10.327           0.000
+   syn_admit  shift  SS      3937.457         3937.457          41.936          41.936           0.000
+   syn_admit  shift  TT      4596.041         4596.041          22.830          22.830           0.000
+   syn_admit  shift  FF      4823.282         4823.282          10.327          10.327           0.000
+   =========  =====  ======  ===============  ================  ==============  ===============  ==================

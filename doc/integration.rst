@@ -1,0 +1,381 @@
+SYN-flood admission unit: integration
+=====================================
+
+The SYN-flood admission unit ``syn_admit`` is a hard macro of 534.438 by
+543.510 um on ASAP7, clocked at 1.1 GHz. It holds eight placements of the
+hardened partition ``syn_shard`` in two rows of four about a central spine,
+with 48 ``fakeram_256x128`` SRAMs in all. Requests enter on the west edge,
+verdicts leave on the east edge, and every other port sits on the south
+edge under the middle channel. The pin order and the coordinates of each
+region are in "SYN-flood admission unit: specification", section
+"Floorplan", and the port list with widths and directions is in
+"SYN-flood admission unit: interface", section "Top-level ports of
+``syn_admit``".
+
+``make handoff`` writes two hand-off sets, ``build/handoff/frozen`` and
+``build/handoff/eco``. Each holds the GDS of both levels, the shard's LEF
+and its Liberty views at SS, TT and FF, the netlists, the SPEF of each
+corner, an SDC for each level, mode and corner, the sign-off results and
+a manifest. The SDC reads on its own. Its port budgets name the register
+that they count from, which sign-off picks at each corner as the one
+nearest the mean clock arrival, so an SDC serves one corner. Read back
+with the set's netlist and SPEF in a fresh timing session, every SDC gives
+sign-off's worst setup and hold slack within 0.5 ps. The corners are SS (0.63 V, 100 C), TT (0.70 V) and
+FF. Figures in this note are those of the frozen layouts, the shard of
+run shard-r11 and the top of run top-r15 (signed off in the whole runs
+shard-r12 and top-r16), unless a section says otherwise. Both levels are
+signed off in the frozen design and after the kit-update ECO (runs
+shard-e2 and top-e2).
+
+Clocks and modes
+----------------
+
+=============  ======================  ===========  ======================================
+clock          period                  mode         note
+=============  ======================  ===========  ======================================
+``clk``        0.909 ns (1.1 GHz)      ``func``     core clock
+``ring_clk``   10 ns                   ``func``     configuration ring, asynchronous to
+                                                    ``clk``
+``scan_clk``   10 ns (100 MHz)         ``shift``    replaces both clocks in shift mode
+=============  ======================  ===========  ======================================
+
+Every clock carries 27 ps of setup and 8 ps of hold uncertainty. Cells and
+nets are derated by 5% late and early, and the SRAM's own delays by 10%,
+because its view is typical only. The two modes differ in the test pins.
+
+=========  =============  ===========  ==============================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ==============================================
+``func``   0              0            ``clk`` and ``ring_clk`` run, ``scan_clk`` low
+``shift``  1              as needed    ``scan_clk`` runs, ``clk`` and ``ring_clk`` low
+=========  =============  ===========  ==============================================
+
+In shift mode the clock muxes in the spine pass ``scan_clk`` to both clock
+trees and the reset synchronizers are held off. ``scan_en`` is a timed
+input in that mode, so every path of the unit is timed at 10 ns on
+``scan_clk``.
+
+The unit's clock trees clock the top's registers level with those of the
+shards. At SS the mean arrival at the registers is 561.8 ps after the
+``clk`` pin and 555.3 ps after the ``ring_clk`` pin, every register on a
+port path lies within 19.3 ps (``clk``) and 17.4 ps (``ring_clk``) of that
+mean, and the clock slew at the registers is at most 29.1 ps at TT (run
+top-r15). The chip's clock tree should reach the unit's clock pins early
+by the insertion above, so that its own registers and the unit's take the
+same edge. The port budgets below assume this.
+
+``clk`` and ``ring_clk`` are asynchronous, and the chip should treat them
+so. Inside the unit the crossings between them have a bound of one core
+period and no hold check.
+
+Ports and budgets
+-----------------
+
+A budget is the delay outside the unit, counted from the mean clock
+arrival at the unit's registers. The table gives the maximum. The minimum
+is 0 for every port, so an input must not change before that mean arrival.
+Inputs are driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
+
+=======================================  ============  ===================  ============
+ports                                    clock         ``func``             ``shift``
+=======================================  ============  ===================  ============
+``req_valid``, ``req_data``              ``clk``       input, 364 ps        input, 4 ns
+``req_ready``                            ``clk``       output, 364 ps       output, 4 ns
+``verdict_ready``                        ``clk``       input, 409 ps        input, 4 ns
+``verdict_valid``, ``verdict_data``      ``clk``       output, 409 ps       output, 4 ns
+``ring_in_valid``, ``ring_in_data``      ``ring_clk``  input, 4 ns          input, 4 ns
+``ring_out_valid``, ``ring_out_data``    ``ring_clk``  output, 4 ns         output, 4 ns
+``scan_in``                              ``clk``       input, 100 ps [1]    input, 4 ns
+``scan_out``                             ``ring_clk``  output, 100 ps       output, 4 ns
+``scan_en``                              ``scan_clk``  held at 0            input, 4 ns
+``rst_n``, ``ring_rst_n``                none          909 ps [2]           no effect
+``test_mode``                            none          held at 0            held at 1
+=======================================  ============  ===================  ============
+
+[1] The path from a ``scan_in`` pin to its first flop is also bounded to
+one core period with both clock trees counted, because a chain can start on
+a ``ring_clk`` flop. [2] The wire from each reset pin to its synchronizers
+is bounded to 909 ps without clock latency, and it has no hold check.
+
+The request budget assumes the parser next to the west edge, and the
+verdict budget leaves room for the insert unit across the die. In shift
+mode every port has 4 ns of the 10 ns period, functional ports included,
+which launch and capture on ``scan_clk``. ``req_ready``, ``verdict_valid``,
+``verdict_data`` and the ring outputs come from registers.
+
+The unit reads neither the sequence number (``req_data[354:323]``) nor the
+PSH, URG, ECE and CWR flags (``req_data[390]`` and ``req_data[394:392]``).
+These bits may be tied off.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low
+and asynchronous at the pins. Each is synchronized once at the top by two
+``DFFASRHQNx1`` flops, which assert at once and release on their own clock,
+and each is also synchronized into the other domain. Every other flop
+resets synchronously or not at all, so both clocks must run for the whole
+reset, and every level leaves reset in the same cycle.
+
+At power-up:
+
+#. Start ``clk`` and ``ring_clk`` with ``test_mode`` and ``scan_en`` at 0.
+#. Assert both resets and hold each low for at least 16 ``ring_clk``
+   cycles (160 ns, 176 ``clk`` cycles).
+#. Release both. The core reset starts a sweep that writes zero into every
+   table and tenant word, 256 slots of two cycles (512 ``clk`` cycles), and
+   ``req_ready`` stays low through it.
+#. Keep the ring idle for 8 ``ring_clk`` cycles after the ring reset's
+   release, then program the ring as below.
+
+Either reset may also be applied alone in service. A core reset clears the
+secrets, the hash key, the config registers and the tables, and the
+requests in flight are lost, so the whole programming sequence must be
+sent again afterwards. A ring reset drops a partial command in any node
+and leaves the core's state as it was. A command that is crossing into
+the core when either domain is reset is lost and must be sent again. In
+shift mode ``test_mode`` holds the synchronizers off, and neither reset
+has any effect.
+
+Ring programming
+----------------
+
+Configuration is loaded over a daisy-chained byte ring on ``ring_clk``. A
+command is a header byte, ``{done, broadcast, hop[3:0], op[1:0]}``,
+followed by its payload in consecutive valid cycles, least significant
+byte first. The head node is hop 0 and shard ``n`` is hop ``n + 1``. The
+format of each command is in "SYN-flood admission unit: specification",
+section "Ring", and the config registers in "SYN-flood admission unit:
+interface", section "Ring registers". Load the unit in this order:
+
+====  ================  ====  ==================  =========================================
+step  command           op    sent to             payload
+====  ================  ====  ==================  =========================================
+1     hash key load     3     head node, hop 0    16 bytes of a random key
+2     secret load       1     broadcast           16 bytes of the first cookie secret
+3     config writes     0     broadcast           ``tick_period``, ``expiry``,
+                                                  ``slot_ticks``, ``walk_period``
+4     limits writes     2     broadcast           tenant, quota, burst and rate of each
+                                                  tenant in use
+====  ================  ====  ==================  =========================================
+
+The hash key, the secret, ``tick_period`` and the limits of every tenant
+in use must be loaded before traffic:
+
+- The hash key must be random, because the unit's resistance to crafted
+  tuples rests on it.
+- ``tick_period`` resets to 0, which stops the tick. Entries then never
+  age and the cookie time slot never advances. It is given in ``clk``
+  cycles.
+- The sweep leaves every tenant with zero tokens and a burst of zero, so a
+  tenant without a limits write has every SYN dropped (reason 4). A
+  broadcast sets the same limits in every shard.
+
+``req_ready`` rises once the sweep has ended, the hash key is loaded and
+every shard holds a valid current secret. It does not wait for the config
+and limits writes, so the sender must hold its requests back until those
+have been applied.
+
+A command to a node must start at least 32 ``ring_clk`` cycles after the
+last byte of the previous command that the node took. A node that still
+holds a command passes the next one on as if it were not its target. A
+broadcast is taken by every shard, so consecutive broadcasts keep this
+spacing too. A node holds a taken command until the core acknowledges
+it, and the core applies a limits write only after the sweep, as a
+maintenance operation. Limits writes should therefore start no earlier
+than 64 ``clk`` cycles after the end of the sweep, 576 ``clk`` cycles after
+the core reset's release. Each limits write takes 9 bytes on the ring.
+
+An addressed command that was taken comes back on ``ring_out`` with
+``done = 1``. One that comes back with ``done = 0`` was not taken and must
+be sent again. A broadcast comes back unchanged. A later secret load makes
+the current secret the previous one, and cookies under either still
+verify, so secrets can be rotated under traffic.
+
+Scan
+----
+
+Every flop is a scan flop except the eight flops of the top's reset
+synchronizers. There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain
+``k`` is the top's segment ``k`` followed by shard ``k``'s four chains in
+series. A shard's chains hold 2,090, 2,090, 2,090 and 2,091 flops, and its
+153 ``ring_clk`` flops end its last chain. The figures below are those of
+the scan shift check on the final netlists of runs shard-r11 and top-r15.
+
+=====  ===========  ============  ============  ==============  =============
+chain  top segment  whole chain   ``ring_clk``  lockup latches  output
+                                  flops first
+=====  ===========  ============  ============  ==============  =============
+0      1,196        9,557         0             1               inverted
+1      1,197        9,558         0             1               true
+2      1,196        9,557         0             1               inverted
+3      1,197        9,558         0             1               true
+4      1,197        9,558         58            2               true
+5      1,197        9,558         90            2               true
+6      1,197        9,558         20            2               true
+7      1,197        9,558         0             1               true
+=====  ===========  ============  ============  ==============  =============
+
+A lockup latch (``DLLx1_ASAP7_75t_R``, open while its clock is low) sits
+where a chain passes from one clock tree to the other, on the launching
+flop's clock. Each shard has one, before its ``ring_clk`` flops, and the
+top segments of chains 4 to 6 each have one more, after the ``ring_clk``
+flops that start them. That makes 11 latches in the unit. Chains 0 and 2
+deliver the complement of what was shifted in, which the patterns must
+allow for.
+
+Shift at 100 MHz with ``test_mode`` at 1 and ``scan_en`` at 1. The shift
+check drives ``scan_in`` and samples ``scan_out`` at the falling edge of
+``scan_clk``. One load takes as many cycles as the longest chain holds
+flops::
+
+   9,558 cycles x 10 ns = 95.58 us
+
+The shift check passed every chain of both levels with no miscompare (the
+top's eight chains over 38,232 edges), and flat timing across the levels
+meets hold in shift mode by +9.4 ps at FF (run flat-r15).
+
+Power grid
+----------
+
+The unit has no supply pins. It is fed from above on M9, over its whole
+area, through a mesh that the chip's bumps must reach.
+
+======  ==========  =================================  ==========  ===================================
+layer   direction   width                              pitch       use
+======  ==========  =================================  ==========  ===================================
+M1, M2  along rows  0.018 um                           row         rails of the top's rows
+M5      vertical    0.12 um                            5.4 um      straps of the top's rows
+M6      horizontal  0.288 um                           5.4 um      straps of the top's rows, and the
+                                                                   shard's supply pins
+M7      vertical    0.544 um, VDD and VSS 0.48 um      13.44 um    joins M6 to the mesh
+                    apart
+M8      horizontal  1.6 um                             6.144 um    mesh
+M9      vertical    1.6 um                             6.144 um    mesh, fed by the bumps
+======  ==========  =================================  ==========  ===================================
+
+Each pitch holds a VDD and a VSS strap. The M9 VDD straps lie on a
+6.144 um pitch through x = 17.992 um, and each VSS strap lies 3.072 um
+east of a VDD strap.
+
+The drop analysis assumes one bump a rail at a pitch of 50 um in both
+directions, each a 16 um pad, with VDD and VSS half a pitch apart. In die
+coordinates from the lower left corner:
+
+======  ===============================  ========  =============================
+rail    pad centres (um)                 pads      feed points on M9 straps
+======  ===============================  ========  =============================
+VDD     (25 + 50i, 25 + 50j), i, j < 11  121       924
+VSS     (50 + 50i, 50 + 50j), i, j < 10  100       810
+======  ===============================  ========  =============================
+
+A pad joins every M9 strap of its rail that crosses it, and each such
+strap is fed at the pad's centre line and at its upper and lower edges.
+The chip's bumps must feed the unit at these points. A bump plan that
+differs needs a new drop analysis. The static drop is at most 3% of the
+supply on each rail, shared as 2% at the top and 1% in each shard. Run
+top-r16 reads 1.61% at the top and run shard-r12 0.62% in the shard, and
+the ECO's runs 1.61% and 0.64%.
+
+M7 reservation
+--------------
+
+The shards route on M1 to M6. The top routes signals on M2 to M7 and
+crosses the shards on M7 only, and M8 and M9 carry the mesh. A third of
+the M7 tracks is reserved for the chip's own routing across the unit, as
+vertical stripes of whole tracks over the full height of the die, halfway
+between two pairs of M7 straps. No wire, pin or via of the unit lies in a
+stripe.
+
+The stripes follow the M7 strap pitch, a ninth of the shard pitch. In run
+top-r15 the shard pitch is 113.022 + 7.938 = 120.960 um, so the period is
+13.440 um, or 210 tracks of 0.064 um, and a stripe is a third of it,
+70 tracks or 4.480 um. The 40 stripes start at x = 2.992 um (the first
+spans 2.992 to 7.472 um) and repeat every 13.440 um. They hold 33.53% of
+the M7 tracks across the die. The stripes are routing blockages of the
+layout database and are not drawn in the GDS, so the chip's router must
+take them from this note.
+
+Frozen and ECO design
+---------------------
+
+Both levels are frozen, and they are then re-closed by an ECO for a kit
+update. The update raises the wire capacitance per unit length by 10% on
+M1 to M4 and by 6% on M5 to M7, in the router's RC and in the extraction
+rules. It also bans the smallest drive of each SLVT cell family and every
+AOI and OAI cell with more than four inputs.
+
+The ECO keeps the outline, the ports, the pins and their order, and the
+placement of the SRAMs and shards. It repairs timing by sizing, Vt swaps
+and buffers, and it routes only the changed nets again. It is signed off
+against the same clocks, budgets and limits as the frozen design, with a
+check added that the ports, the pins, their order and the outline are
+those of the frozen layout. The outline, the pins and the budgets above
+therefore stay, and so does the shard's LEF, while the GDS, the netlists,
+the SPEF and the shard's Liberty views are those of the ECO.
+
+The frozen design was closed with room for the update. The banned cells
+were kept out of synthesis and repair from the first run, and setup was
+closed with at least 30 ps of slack at SS inside each level. The ECO
+repaired every end that the new capacitance took below the frozen
+layout's worst setup slack, by sizing and Vt swaps alone, and no end
+needed a hold cell. The figures are those of the whole runs (shard-r12
+and top-r16 frozen, shard-e2 and top-e2 after the ECO) and of the
+project's checks of the same layouts.
+
+==========================================  ==================  ==================
+figure                                      frozen              ECO
+==========================================  ==================  ==================
+shard, cells added                          n/a                 0
+shard, cells resized                        n/a                 8
+shard, cells Vt-swapped                     n/a                 0
+shard, cells removed                        n/a                 0
+top, cells added                            n/a                 0
+top, cells resized                          n/a                 30
+top, cells Vt-swapped                       n/a                 20
+top, cells removed                          n/a                 0
+shard, worst setup at SS                    +68.6 ps            +66.9 ps
+shard, worst hold at FF                     +10.6 ps            +9.6 ps
+top, worst setup at SS                      +48.9 ps            +48.8 ps
+top, worst hold at FF                       +9.5 ps             +10.3 ps
+flat timing, worst hold at FF               +9.4 ps             +10.2 ps
+shard, SLVT share                           0%                  0%
+top, SLVT share                             0%                  0%
+shard, utilization                          51.45%              51.45%
+top, utilization                            2.4% [1]            2.4% [1]
+==========================================  ==================  ==================
+
+The changed cells are counted against the frozen layout. One of the
+shard's resized cells also changed flavour, and the top's swaps take RVT
+cells to LVT. [1] The top has no utilization target, because its core is
+set by the shards and the channels. The figure is its own cells over its
+core, as "SYN-flood admission unit: specification" gives it in section "Sizes and
+margins", under "Utilization for the kit update".
+
+Open items
+----------
+
+These are the items of ``signoff/pending`` in the commit that carries
+this note. None of them fails a sign-off check.
+
+``shard_size``
+   The routed shard holds 35,178 cells without taps (run shard-r11)
+   against the 26,000 of the first estimate, because synthesis with the two
+   cookie engines that the flood rate needs gives about 30,000 and layout
+   adds 3,268 hold cells and 2,224 repair buffers. The ceiling of 52,000 is
+   met.
+
+``top_size``
+   The top holds 44,381 cells without taps (run top-r15) against the 17,000
+   of the first estimate, because synthesis with the keyed mixer gives
+   about 31,500 and layout adds 4,517 hold cells and 6,967 repair buffers.
+   The synthesized netlist is within the ceiling of 34,000.
+
+``mutant_survivors``
+   The shard's own mutant draw catches 27 of 30 and 19 of 20 control
+   mutants. Two survivors are equivalent, one changes the order of the
+   cookie unit's round robin, which the specification leaves open, and the
+   control survivor needs about 2,500 cycles of traffic a shard. The
+   top's draw catches all 30.
+
+The ECO added no cell, so both sizes are those of the frozen design.
