@@ -21,6 +21,28 @@ syn_admit,setup_slack_ns,0.048928
 syn_admit,synth_cells,31465
 syn_admit,timed_endpoints,55713
 syn_admit,wire_length_um,629088
+syn_admit_eco,bench_cycles,5910
+syn_admit_eco,bench_flood_end_ns,5272
+syn_admit_eco,bench_flood_per_kcycle,1000
+syn_admit_eco,bench_flood_start_ns,1954
+syn_admit_eco,bench_hot_others_latency_max,38
+syn_admit_eco,bench_latency_max,13
+syn_admit_eco,bench_mac_latency_max,37
+syn_admit_eco,bench_random_flood_per_kcycle,924
+syn_admit_eco,bench_shard_per_kcycle,500
+syn_admit_eco,cell_area_um2,6644.66
+syn_admit_eco,core_area_um2,195948
+syn_admit_eco,die_area_um2,290472
+syn_admit_eco,excepted_endpoints,300
+syn_admit_eco,exceptions,12
+syn_admit_eco,hold_slack_ns,0.010327
+syn_admit_eco,max_delays_ns,0.909
+syn_admit_eco,period_ns,0.909
+syn_admit_eco,power_mw,431.44
+syn_admit_eco,setup_slack_ns,0.048825
+syn_admit_eco,synth_cells,31465
+syn_admit_eco,timed_endpoints,55713
+syn_admit_eco,wire_length_um,629107
 syn_shard,bench_cycles,5910
 syn_shard,bench_flood_end_ns,5272
 syn_shard,bench_flood_per_kcycle,1000

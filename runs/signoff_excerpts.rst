@@ -311,6 +311,23 @@ after reset.
 
 ``make eco-flat-timing`` (run flat-e2) is summarized in ``flat_timing.rst``.
 
+Release runs
+------------
+
+``signoff run --release`` on each level of the frozen and the ECO design,
+at commit ``3dd6e4f``, with the testbench's full-table step on every
+shard. The verdict lines::
+
+   SIGNOFF PASS syn_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS syn_admit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS syn_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS syn_admit_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure equals that of the level's whole run above, except the
+simulation time and the top's mutant score, which is 100% (30 of 30)
+in both top runs: survivor 3 is caught by the backpressure run. Each run
+passed its record check against ``runs/signoff.csv``.
+
 Hand-off read-back
 ------------------
 
