@@ -62,28 +62,12 @@ foreach entry $block_spefs {
 }
 
 # Libraries
-# The kit's clock gates carry a when condition on the clock arc, and the
-# timer then stops the clock at a gate whose enable is held at 1. Sign-off
-# drops that condition, so we read copies of those libraries without it.
 read_lef $TECH_LEF
 foreach lef_file [concat $SC_LEF $ADDITIONAL_LEFS] {
     read_lef $lef_file
 }
-file mkdir $out/liberty
-foreach lib_file [dict get $CORNER_LIBS $role] {
-    if {[file extension $lib_file] eq ".lib"} {
-        set stream [open $lib_file]
-        set text [read $stream]
-        close $stream
-        if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]} {
-            set lib_file $out/liberty/[file tail $lib_file]
-            set stream [open $lib_file w]
-            puts -nonewline $stream $text
-            close $stream
-        }
-    }
-    read_liberty $lib_file
-}
+source scripts/read_timing_libraries.tcl
+read_timing_libraries [dict get $CORNER_LIBS $role] $out/liberty
 
 # Netlists
 # The hierarchy is kept, so that each block instance is a module whose

@@ -32,28 +32,12 @@ foreach file [concat [list $netlist $spef] $block_lefs $block_libs] {
 }
 
 # Libraries
-# Sign-off drops the when condition on the clock arc of the kit's clock
-# gates, which would otherwise stop the clock at a gate held enabled, so
-# the session reads copies without it, as flat timing does.
 read_lef $TECH_LEF
 foreach lef_file [concat $SC_LEF $ADDITIONAL_LEFS $block_lefs] {
     read_lef $lef_file
 }
-file mkdir $work/liberty
-foreach lib_file [concat [dict get $CORNER_LIBS $role] $block_libs] {
-    if {[file extension $lib_file] eq ".lib"} {
-        set stream [open $lib_file]
-        set text [read $stream]
-        close $stream
-        if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]} {
-            set lib_file $work/liberty/[file tail $lib_file]
-            set stream [open $lib_file w]
-            puts -nonewline $stream $text
-            close $stream
-        }
-    }
-    read_liberty $lib_file
-}
+source scripts/read_timing_libraries.tcl
+read_timing_libraries [concat [dict get $CORNER_LIBS $role] $block_libs] $work/liberty
 
 # Netlist and parasitics
 read_verilog $netlist
