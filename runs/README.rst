@@ -55,3 +55,9 @@ sign-off run of each level and of each ECO level (shard-r12, top-r16,
 shard-e2 and top-e2), written by ``signoff run --record``; its record
 check compares later runs against it. ``flat_timing.rst`` records the
 flat timing runs of the routed levels.
+
+A clean checkout's ``make signoff`` at commit ``88654fe`` (6 sign-off
+jobs, empty ``build/`` folder) passed all 19 steps in 3 h 44 min and
+reproduced every figure that the README gives for the four
+configurations, flat timing and the target checks. Its verdict lines are
+in the README under "Release".
