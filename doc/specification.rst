@@ -535,7 +535,7 @@ operation under test.
 Floorplan
 ---------
 
-The top is near-square, 542.3 by 555.4 um (run top-r4). Requests flow west to east. The head column (input
+The top is near-square, 534.4 by 543.5 um (run top-r15). Requests flow west to east. The head column (input
 register, skid buffer, keyed mixer, dispatch register and ring head node)
 therefore lies along the west edge, and the tail column (east merge, verdict
 output register and its skid buffer) along the east edge. The eight shards
@@ -556,47 +556,49 @@ ring, the clocks, the resets and the test ports enter on the south edge.
                  +------+---------+--+---------+--+---------+--+---------+------+
                           ring, clocks, resets and test under the middle channel
 
-The coordinates below are those of the outline of run top-r5 (shards of
-115.668 by 251.910 um). Run top-r15 has the same regions with shards of
-113.022 by 245.970 um and channels of 7.94 um.
+The coordinates below are those of the core of run top-r15, with shards of
+113.022 by 245.970 um.
 
 ==================  ================  ================
 region              x (um)            y (um)
 ==================  ================  ================
-head column         2.2 to 29.4       2.2 to 553.2
-south row           29.4 to 513.1     2.2 to 254.1
-spine               29.4 to 513.1     254.1 to 301.3
-north row           29.4 to 513.1     301.3 to 553.2
-tail column         513.1 to 540.1    2.2 to 553.2
-shards 0 and 4      29.4 to 145.0     in the rows
-channel             145.0 to 152.1    in the rows
-shards 1 and 5      152.1 to 267.7    in the rows
-channel             267.7 to 274.8    in the rows
-shards 2 and 6      274.8 to 390.4    in the rows
-channel             390.4 to 397.4    in the rows
-shards 3 and 7      397.4 to 513.1    in the rows
+head column         2.16 to 29.38     2.16 to 541.35
+south row           29.38 to 505.28   2.16 to 248.13
+spine               29.38 to 505.28   248.13 to 295.38
+north row           29.38 to 505.28   295.38 to 541.35
+tail column         505.28 to 532.28  2.16 to 541.35
+shards 0 and 4      29.38 to 142.40   in the rows
+channel             142.40 to 150.34  in the rows
+shards 1 and 5      150.34 to 263.36  in the rows
+channel             263.36 to 271.30  in the rows
+shards 2 and 6      271.30 to 384.32  in the rows
+channel             384.32 to 392.26  in the rows
+shards 3 and 7      392.26 to 505.28  in the rows
 ==================  ================  ================
 
 Top level
    Shards 0 to 3 form the north row, west to east, in orientation R0.
    Shards 4 to 7 form the south row in MX. Shard n + 4 then faces shard n
-   across the spine, and the pin edges of both rows face the spine. Each
-   shard origin is rounded up to a 0.432 um grid, which puts the M3 and M5
-   pins of both orientations on the routing tracks of the top. The core keeps
+   across the spine, and the pin edges of both rows face the spine. The
+   shard pitch is rounded up to a 1.728 um grid, the least common multiple
+   of the M3 and M5 pin pitch, the site width and the M7 track pitch, which
+   puts the pins of both orientations on the routing tracks of the top. The core keeps
    a margin of 2.16 um inside the die.
 
    The channels between neighbouring shards in a row are 6.48 um wide before
    that rounding and 7.94 um after it (run top-r15), inside the 12 um that
-   the requirements allow. The row keep-out beside each shard (3.78 um) is more
-   than half a channel, so the channels hold no cells, only the wires of the
-   south ports. The spine is not a channel. It is the logic and bus region of
+   the requirements allow. Rows are laid only in the spine, in the head
+   and tail columns within 100 um of the spine's centre line, and in the
+   middle channel of the south row, which carries the wires of the south
+   pins and the clock trunks up to the spine. The other channels hold no
+   cells. The spine is not a channel. It is the logic and bus region of
    the top. Its buses need 41.58 um (154 rows) by the estimate under Sizes
    and margins, and it is 47.25 um (175 rows), because global routing at
    that height overflowed where the shards' pins enter it. A band of
    2.7 um along each shard's pin edge holds no cells, so that the wires
    from the pins can turn into the spine's tracks. It holds the request bus and its repeaters, the
    four pair FIFOs and pair registers (each in front of the result pins of
-   its pair), the clock muxes and the root of the clock tree, the reset
+   its pair), the clock trunks' split, the reset
    synchronizers and the reset pipeline. The head logic may spill into the
    west end of the spine, where only the request bus and the shed verdicts
    run.
@@ -638,12 +640,12 @@ Shard
    ==============  ===========  ================  =================
    SRAM            orientation  x (um)            y (um)
    ==============  ===========  ================  =================
-   table way 0     R180         1.08 to 17.80     82.68 to 166.68
-   table way 1     MX           36.80 to 53.52    82.68 to 166.68
-   table way 2     MY           1.08 to 17.80     166.80 to 250.80
-   table way 3     R0           36.80 to 53.52    166.80 to 250.80
-   tenant SRAM 0   MX           97.87 to 114.59   82.68 to 166.68
-   tenant SRAM 1   R0           97.87 to 114.59   166.80 to 250.80
+   table way 0     R180         1.08 to 17.80     76.73 to 160.73
+   table way 1     MX           36.80 to 53.52    76.73 to 160.73
+   table way 2     MY           1.08 to 17.80     160.85 to 244.85
+   table way 3     R0           36.80 to 53.52    160.85 to 244.85
+   tenant SRAM 0   MX           95.22 to 111.94   76.73 to 160.73
+   tenant SRAM 1   R0           95.22 to 111.94   160.85 to 244.85
    ==============  ===========  ================  =================
 
    In R0 the ``fakeram_256x128`` has all its signal pins on M4 along its west
@@ -653,17 +655,18 @@ Shard
    logic. The table SRAMs stand 2 by 2 against the west wall around a
    channel of 19 um (x 17.80 to 36.80 um). The lower pair is mirrored about
    the x axis, and the four read ports meet at the middle of the channel (y
-   129.7 to 203.8 um), where the forwarding and compare logic sits. The
-   address and write data registers sit at the two ends of the channel beside
-   their pins. The tenant SRAMs stand in a column against the east wall,
-   mirrored in the same way, and face the 44.3 um region between the cluster
-   and the column (x 53.52 to 97.87 um). That region holds the decide logic,
+   123.7 to 197.9 um), where the forwarding and compare logic sits. The
+   address registers, which all four ways share, sit in the decide region
+   beside the channel at y 100 to 116 um (run shard-r11). The tenant SRAMs
+   stand in a column against the east wall, mirrored in the same way, and
+   face the 41.7 um region between the cluster and the column (x 53.52 to
+   95.22 um). That region holds the decide logic,
    the in-flight match, the tenant logic, the aging walk and the decrement
    queue, with the tenant logic along its east side. Each SRAM is snapped down
    onto the M4 track grid after placement, by less than one track, so that
    its pins sit on tracks in all four orientations.
 
-   The strip along the pin edge reaches up to y = 80.7 um, 2 um clear of the
+   The strip along the pin edge reaches up to y = 74.7 um, 2 um clear of the
    SRAMs. The two SRAM rows stand 0.12 um apart, three M4 pitches less the
    snap of the upper row. Ingress (the input FIFO and the credit return) sits at its west end
    under the request pins, the cookie engines in the middle, the verdict queue
@@ -675,14 +678,14 @@ Shard
    alternate between M5 and M3 tracks, and 2 um clear of the corners.
 
    ===============  =================================================================
-   x (um)           pins, west to east
+   x (um)           pins, west to east (run shard-r11)
    ===============  =================================================================
-   2.03 to 50.56    ``req_valid``, ``req_data``, ``req_credit``, ``cfg_ready``
-   52.57 to 53.80   ``ring_in_*``, ``ring_rst_n``, ``xcore_rst_n``, ``ring_clk``,
+   2.03 to 53.15    ``req_valid``, ``req_data``, ``req_credit``, ``cfg_ready``
+   55.16 to 56.39   ``ring_in_*``, ``ring_rst_n``, ``xcore_rst_n``, ``ring_clk``,
                     ``scan_in``, ``scan_en``, ``test_mode``
-   53.87            ``clk``
-   53.94 to 54.95   ``rst_n``, ``xring_rst_n``, ``scan_out``, ``ring_out_*``
-   56.96 to 105.56  ``res_credit``, ``res_valid``, ``res_data``
+   56.46            ``clk``
+   56.53 to 57.54   ``rst_n``, ``xring_rst_n``, ``scan_out``, ``ring_out_*``
+   59.55 to 110.96  ``res_credit``, ``res_valid``, ``res_data``
    ===============  =================================================================
 
 Clock structure
@@ -691,86 +694,118 @@ Clock structure
 ============  ==================================  ==========================================
 clock         source                              sinks
 ============  ==================================  ==========================================
-``clk``       south pin, then its clock mux in    the eight shard ``clk`` pins and the core
-              the spine                           registers of the top
-``ring_clk``  south pin, then its clock mux in    the ring head node and the eight shard
-              the spine                           ``ring_clk`` pins
+``clk``       south pin, then its clock mux       the eight shard ``clk`` pins and the core
+                                                  registers of the top
+``ring_clk``  south pin, then its clock mux       the ring head node and the eight shard
+                                                  ``ring_clk`` pins
 ``scan_clk``  south pin                           both clock muxes, in shift mode only
 ============  ==================================  ==========================================
 
-The three clock pins sit on the south edge under the middle channel. The
-channels hold no cells, so each clock crosses the south row as a wire of
-about 234 um on M5 to its mux in the spine. We route these three nets at
-double width to keep their slew at the mux inputs within the Liberty limit.
-The root of the ``clk`` tree sits beside its mux, on the centre line of the
-spine and within 0.3 um of the centre of the die, and the tree runs east and
-west along the spine. The branches to the head column (239 um), to the tail
-column (238 um) and to the clock pins of the corner shards (192 um) are of
-similar length.
+The clock trees of both levels follow from the insertion that the floorplan
+needs (see "Clock insertion" under "Sizes and margins"). The unit's
+registers sit up to about 480 um of wire from the clock pins, and at the
+slow corner a repeated wire costs about 0.37 ps/um at best, so the wire
+alone takes some 180 ps at the top and 90 ps inside a shard. Every tree
+is therefore laid as a trunk of strong buffers on the upper layers, and
+the tree builder only makes the leaf groups below the trunk's taps.
 
-Each shard builds one tree from its ``clk`` pin at the middle of its pin edge.
-The SRAM clock pins are taken off the clock while the tree is built and then
-hang on the register tree, each behind a buffer of its own beside its pin.
-The net they hang on is chosen by timing, so that each SRAM is clocked 60 ps
-before the mean arrival at the registers at SS (about 35 ps at FF). The
-upper three SRAMs have their clock pins at the north wall, more than 90 um
-from any net of the register tree, and they are fed from its root through a
-branch with a buffer every 60 um. The early clock is on purpose. It gives
-the read path the time that the compare logic needs, and it covers most of
-the hold that the SRAM inputs ask for (see "Hold buffers at the SRAM
-inputs"), while the paths into the SRAMs keep more than 300 ps of setup.
+Top
+   Each clock pin has one buffer beside it. The two clock muxes stand next
+   to the pin buffers, so that ``scan_clk`` reaches both muxes over a few
+   microns and each tree leaves the south edge as one net. The ``clk``
+   trunk runs north up the middle channel of the south row to the centre
+   of the spine, with repeaters about 150 um apart on M6 and M7 (M7 only in
+   the tracks that the reservation leaves free). At the spine's centre it
+   splits east and west. Along the spine a fishbone reaches the four shard
+   columns, and at each column one tap drives the ``clk`` pins of shard n
+   and n + 4, which face each other across the spine at the same x. The
+   taps are balanced, so all eight shard pins see the same arrival. The
+   top's own registers hang on leaf groups below further taps in the spine
+   and the head column. They are clocked level with the shards' registers,
+   that is later than the shard pins by the insertion that the shard's
+   timing view gives. The tree builder makes the leaves, and the trunk and
+   its taps are placed by script.
 
-==============================================  ===================  ===================
-path, slack                                     SRAMs 18 to 52 ps    SRAMs 56 to 66 ps
-                                                late (shard-r8)      early (shard-r9)
-==============================================  ===================  ===================
-SRAM read to the compare register, SS setup     +29.6 ps             +110.5 ps
-registers to the SRAM inputs, SS setup          +324.1 ps            +313.0 ps
-registers to the SRAM inputs, FF hold           +21.9 ps             +29.7 ps
-hold cells in front of SRAM inputs              543                  9
-SRAM outputs to registers, FF hold              +186.1 ps            +140.7 ps
-==============================================  ===================  ===================
+   ``ring_clk`` follows the ``clk`` trunk on a parallel path to the same
+   taps. In shift mode both carry ``scan_clk``, and the two trees part at
+   its pin buffer, so some 250 ps of each path is not common and the 5%
+   derates put about 25 ps between the late arrival of one pin and the
+   early arrival of the other. The top therefore holds the direction that
+   the shard's repair constraints bound: the ``clk`` pin's late arrival
+   comes at most 10 ps after the ``ring_clk`` pin's early arrival, at SS
+   and FF. The other direction, ``ring_clk`` late against ``clk`` early,
+   is then up to about 35 ps, and only paths from ``clk`` to ``ring_clk``
+   registers see it, which flat timing judges in shift mode. The ring head's
+   registers are clocked level with the top's ``clk`` registers, because in
+   shift mode every bit from the head node into the core domain would
+   otherwise need the difference as hold delay.
 
-The timing view of the shard gives the insertion delay of its registers
-from each clock pin, the earliest and the latest register over the slew at
-the pin. The SRAMs and the lockup latches are left out, because the top
-balances its own registers against the shard's. At SS and without derates
-``clk`` reaches the registers 217 to 250 ps after an ideal edge at the
-pin, and ``ring_clk`` 113 to 122 ps (run shard-r9). The top-level tree
-takes each shard ``clk`` pin as a sink that is that much early. The registers of the top are then
-clocked level with those of the shards, and the port budgets between the
-levels hold on both sides.
+   The top's clock gates stand next to the registers they gate, and the
+   gated and ungated leaves are balanced together, so that a register fed
+   across a gate sees the same arrival as its launch within the skew of
+   the tree.
 
-``ring_clk`` has its own mux and a small tree to the ring head node and to the
-``ring_clk`` pin of each shard. At 10 ns its skew matters only for hold on the
-hops between ring nodes. In shift mode both muxes pass ``scan_clk``, which
-then reaches the flops through the two trees. Their insertion delays differ,
-and a scan chain that passes from one tree to the other must have a lockup
-latch (``DLLx*``) where it crosses.
+Shard
+   The shard's ``clk`` pin is at the middle of its pin edge. A trunk on M5
+   runs from the pin buffer north between the table cluster and the decide
+   region, with taps at the height of the pin strip, the lower SRAM row
+   and the upper SRAM row. Each tap feeds the leaf groups east and west of
+   it, and the tree builder makes the leaves. Gates stand at their
+   registers, and a register behind a gate is balanced with the ungated
+   registers that launch into it.
 
-In shift mode ``scan_clk`` reaches each shard's ``clk`` and ``ring_clk``
-pins through the top's two trees, which part at the ``scan_clk`` port
-buffer. The top puts tree buffers in front of each ``ring_clk`` pin, so
-that the ``clk`` pin's late arrival comes at most about 10 ps after the
-``ring_clk`` pin's early arrival at SS and at FF (3.9 to 12.5 ps at FF in
-run top-r14, where one buffer moves it by about 8 ps). The ``ring_clk`` pin
-then arrives up to 130 ps after the ``clk`` pin's early arrival at SS and
-70 ps at FF, which only the paths from ``clk`` registers to ``ring_clk``
-registers see, and they meet hold by far more. The shard's repair
-constraints let ``ring_clk`` come up to 10 ps before or after ``clk`` in
-shift mode, and its hold margin of 15 ps covers the rest. Sign-off of the
-shard alone times one clock on both pins, so the flat run judges this
-budget. The ring head's own ``ring_clk`` registers are clocked level with
-the top's ``clk`` registers in the same way, because in shift mode every
-bit from the head node into the core domain would otherwise need the
-150 ps between them as hold delay.
+   The SRAM clock pins are taken off the clock while the tree is built and
+   then hang on the register tree, each behind a buffer of its own beside
+   its pin. The net they hang on is chosen by timing among the trunk's and
+   the tree's nets nearest the pin, so that each SRAM is clocked 60 ps
+   before the mean arrival at the registers at SS (about 35 ps at FF). A
+   branch longer than 60 um gets a buffer every 60 um. The early clock is on
+   purpose. It gives the read path the time that the compare logic needs,
+   and it covers most of the hold that the SRAM inputs ask for (see "Hold
+   buffers at the SRAM inputs"), while the paths into the SRAMs keep more
+   than 300 ps of setup.
 
-Clock gates are ``clock_gate`` instances with their test enable on
-``scan_en``. The slew at the clock pins of registers must be at most 60 ps at
-the typical corner. At each level the registers on port paths must be clocked
-within 30 ps of their mean arrival. The sign-off rule for ASAP7 allows 5% of
-the period (45 ps) or 30 ps, and we hold to the smaller figure because the
-port budgets below count on it.
+   ==============================================  ===================  ===================
+   path, slack                                     SRAMs 18 to 52 ps    SRAMs 56 to 66 ps
+                                                   late (shard-r8)      early (shard-r9)
+   ==============================================  ===================  ===================
+   SRAM read to the compare register, SS setup     +29.6 ps             +110.5 ps
+   registers to the SRAM inputs, SS setup          +324.1 ps            +313.0 ps
+   registers to the SRAM inputs, FF hold           +21.9 ps             +29.7 ps
+   hold cells in front of SRAM inputs              543                  9
+   SRAM outputs to registers, FF hold              +186.1 ps            +140.7 ps
+   ==============================================  ===================  ===================
+
+Views and levels
+   Port budgets at both levels count from the mean clock arrival at the
+   level's registers, so the chip brings its clock to the unit's pins
+   early by the insertion (see the integration note). The timing view of the shard gives the insertion delay of its registers
+   from each clock pin, the earliest and the latest register over the slew
+   at the pin. The SRAMs and the lockup latches are left out, because the
+   top balances its own registers against the shard's. The top's tree
+   takes each shard ``clk`` pin as a sink that is that much early, reads
+   the figure from the view, and balances its own registers to it, so that
+   the port budgets between the levels hold on both sides.
+
+Shift mode
+   ``ring_clk`` has its own mux and a small tree to the ring head node and
+   to the ``ring_clk`` pin of each shard. At 10 ns its skew matters only for
+   hold on the hops between ring nodes. In shift mode both muxes pass
+   ``scan_clk``, which then reaches the flops through the two trees. Their
+   insertion delays differ, and a scan chain that passes from one tree to
+   the other has a lockup latch (``DLLx*``) where it crosses. The shard's
+   repair constraints let ``ring_clk`` come up to 10 ps before or after
+   ``clk`` in shift mode, and its hold margin of 15 ps covers the rest.
+   Sign-off of the shard alone times one clock on both pins, so the flat
+   run judges this budget.
+
+Gates and limits
+   Clock gates are ``clock_gate`` instances with their test enable on
+   ``scan_en``. The slew at the clock pins of registers must be at most
+   60 ps at the typical corner. At each level the registers on port paths
+   must be clocked within 30 ps of their mean arrival. The sign-off rule for
+   ASAP7 allows 5% of the period (45 ps) or 30 ps, and we hold to the
+   smaller figure because the port budgets below count on it.
 
 Power grid
 ----------
@@ -934,6 +969,64 @@ Wire delay
    0.65 ns/mm, as if they were all on M4 with ``BUFx12f`` repeaters. The
    request bus then needs about 1,500 repeaters (three a wire), and the size
    budget of the top must carry them.
+
+Clock insertion
+   The clock has to cross the floorplan before it reaches a register, so
+   the floorplan sets a floor under the insertion delay. We time a chain of
+   twelve equal LVT buffers at even spacing on one layer, at the slow
+   corner with the platform's layer resistance and capacitance (M5 19.3,
+   M6 11.9 and M7 12.5 ohm/um, about 0.15 to 0.18 fF/um), and divide the
+   delay of the middle six stages by their length.
+
+   ======  =================  =================  =================  =================
+   layer   ``BUFx12f``        ``BUFx12f``        ``BUFx12f``        ``BUFx24``
+           every 80 um        every 120 um       every 150 um       every 150 um
+   ======  =================  =================  =================  =================
+   M5      0.50 ps/um         0.48 ps/um         0.49 ps/um         n/a
+   M6      0.45 ps/um         0.40 ps/um         0.40 ps/um         0.44 ps/um
+   M7      0.42 ps/um         0.38 ps/um         0.37 ps/um         0.41 ps/um
+   ======  =================  =================  =================  =================
+
+   Beyond 150 um the figure rises again (0.37 ps/um at 200 um and 0.39 at
+   250 on M7), and the slew at 150 um is 28 ps. About 30 ps of each stage is
+   the buffer itself, so the trunks use ``BUFx12f`` to ``BUFx24`` repeaters
+   about 150 um apart on M6 and M7.
+
+   The farthest shard clock pins are those of shards 0 and 3, 181 um east
+   or west of the clock pins and 295 um north of them, and the top's
+   farthest registers stand at the west end of the head column, 540 um
+   away. Inside the shard the farthest register is 198 um from the ``clk``
+   pin (99% lie within 189 um, run shard-r11). The floor of the mean
+   arrival at SS is then:
+
+   ===================================================  ===========
+   stage (``clk``, SS)                                  ps
+   ===================================================  ===========
+   pin buffer, driven by the SDC's ``BUFx2``            39
+   clock mux (as synthesized, ``OA222x2``)              47
+   477 um of trunk to shards 0 and 3 at 0.37 ps/um      176
+   at the shard ``clk`` pins                            262
+   shard root buffer                                    30
+   198 um on M5 to the farthest registers at 0.48 ps/um 95
+   leaf buffer                                          30
+   clock gate, for gated registers                      35
+   inside the shard                                     190
+   unit, at the registers                               452
+   ===================================================  ===========
+
+   The pin buffer and the mux are figures of run top-r15, and the stages
+   inside the shard those of run shard-r11. The head column's registers,
+   at 540 um, are reached after 286 ps, so the top's registers are always
+   clocked later than the floor of their wire and level with the shards'.
+   A balanced tree clocks every register at the arrival of its slowest
+   branch, so the floor of the mean is the floor of the slowest branch.
+   It lies at the target of 450 ps. Only the pin buffer and the mux (86 ps)
+   are not set by the wire, so the trees must take less than 1.0's cells
+   there, and every other stage has to come out close to its figure. Release 1.0 had
+   561.8 ps (run top-r15), from 340 ps to the shard pins and 225 ps inside
+   the shard, because the trunk doubled its pin buffer, went north on M5
+   with repeaters about 110 um apart, and inside the shard the gates
+   sat up to three buffer levels deep.
 
 Shard port budgets
    A port path between the levels takes one cycle. The shard has 500 ps of
