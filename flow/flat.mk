@@ -9,6 +9,9 @@ FLAT_SHARDS ?= 0 1 2 3 4 5 6 7
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS TT FF
 
+# Mean clock arrival over every register of the unit at SS, in ps
+FLAT_INSERTION_LIMIT ?= clk=450
+
 ifndef ROUTER
 include tools/flow.mk
 endif
@@ -18,10 +21,11 @@ FLAT_TIMER ?= $(ROUTER)
 
 # One session of the check, in the folder $$run. The shell variables top,
 # block, mode, corner, sdc, netlists, top_spef and spefs give its inputs,
-# and the session's status is that of the check and of its log.
+# limit can replace the insertion limit, and the session's status is that
+# of the check and of its log.
 define flat_session
 	rm -rf $$run; mkdir -p $$run; \
-	FLAT_TOP=$$top FLAT_BLOCK=$$block FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
+	FLAT_INSERTION_LIMIT="$${limit-$(FLAT_INSERTION_LIMIT)}" FLAT_TOP=$$top FLAT_BLOCK=$$block FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc \
 	FLAT_NETLISTS="$$netlists" FLAT_TOP_SPEF=$$top_spef FLAT_BLOCK_SPEF="$$spefs" FLAT_OUT=$$run \
 	/usr/bin/time -f "%e s, %M kB" -o $$run/usage.txt \
 		$(FLAT_TIMER) scripts/flat_timing.tcl > $$run/flat_timing.log 2>&1 \
@@ -73,10 +77,11 @@ flat-timing-shard:
 	$(call flat_level,syn_shard,,$(FLAT_SHARD_NETLIST),$(FLAT_SHARD_PARASITICS),)
 
 # Bad inputs
-# Each case must fail for its own reason. The first two take the shard
-# alone at SS in functional mode. The third needs the top's netlist and
-# parasitics, and leaves the last shard out.
+# Each case must fail for its own reason. The first two and the last take
+# the shard alone at SS in functional mode. The third needs the top's
+# netlist and parasitics, and leaves the last shard out.
 FLAT_CASE_PERIOD ?= 800
+FLAT_CASE_INSERTION ?= 100
 FLAT_CASE := $(FLAT_BUILD)/case
 FLAT_CASE_LEFT_OUT := $(lastword $(FLAT_SHARDS))
 
@@ -110,3 +115,11 @@ flat-timing-case:
 	if grep "^flat_timing: FAIL no SPEF named for" $$run/flat_timing.log | grep -v "u_shard$(FLAT_CASE_LEFT_OUT)$$"; then \
 		echo "flat-timing-case: other shards were reported without SPEF"; exit 1; fi; \
 	echo "flat-timing-case: shard left out fails, $$(grep '^flat_timing: FAIL no SPEF' $$run/flat_timing.log)"
+	@top=syn_shard; block=; netlists="$(FLAT_SHARD_NETLIST)"; mode=func; corner=SS; spefs=""; limit="clk=$(FLAT_CASE_INSERTION)"; \
+	top_spef=$(FLAT_SHARD_PARASITICS)/SS.spef; sdc=constraints/syn_shard.func.sdc; run=$(FLAT_CASE)/insertion; \
+	if { $(flat_session); }; then echo "flat-timing-case: an insertion limit of $(FLAT_CASE_INSERTION) ps passed"; exit 1; fi; \
+	grep -q "^flat_timing: FAIL mean clk arrival .* above $(FLAT_CASE_INSERTION) ps$$" $$run/flat_timing.log \
+		|| { echo "flat-timing-case: the insertion limit was not reported, see $$run/flat_timing.log"; exit 1; }; \
+	if grep "^flat_timing: FAIL" $$run/flat_timing.log | grep -v "FAIL mean clk arrival"; then \
+		echo "flat-timing-case: the insertion limit failed for more than insertion"; exit 1; fi; \
+	echo "flat-timing-case: insertion limit fails, $$(grep '^flat_timing: FAIL mean' $$run/flat_timing.log)"

@@ -200,6 +200,58 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# Insertion of the unit
+# The mean arrival at SS over every rising-edge register of each clock,
+# the blocks' and the top's together, midway between early and late. The
+# top's tree and the blocks' each give part of it, so only the flat run
+# sees the whole.
+proc mean_arrivals {clock} {
+    global block_instances
+    set sums [dict create top {0 0} blocks {0 0}]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
+        with_output_to_variable text [list report_arrival -digits 6 $pin]
+        if {![regexp [string map [list CLOCK $clock] {\(CLOCK \^\) r ([-0-9.]+):([-0-9.]+)}] $text -> early late]} {
+            fault "no rising $clock arrival at [get_full_name $pin]"
+            continue
+        }
+        set part [expr {[lindex [split [get_full_name $pin] /] 0] in $block_instances ? "blocks" : "top"}]
+        lassign [dict get $sums $part] total count
+        dict set sums $part [list [expr {$total + ($early + $late) / 2}] [expr {$count + 1}]]
+    }
+    return $sums
+}
+
+set insertion_lines {}
+if {$mode eq "func"} {
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        set sums [mean_arrivals $clock]
+        lassign [dict get $sums top] top_total top_count
+        lassign [dict get $sums blocks] block_total block_count
+        set count [expr {$top_count + $block_count}]
+        if {!$count} {
+            lappend insertion_lines "$clock clocks no register"
+            continue
+        }
+        set mean [expr {($top_total + $block_total) / $count}]
+        set parts [lmap {name total number} [list top $top_total $top_count blocks $block_total $block_count] {
+            expr {$number ? [format "%s %.1f ps over %d" $name [expr {$total / $number}] $number] : "$name none"}
+        }]
+        lappend insertion_lines [format "%s %.1f ps over %d registers (%s)" $clock $mean $count [join $parts ", "]]
+        if {[info exists ::env(FLAT_INSERTION_LIMIT)] && $role eq "slow"} {
+            foreach {limited limit} [split $::env(FLAT_INSERTION_LIMIT) " ="] {
+                if {$limited eq $clock && $mean > $limit} {
+                    fault [format "mean %s arrival %.1f ps, above %s ps" $clock $mean $limit]
+                }
+            }
+        }
+    }
+    set stream [open $out/insertion.txt w]
+    puts $stream [join $insertion_lines \n]
+    close $stream
+}
+
 # Slack
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
