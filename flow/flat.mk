@@ -17,7 +17,7 @@ include tools/flow.mk
 endif
 FLAT_TIMER ?= $(ROUTER)
 
-.PHONY: flat-timing flat-timing-shard flat-timing-case
+.PHONY: flat-timing flat-timing-shard flat-timing-case shard-budgets
 
 # One session of the check, in the folder $$run. The shell variables top,
 # block, mode, corner, sdc, netlists, top_spef and spefs give its inputs,
@@ -123,3 +123,28 @@ flat-timing-case:
 	if grep "^flat_timing: FAIL" $$run/flat_timing.log | grep -v "FAIL mean clk arrival"; then \
 		echo "flat-timing-case: the insertion limit failed for more than insertion"; exit 1; fi; \
 	echo "flat-timing-case: insertion limit fails, $$(grep '^flat_timing: FAIL mean' $$run/flat_timing.log)"
+
+# Port budgets of the shard, derived from the routed top and shards
+# Each session reads both levels as flat timing does and writes the
+# figures of every shard placement, and the summary gives the least input
+# delay and the largest output need over the placements. BUDGET_SKEW is
+# the window that the top holds its registers on shard pins to.
+BUDGET_BUILD ?= build/shard_budgets
+BUDGET_SKEW ?= 30
+
+shard-budgets:
+	@mkdir -p $(BUDGET_BUILD)
+	@rm -f $(BUDGET_BUILD)/summary.txt
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		run=$(BUDGET_BUILD)/$${mode}_$$corner; rm -rf $$run; mkdir -p $$run; \
+		$(call flat_shard_spefs,$(FLAT_SHARDS)); \
+		FLAT_TOP=syn_admit FLAT_BLOCK=syn_shard FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+		FLAT_SDC=constraints/syn_admit.$$mode.sdc FLAT_NETLISTS="$(FLAT_SHARD_NETLIST) $(FLAT_TOP_NETLIST)" \
+		FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef FLAT_BLOCK_SPEF="$$spefs" FLAT_OUT=$$run \
+		BUDGET_SKEW=$(BUDGET_SKEW) $(FLAT_TIMER) scripts/derive_shard_budgets.tcl > $$run/shard_budgets.log 2>&1 \
+			|| { failed=1; grep -E "shard_budgets: FAIL|ERROR|Error" $$run/shard_budgets.log; }; \
+		grep "^budget " $$run/budgets.txt >> $(BUDGET_BUILD)/summary.txt || failed=1; \
+	done; done; \
+	cat $(BUDGET_BUILD)/summary.txt; \
+	exit $$failed

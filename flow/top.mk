@@ -21,7 +21,7 @@ TOP_CORNER_SETTINGS := $(TOP_SETTINGS) flow/top/open_corners.tcl flow/shard/open
 TOP_MODE_SDC := $(TOP_FUNC_SDC) constraints/syn_admit.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-gds top-power-sources \
-	top-cell-table check-power-sources check-top check-top-case ci-top picture-top
+	top-cell-table top-repair-buffers top-request-bus-delay check-power-sources check-top check-top-case ci-top picture-top
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pdn.odb
@@ -172,6 +172,25 @@ top-cell-table:
 		$(TOP_ROUTER) scripts/top_hold_ends.tcl > $(TOP_LOGS)/hold_ends.log 2>&1 \
 		|| { tail -5 $(TOP_LOGS)/hold_ends.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_cells.txt $(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_hold_ends.txt
+
+# Repair buffers by the nets and ends that they serve
+top-repair-buffers:
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_LOGS)
+	REPAIR_TABLE_DB=$(TOP_BUILD)/$(TOP_TABLE_STAGE).odb REPAIR_TABLE_OUT=$(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_repair_buffers.txt \
+		REPAIR_TABLE_DETAILS=$(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_repair_buffers_by_cell.txt \
+		TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
+		$(TOP_ROUTER) scripts/top_repair_buffers.tcl > $(TOP_LOGS)/repair_buffers.log 2>&1 \
+		|| { tail -5 $(TOP_LOGS)/repair_buffers.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_repair_buffers.txt
+
+# Least delay of the request bus at FF, placement estimates
+top-request-bus-delay:
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_LOGS)
+	BUS_DELAY_DB=$(TOP_BUILD)/$(TOP_TABLE_STAGE).odb BUS_DELAY_OUT=$(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_request_bus_delay.txt \
+		TOP_SHARD_LEF=$(TOP_SHARD_LEF) TOP_SHARD_LIB=$(TOP_SHARD_LIB) \
+		$(TOP_ROUTER) scripts/request_bus_delay.tcl > $(TOP_LOGS)/request_bus_delay.log 2>&1 \
+		|| { tail -5 $(TOP_LOGS)/request_bus_delay.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/$(TOP_TABLE_STAGE)_request_bus_delay.txt
 
 # Feed points for the drop analysis
 # The sign-off configuration includes the points under the bumps, which

@@ -54,7 +54,9 @@ that commit. ``signoff.csv`` holds the main figures of the last whole
 sign-off run of each level and of each ECO level (shard-r12, top-r16,
 shard-e2 and top-e2), written by ``signoff run --record``; its record
 check compares later runs against it. ``flat_timing.rst`` records the
-flat timing runs of the routed levels.
+flat timing runs of the routed levels, and ``shard_budgets.rst`` the
+derivation of the shard's least port delays from them, with trial runs
+of the shard's clock tree and of a planned request bus at the top.
 
 A clean checkout's ``make signoff`` at commit ``88654fe`` (6 sign-off
 jobs, empty ``build/`` folder) passed all 19 steps in 3 h 44 min and

@@ -190,8 +190,11 @@ foreach inst [$block getInsts] {
     if {$details ne ""} {
         lassign $source source_kind source_object
         set source_name [expr {$source_kind eq "port" ? $source_object : [$source_object getName]}]
-        lassign [lindex $found 0] kind object pin
-        set end_name [expr {$kind eq "port" ? $pin : "[$object getName]/$pin"}]
+        set end_name none
+        if {[llength $found]} {
+            lassign [lindex $found 0] kind object pin
+            set end_name [expr {$kind eq "port" ? $pin : "[$object getName]/$pin"}]
+        }
         puts $details "[$inst getName] $class $source_kind $source_name [llength $found] $end_name"
     }
     dict set masters $class [master_of $inst] [expr {[dict exists [dict get $masters $class] [master_of $inst]]

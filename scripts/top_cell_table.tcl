@@ -7,43 +7,11 @@ read_db $::env(CELL_TABLE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Class of an instance
-# The router names the cells that it adds by the step that made them, so
-# the name tells a repair buffer from a hold cell even where both are of
-# the same master. Synthesis names its gates _N_ and its registers by the
-# RTL path.
-proc instance_class {inst} {
-    set master [$inst getMaster]
-    set cell [$master getName]
-    set name [$inst getName]
-    if {[$master isBlock]} {
-        return shard
-    }
-    switch -regexp -- $cell {
-        {^(FILLER|DECAP)} { return fill }
-        {^TAPCELL} { return [expr {[string match PHY_EDGE* $name] ? "end cap" : "tap"}] }
-    }
-    switch -regexp -- $name {
-        {^scan_lockup_} { return "lockup latch" }
-        {^(clkbuf_|clknet_)|_port_buffer[0-9]*$|^(shift|port)_balance} { return "clock tree" }
-        {^hold} { return "hold cell" }
-        {^(input|output)[0-9]} { return "port buffer" }
-        {^(load_slew|rebuffer|max_length|split|wire|buffer)[0-9]} { return "repair buffer" }
-        {^remap} { return "logic rebuilt by repair" }
-    }
-    if {[string match _*_ $name] || [string match u_* $name]} {
-        switch -regexp -- $cell {
-            {^(SDF|DFF|DHL|DLL)} { return register }
-            {^ICG} { return "clock gate" }
-        }
-        return "logic from synthesis"
-    }
-    return other
-}
+source scripts/top_instance_class.tcl
 
 set order {
     "logic from synthesis" "logic rebuilt by repair" register "clock gate" "lockup latch"
-    "clock tree" "hold cell" "repair buffer" "port buffer" tap "end cap" shard other fill
+    "clock tree" "hold cell" "repair buffer" "request bus" "port buffer" tap "end cap" shard other fill
 }
 set count [dict create]
 set delay_cells [dict create]
