@@ -6,6 +6,8 @@ with its failing case, its severity, the fix that the specification now
 carries and the run that covers it. Rows 12 to 15 are cases that the
 specification already answered. Rows 16 and 17 were found by tests of the
 first full pass, rows 18 and 19 by its sign-off and flat timing, and rows 20 and 21 by the mutant check.
+Rows 22 to 28 come from the review of the clock distribution plan of the
+second release, which read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +276,77 @@ first full pass, rows 18 and 19 by its sign-off and flat timing, and rows 20 and
        second pass must leave it stateless. A hand-made copy of the mutant
        fails the backpressure run in each shard.
      - the backpressure run's full-table step, the mutant check at the top
+   * - 22
+     - Counted from the edge at the ``clk`` pin, a verdict output register
+       clocked at the planned 446 ps leaves 27 ps of the 409 ps output
+       budget for clock to output and wire, and fails by 13 to 47 ps
+       (a flop of the kit timed at SS); the request inputs fail hold by
+       97 ps the same way.
+     - minor
+     - The plan did not say where budgets count from. Port budgets at
+       both levels count from the mean clock arrival at the level's
+       registers, as sign-off's port check reads them, and the chip
+       brings its clock early by the insertion (integration note). The
+       plan now says so under "Views and levels".
+     - sign-off's port budget check at the top
+   * - 23
+     - In shift mode ``clk`` and ``ring_clk`` part at the ``scan_clk`` pin
+       buffer, so about 240 ps of each path to a shard is not common.
+       With 5% derates two equal branches put 34.7 ps (SS) and 22.3 ps
+       (FF) between one pin's late and the other's early arrival, so both
+       pins cannot meet within 10 ps either way.
+     - serious
+     - The top bounds the direction that the shard's repair constraints
+       carry (``clk`` late against ``ring_clk`` early, at most 10 ps at SS
+       and FF). The other direction grows by the derates to about 35 ps,
+       and only paths from ``clk`` to ``ring_clk`` registers see it. The
+       plan states both.
+     - the top's shift pin report, flat timing in shift mode at every
+       corner
+   * - 24
+     - The insertion floor took 0.45 ps/um for a shard trunk on M5, where
+       the plan's own table gives 0.48 to 0.50, and took the trunk and
+       register distances from tables of earlier runs, which gave 489 um
+       to shard 0 and 256 um to the address registers.
+     - minor
+     - The floor is recomputed at 0.48 ps/um (452 ps, at the target).
+       The distances are those of the routed layouts (477 um to the
+       shard pins of shards 0 and 3, 198 um to the farthest shard
+       register), and the floorplan text now places the address
+       registers where they are.
+     - the insertion figure of flat timing at SS
+   * - 25
+     - The SRAM table placed the tenant SRAMs to x 114.59 um and the
+       upper row to y 250.80 um, outside the shard's core of 111.94 by
+       244.89 um.
+     - minor
+     - The table was that of an earlier outline. The SRAM, region and
+       pin tables now give the positions of the routed shard and top.
+     - the shard's floorplan check
+   * - 26
+     - The plan said that no channel holds cells, so the clock pin
+       buffers, muxes and trunk repeaters below the spine had no legal
+       site, and it put the muxes in the spine, 252 um from the pins.
+     - minor
+     - The floorplan keeps rows in the middle channel of the south row,
+       where the clock cells stand. The plan now says so and puts the
+       muxes next to the pin buffers.
+     - the top's floorplan check and its channel target
+   * - 27
+     - A leaf that meets 60 ps of clock slew at TT reads 82 ps at SS, and
+       the plan bounds only register clock pins, not the tree's own
+       cells.
+     - none
+     - No change. The SDC sets no slew limit on clock paths, the 60 ps at
+       TT is the sign-off rule for register clock pins, and the tree
+       builder keeps every clock pin within Liberty's limits at SS.
+     - sign-off's clock and electrical checks
+   * - 28
+     - The plan said that the upper SRAMs' clock pins lie more than 90 um
+       from any net of the register tree, which a trunk tap at the upper
+       SRAM row makes false.
+     - minor
+     - Each SRAM hangs on the nearest trunk or tree net that gives it the
+       planned arrival, and a branch longer than 60 um gets a buffer every
+       60 um.
+     - the shard's SRAM clock report of the tree stage
