@@ -39,7 +39,12 @@ set ring_clock [at_mean_arrival ring_clk]
 # Dispatch interface
 set dispatch_inputs [get_ports {req_valid req_data[*] res_credit}]
 set_input_delay {*}$core_clock -max 500 $dispatch_inputs
-set_input_delay {*}$core_clock -min 0 $dispatch_inputs
+
+# The top's request bus reaches the nearest shards 33 to 39 ps after
+# their mean at FF (make shard-budgets, run top-t11), and the shard's hold
+# margin of 15 ps covers the rest of the least delay.
+set_input_delay {*}$core_clock -min 40 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports res_credit]
 set result_outputs [get_ports {req_credit res_valid res_data[*] cfg_ready}]
 set_output_delay {*}$core_clock -max 450 $result_outputs
 set_output_delay {*}$core_clock -min 0 $result_outputs

@@ -37,6 +37,9 @@ set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {req_valid req_data[*] res_credit rst_n xring_rst_n ring_in_valid ring_in_data[*] ring_rst_n xcore_rst_n}]
 set_input_delay {*}$scan_clock -max 4000 $functional_inputs
 set_input_delay {*}$scan_clock -min 0 $functional_inputs
+
+# The request bus gives the same least delay in this mode as in functional mode.
+set_input_delay {*}$scan_clock -min 40 [get_ports {req_valid req_data[*]}]
 set functional_outputs [get_ports {req_credit res_valid res_data[*] cfg_ready ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$scan_clock -max 4000 $functional_outputs
 set_output_delay {*}$scan_clock -min 0 $functional_outputs

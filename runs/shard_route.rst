@@ -380,3 +380,164 @@ view insertion, clk / ring_clk (ps)    244.6 /     223.0 /
 The sign-off figures of shard-r11 are from its whole run, the view figures
 from ``make check-targets-shard``, which also finds the measured insertion
 of the routed tree within 1% of the view's (225.3 and 133.1 ps).
+
+
+Clock tree of the next release
+------------------------------
+
+The next release keeps the RTL and lowers the shard's clock insertion. In
+shard-r11 the tree builder took the ``clk`` tree from the port to the 67
+clock gates and then down to the registers behind each gate. The gates of
+the largest groups had three buffer levels below them, because their
+registers are spread over most of the logic (``u_table``'s compare gate
+clocks 476 registers over 65 by 107 um, each ingress slot gate 442 over 68
+by 79 um). That took 111 to 115 ps from the gate's clock pin to its
+registers at SS, and the builder delayed every shorter branch to match, so
+the registers saw the clock 225.3 ps after the pin. The ``ring_clk`` tree
+was 90 ps faster than the ``clk`` tree. In shift mode both pins see
+``scan_clk`` at the same time, so the command word from the ring node to
+the crossing registers needed 570 hold cells.
+
+Floor of the insertion
+   The ``clk`` pin is at x 56.5 um on the south edge, and the farthest
+   register groups lie at the north end of the logic, at y 163 um and x 20
+   or 86 um, about 200 um away. The figures are at SS, measured in these
+   runs or in the repeater chains of the kit.
+
+   ====================================================  ==========
+   part of the path to the farthest registers            ps
+   ====================================================  ==========
+   pin slew to the root's input                          9 to 16
+   200 um of repeated wire, root included (0.40 ps/um    80 to 100
+   on M6, 0.48 to 0.50 on M5)
+   clock gate, clock pin to gated clock                  26 to 38
+   leaf stage, into 24 to 30 registers                   about 30
+   line from the pin, no fan-out                         about 165
+   ====================================================  ==========
+
+   A line of repeaters drives one load at each stage. The tree must fan out
+   to 8,208 registers, which needs at least two levels of branching above
+   the leaves. Each branching stage took 35 to 54 ps here with its loads,
+   against 30 ps for a repeater, so with the gates at the leaves the floor
+   is about 195 to 200 ps. The aim of 180 ps would need the fan-out to cost
+   no more than the repeaters of a line.
+
+Fix
+   Each clock gate is now split into copies that clock compact groups of at
+   most 24 registers and stand beside them, and the ungated registers get
+   leaf buffers in groups of the same size. A gate and its copies share the
+   enable and test enable. Region buffers (``BUFx24``) each drive eight
+   neighbouring leaves, and the tree builder takes the tree from the port
+   to the 48 region buffers only (``-clk_nets``), so that it neither
+   rebuilds nor balances what lies below them. Gated and ungated registers
+   are then two cells below a region buffer alike, and no branch is
+   delayed to match a deeper one. After the tree, ``BUFx2`` delay buffers
+   after the ``ring_clk`` port bring its registers to within 8 ps of the
+   ``clk`` registers' mean at SS (three buffers). The settings are
+   ``CTS_GATE_GROUP``, ``CTS_REGION_SIZE``, ``CTS_RING_DELAY_BUFFER`` and
+   their neighbours in ``flow/settings/shard.tcl``.
+
+Tried at the tree stage
+   We judged each idea by the mean arrival at the registers at SS on the
+   placed shard, with the SDC's driving cell, where shard-r11's tree read
+   233.6 ps. The builder alone with other options (larger clusters, a
+   buffer distance of 120 um, a skew limit of 40 ps, no small buffers)
+   read 233.6 to 251.8 ps. Our own trunk from the pin on M5, with strong
+   repeaters and taps and the builder below the taps and gates, left the
+   big groups at 185 to 232 ps but the groups behind taps at up to 266 ps.
+   A chain of trunk repeaters every 50 to 60 um cost 40 to 50 ps a stage
+   with the taps' branches on it, and the builder delayed the trees below
+   the taps to the latest gate. Balanced by delay buffers, that tree would
+   have read over 260 ps. Copies of the gates under the builder alone read
+   254 ps, because the builder made eight levels above 277 gate pins. With
+   region buffers the copies read 209 to 213 ps, and our own root and
+   branch buffers in place of the builder read 195 ps on average but from
+   164 to 242 ps.
+
+=========================================  ==============  ==============  ==============
+figure (routed, SS unless stated)          shard-r11       shard-t1        shard-t3
+=========================================  ==============  ==============  ==============
+clk insertion from the pin                 225.3 ps        221.7 ps        203.7 ps
+clk view insertion                         223.0 ps        220.2 ps        207.0 ps
+ring_clk insertion from the pin            133.1 ps        n/r             203.5 ps
+registers, with the SDC's driver           218.6 to        n/r             202.0 to
+                                           239.4 ps                        227.8 ps
+port register skew, clk                    7.8 ps          14.1 ps         8.6 ps
+clock slew at TT                           34.6 ps         33.3 ps         33.7 ps
+setup, functional, flow                    +60.1 ps        +47.4 ps        +64.8 ps
+hold, worst mode, FF, flow                 +14.4 ps        +13.4 ps        +11.2 ps
+clock tree buffers and clock gates         453             472             479 (369
+                                                                           gates)
+hold cells                                 3,268           3,166           2,420
+cells without taps, SRAMs and fill         35,178          34,785          33,994
+their area                                 5,363.9 um2     5,510.3 um2     5,453.7 um2
+utilization                                51.45%          51.99%          51.78%
+router markers                             0               0               0
+=========================================  ==============  ==============  ==============
+
+Run shard-t1 has the copies and region buffers with a skew limit of 20 ps
+and no delay on ``ring_clk``. Run shard-t2 added the ``ring_clk`` delay,
+the skew limit of 40 ps and SRAM branch buffers every 100 um in place of
+60. The upper SRAMs then came only 3 to 14 ps before the registers at the
+tree, so the reach went back to 60 um. Run shard-t3 is the result, and
+shard-t4 had groups of 32 registers (203.5 ps, 3,203 hold cells, 18.4 ps
+of port register skew, 5,408.0 um2). The sign-off's netlist reader
+stopped on shard-t3, because a leaf buffer and its net had one name, so
+the new nets got names of their own and shard-t3 was run again with the
+same figures.
+
+==========================================  =========  =========
+hold cells, by endpoint class               shard-r11  shard-t3
+==========================================  =========  =========
+scan hops, flop to flop through scan_in     476        403
+scan inputs from the ``scan_in`` ports      13         7
+ports with a hold budget of 0               1,594      1,080
+SRAM inputs                                 85         111
+others                                      1,100      819
+of them into ``u_ring_cross``               570        266
+of them into ``u_cookie``                   380        393
+all                                         3,268      2,420
+==========================================  =========  =========
+
+The cookie unit's cells did not fall. They delay short paths between the
+SipHash state registers of one engine (``state_v1[22]`` to
+``state_v1[52]`` and the like). Behind one gate in shard-r11, the 256
+state registers of an engine were clocked within 3 to 4 ps of each other
+at SS. They now sit on eleven leaves in four or five regions, 7 to 13 ps
+apart, and the 15 ps hold margin asks for a cell on most short paths
+either way. The crossing cells that remain come from the 10 ps either way
+that the shift repair constraints give ``ring_clk`` against ``clk``.
+
+The routed SRAM clock pins see the clock 58 to 60 ps before the register
+mean of 211.5 ps (with the SDC's driver) for the lower three SRAMs, and 16
+to 31 ps before it for the upper three, whose branches from the root run
+265 to 280 um (41 to 56 ps in shard-r11). At the repeater delay above, the
+upper SRAMs can be no more than about 30 ps early on a 210 ps tree.
+
+Sign-off
+   The equiv, rtl, structure, crossings, slack, electrical and clocks
+   groups of the sign-off pass on shard-t3, the copies of the gates
+   included. They read setup +71.3 ps at SS and hold +11.8 ps at FF (+68.6
+   and +10.6 ps on shard-r11), a mean arrival of 211.4 ps at SS with the
+   SDC's driver, 25.5 ps of skew and 34.0 ps of slew.
+
+Open points
+   The cell area is 89.8 um2 (1.7%) above shard-r11's, because the builder
+   sizes most of the 369 gates up to ``ICGx8DC`` (0.70 um2). Groups of 32
+   (shard-t4) cost 44 um2 more than shard-r11, and 783 more hold cells
+   than shard-t3. A power report of the routed layouts at TT, with the
+   default switching activity, gives 71.4 mW for shard-t3 against 74.6 mW
+   for shard-r11, and 4.8 mW in the clock network against 2.9 mW. The
+   workload power of the sign-off was not run. The upper SRAMs are clocked
+   16 to 31 ps early, not 60. The copies of one gate are grouped into
+   regions by place alone, so the state registers of a cookie engine spread
+   over four or five regions. The whole sign-off, the flat timing with the
+   top and the top's tree on the new views (``ring_clk`` now 203 ps) were
+   not run.
+
+   The flow proves only the placed netlist equal to the RTL. We also ran
+   the equivalence checker on the final netlists, outside the flow, with
+   the job of the placed one. It proved shard-r11's in under a minute but
+   gave no answer on shard-t1's and shard-t3's within its budget (1,375
+   and 1,326 s), where it found no relation between the registers. The
+   sign-off's equiv and rtl checks pass on shard-t3.

@@ -19,7 +19,8 @@ sdc = ["constraints/syn_shard.shift.sdc"]
 # Every port is driven by BUFx2 and loads 4 fF. In functional mode the
 # dispatch side, the resets on clk and the scan ports have 500 ps in and
 # 450 ps out of the 909 ps core clock, and the ring side 4 ns of its 10 ns.
-# In shift mode every port has 4 ns of scan_clk.
+# In shift mode every port has 4 ns of scan_clk. The request inputs arrive
+# 40 ps after the mean at the least in both modes, the other ports at 0.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -27,6 +28,19 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The top's request bus reaches the nearest shards 33 to 39 ps after
+# their mean at FF (make shard-budgets, run top-t11), and the shard's hold
+# margin of 15 ps covers the rest of the least delay.
+[[timing.port]]
+name = "req_valid"
+modes = ["func"]
+input_ns = [0.04, 0.5]
+
+[[timing.port]]
+name = "req_data*"
+modes = ["func"]
+input_ns = [0.04, 0.5]
 
 [[timing.port]]
 name = "ring_*"
@@ -46,6 +60,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = "req_valid"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "req_data*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -148,8 +148,34 @@ set CTS_WIRE_LAYER M5
 # the 30 ps setup margin. LVT gave 260 ps.
 set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
-set CTS_MAX_SKEW 20
+# The builder only takes the tree down to the region buffers, and at 20 ps
+# it gave the same spread at the registers, 4 ps later on average.
+set CTS_MAX_SKEW 40
 set CTS_ROUTING_LAYERS M4-M6
+
+# Leaves of the clk tree are clock gates, or leaf buffers for the ungated
+# registers, each beside a group of at most CTS_GATE_GROUP registers. A
+# gate with more registers is copied, and the copies keep their size.
+# Groups of 24 with ICGx5, which sizing took to ICGx8DC, gave 203.7 ps
+# but 1.7% more cell area than release 1.0 (run shard-t3). Groups of 16
+# with ICGx4 gave 1,845 hold cells against 2,583 with ICGx5 in groups of
+# 24 (runs shard-s8 and shard-s5).
+set CTS_GATE_GROUP 16
+set CTS_GATE_CELL ICGx4_ASAP7_75t_L
+set CTS_LEAF_BUFFER BUFx12f_ASAP7_75t_L
+
+# Each region buffer drives this many neighbouring leaves. At the tree,
+# regions of 6, 10, 12 and 16 leaves clocked the registers at 217.5,
+# 207.6, 216.0 and 221.6 ps on average at SS, against 209.2 with 8 (run
+# shard-t3). BUFx16f took 208.3 ps and 1,753 hold cells, against 216.1 ps
+# and 1,845 with BUFx24 (runs shard-s10 and shard-s8).
+set CTS_REGION_SIZE 8
+set CTS_REGION_BUFFER BUFx16f_ASAP7_75t_L
+
+# ring_clk is delayed by whole buffers until its registers are within this
+# much of the clk registers' mean at SS (ps).
+set CTS_RING_DELAY_BUFFER BUFx2_ASAP7_75t_R
+set CTS_RING_TOLERANCE 8
 
 # The SRAM clock pin loads 25 fF, more than the tree's small leaf cells
 # drive, so each SRAM gets a buffer of its own. BUFx6f at the end of a

@@ -17,6 +17,7 @@ set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins off the clock
 # The tree builder would give the SRAMs a macro tree of their own and clock
@@ -36,8 +37,230 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $srams] / 2}] SRAM clock pins taken off the clock"
 
-clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
+# Leaves of the clk tree
+# Every clock gate is split into copies that each clock one compact group
+# of at most CTS_GATE_GROUP registers and stand beside them, and the
+# ungated registers get leaf buffers in groups of the same size. A region
+# buffer then drives each CTS_REGION_SIZE neighbouring leaves. Built from
+# the port alone, the tree put three buffer levels below the gates of the
+# largest groups (476 registers over 65 by 107 um, 111 ps from the gate's
+# clock pin to its registers at SS) and delayed every other branch to
+# match, so the registers were clocked at 233 ps (run shard-r11).
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Splits pins into groups of at most size, halving across the longer side
+# of their box in proportion to the groups that each half gets
+proc split_pins {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted {}
+    foreach iterm $iterms {
+        lappend sorted [list $iterm [lindex [[$iterm getInst] getLocation] $axis]]
+    }
+    set sorted [lsort -integer -index 1 $sorted]
+    set groups [expr {int(ceil([llength $iterms] / double($size)))}]
+    set half [expr {$groups / 2 * [llength $iterms] / $groups}]
+    set first [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 0}]
+    set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+    return [concat [split_pins $first $size] [split_pins $second $size]]
+}
+
+proc place_at_centre {inst iterms} {
+    lassign [centre_of $iterms] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Buffer in front of some clock pins, at their centre. The netlist can't
+# hold a cell and a net of the same name, so the net takes the name and
+# the buffer gets _buffer after it.
+proc buffer_pins {master name iterms} {
+    global block
+    set input [[lindex $iterms 0] getNet]
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_at_centre $inst $iterms
+}
+
+set gate_master [[ord::get_db] findMaster $CTS_GATE_CELL]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set copies 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set groups [split_pins [clock_loads [[$gate findITerm GCLK] getNet]] $CTS_GATE_GROUP]
+    place_at_centre $gate [lindex $groups 0]
+    set base [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block $gate_master ${base}_copy_$index]
+        set net [odb::dbNet_create $block ${base}_copy_${index}_clock]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_centre $copy $group
+        incr copies
+    }
+}
+puts "cts: [llength $gates] clock gates, $copies copies added"
+
+
+set clock_net [[$block findBTerm clk] getNet]
+set registers {}
+foreach iterm [clock_loads $clock_net] {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+    }
+}
+set leaf_master [[ord::get_db] findMaster $CTS_LEAF_BUFFER]
+set index 0
+foreach group [split_pins $registers $CTS_GATE_GROUP] {
+    buffer_pins $leaf_master clk_leaf_$index $group
+    incr index
+}
+puts "cts: $index leaf buffers for [llength $registers] ungated registers"
+
+# Regions
+# The copies of one gate share as few region buffers as they can, because
+# their registers talk to each other over short paths. Spread over four or
+# five regions, an engine's state registers sat 7 to 13 ps apart and took
+# a hold cell on most of those paths (run shard-t3).
+set families [dict create]
+foreach iterm [clock_loads $clock_net] {
+    set name [string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
+    regsub {_copy_[0-9]+$} $name {} family
+    dict lappend families $family $iterm
+}
+set groups {}
+set others {}
+dict for {family iterms} $families {
+    if {[llength $iterms] > 2} {
+        lappend groups {*}[split_pins $iterms $CTS_REGION_SIZE]
+    } else {
+        lappend others {*}$iterms
+    }
+}
+lappend groups {*}[split_pins $others $CTS_REGION_SIZE]
+set region_master [[ord::get_db] findMaster $CTS_REGION_BUFFER]
+set index 0
+foreach group $groups {
+    buffer_pins $region_master clk_region_$index $group
+    incr index
+}
+puts "cts: $index region buffers"
+
+# Gates keep their size
+# Sizing for slack took every gate to ICGx8DC, twice the area of the
+# ICGx5 that a group of 24 registers needs (run shard-t3).
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+detailed_placement
+
+# The builder takes the tree from each clock port to the region buffers
+# and leaves the gates and buffers below them as they are.
+clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
+    -clk_nets {clk ring_clk}
 source flow/stages/scan_reorder.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Rising-edge arrival at a pin at SS, midway between early and late, in ps
+proc slow_arrival {pin_name {clock clk}} {
+    with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin_name}
+    set pattern [string map [list CLOCK $clock] {\(CLOCK \^\) r ([-0-9.]+):([-0-9.]+)}]
+    if {![regexp $pattern $text -> early late]} {
+        error "cts: no $clock arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival at the registers of a clock at SS, from every step-th one
+proc register_mean {clock step} {
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set sum [expr {$sum + [slow_arrival [get_full_name [lindex $pins $index]] $clock]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# ring_clk level with clk
+# In shift mode scan_clk reaches both clock pins at the same time, and the
+# command word crosses from the ring node's ring_clk registers to the
+# crossing registers on clk. A ring_clk tree 90 ps faster than the clk tree
+# took 570 hold cells there (run shard-r11). Delay buffers after the port
+# bring the ring_clk registers to the clk registers' mean, as the top does
+# with its ring head.
+set ring_port [$block findBTerm ring_clk]
+set ring_box [[lindex [$ring_port getBPins] 0] getBBox]
+set ring_location [list [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu}] [expr {[$ring_box yMax] / double($dbu) + 1.0}]]
+set core_mean [register_mean clk 16]
+set ring_mean [register_mean ring_clk 1]
+set delays 0
+while {$core_mean - $ring_mean > $CTS_RING_TOLERANCE} {
+    insert_buffer -net [[$ring_port getNet] getName] -buffer_cell $CTS_RING_DELAY_BUFFER \
+        -location $ring_location -buffer_name ring_clk_delay -net_name ring_clk_delayed
+    set buffer [[lindex [[$ring_port getNet] getITerms] 0] getInst]
+    set_dont_touch [get_cells [$buffer getName]]
+    incr delays
+    estimate_parasitics -placement
+    set ring_mean [register_mean ring_clk 1]
+}
+puts [format "cts: %d delay buffers on ring_clk, registers at %.1f ps against %.1f ps on clk at SS" \
+    $delays $ring_mean $core_mean]
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own beside its pin, on a branch from a net
@@ -47,18 +270,6 @@ source flow/stages/scan_reorder.tcl
 # first across and then up. The net is chosen by timing: of the four whose
 # estimate comes nearest, the one whose branch brings the pin closest to
 # CTS_SRAM_SKEW before the registers' mean arrival at SS.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Rising-edge arrival at a pin at SS, midway between early and late, in ps
-proc slow_arrival {pin_name} {
-    with_output_to_variable text {report_arrival -scene func_slow -digits 3 $pin_name}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no clk arrival at $pin_name"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 set arrivals {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
@@ -134,7 +345,6 @@ proc remove_branch {buffer made} {
     }
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set sram_report {}
 foreach {inst port} $srams {
     set clock_pin [$inst findITerm clk]
