@@ -12,3 +12,10 @@ set_signoff_parts -noise_cures 0
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# The trunks of the clock trees keep to the upper layers, and the wire
+# estimates before routing take those layers too.
+proc route_clock_trunk {nets} {
+    global CLOCK_TRUNK_LAYERS
+    set_net_routing -layers $CLOCK_TRUNK_LAYERS [get_nets $nets]
+}
