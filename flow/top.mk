@@ -105,7 +105,7 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUIL
 	$(call top_stage,detail_place)
 
 # Clock trees, repair at SS and FF, detailed placement
-$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/clock_balance.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
+$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
 	$(top_stamp)
 
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.md5

@@ -120,28 +120,64 @@ set MODE_SDC [dict create \
     shift constraints/syn_admit.shift.sdc]
 
 # Clock tree
-# The tree takes each shard's clock pin as a sink with the insertion delay
-# that the shard's view gives, so the shards' registers are clocked level
-# with the top's. The trees run in the spine, head and tail on M4 to M6,
-# because the shards block M1 to M6 over their outlines.
+# The trunks and the trees to the shards' pins are built by script, and
+# the tree builder grows the trees of the top's own registers below their
+# roots at the centre of the spine. Those run in the spine, head and tail
+# on M4 to M6, because the shards block M1 to M6 over their outlines.
 set CTS_MAX_SKEW 30
 set CTS_ROUTING_LAYERS M4-M6
 
+# Clock trunks
+# Each clock pin gets one buffer, and a repeater every 150 um or less
+# takes the clock up the middle channel to the muxes at the centre of
+# the spine. The trunks are routed on M6 and M7, where a repeated wire
+# costs about 0.38 ps/um at SS against 0.48 on M5.
+set CLOCK_PORTS {clk ring_clk scan_clk}
+set CLOCK_PIN_BUFFER BUFx24_ASAP7_75t_L
+set CLOCK_TRUNK_BUFFER BUFx24_ASAP7_75t_L
+set CLOCK_TRUNK_SPACING 150
+set CLOCK_TRUNK_LAYERS M6-M7
+set CLOCK_TRUNK_NDR clock_trunk
+
+# Trees to the shards' pins
+# A driver halfway to the outer tap serves the two taps of each half of
+# the spine. The inner tap (61 um from the centre) is the smaller cell, so
+# that the shards' registers behind it come level with those behind the
+# outer tap (181 um). Its pins see a slower edge, for which the view gives about
+# 6 ps more insertion.
+set CLOCK_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CLOCK_SIDE_BUFFER BUFx12f_ASAP7_75t_L
+set CLOCK_TAP_BUFFERS {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set CLOCK_TOP_ROOT_BUFFER BUFx24_ASAP7_75t_L
+
+# The top's clk registers get tree cells at the root of their branch
+# until their mean arrival at SS is within this of the shards' registers
+# (ps).
+set CLOCK_LEVEL_TOLERANCE 5
+set CLOCK_LEVEL_MOST 8
+
+# Extracted, the shards' registers came about 18 ps later against the
+# top's than the placement's estimates had them, most of it on the 181 um
+# of M6 from the centre to the outer taps (runs top-t4 and top-t6), so the
+# balance aims this much later (ps).
+set CLOCK_LEVEL_ROUTING 18
+
 # Shift-mode skew at the shards' clock pins (ps)
 # In shift mode scan_clk reaches a shard's clk pin through the clk tree and
-# its ring_clk pin through the ring_clk tree, from the same port buffer.
-# Counted late against early, the clk pin got it 34 to 41 ps after the
-# ring_clk pin at FF and 50 to 60 ps at SS in run top-r5, most of it the
-# derates on the two trees, and flat timing then missed hold inside the
-# shards by 21.4 ps. The ring_clk pin gets tree cells in front of it until
-# the skew is within the limit at both corners.
-set SHIFT_PIN_SKEW 10
+# its ring_clk pin through the ring_clk tree. Counted late against early,
+# the clk pin got it 34 to 41 ps after the ring_clk pin at FF and 50 to
+# 60 ps at SS in run top-r5, most of it the derates on the two trees, and
+# flat timing then missed hold inside the shards by 21.4 ps. The ring_clk
+# pin gets tree cells in front of it until the two pins' midway arrivals
+# are within the limit at both corners. One cell moves the pin by about
+# 8 ps.
+set SHIFT_PIN_SKEW 5
 
-# The first balance, after the tree, goes by the placement's estimates,
-# and routing took 8 to 13 ps off the skew at both corners in run top-r8,
-# which left the slow corner up to 18 ps past the limit. The chains are
-# tuned again on the global routes and on the extracted layout.
-set SHIFT_PIN_ROUTING 10
+# The first balance, after the tree, goes by the placement's estimates, and
+# the chains are tuned again on the global routes and on the extracted
+# layout. Routing moved the skew by up to 5 ps either way with the trunks
+# (runs top-t4 to top-t9), so the first balance takes nothing off.
+set SHIFT_PIN_ROUTING 0
 set SHIFT_BALANCE_CELL BUFx4f_ASAP7_75t_L
 set SHIFT_BALANCE_MOST 8
 
@@ -159,8 +195,11 @@ set TOP_RING_BALANCE_MOST 24
 # cells in front of their clock pins. The limit is well below 30 ps,
 # because the placement's estimates put those registers about 20 ps
 # nearer the mean than the extracted layout does (11 against 31 ps in run
-# top-r7).
-set PORT_REGISTER_SKEW 5
+# top-r7). With the trunks the synchronizers hang on the tree builder's
+# branches like the other registers, and the ingress bank (380 registers)
+# lay 6 to 16 ps early at placement, where 5 ps put a cell in front of 85
+# of them and took 15 ps of setup into the mixer (run top-t1).
+set PORT_REGISTER_SKEW 15
 
 # Scan chains in clock-tree order
 # Within each run on one clock, the leaf groups follow from the latest
@@ -179,6 +218,15 @@ set SCAN_LEAF_ORDER latency
 # 4 ps. Paths inside the shards keep their own margin.
 set SETUP_MARGIN 20
 set HOLD_MARGIN 4
+
+# On the global routes hold is repaired only where it misses. They read
+# the clock up to 45 ps later than extraction on some branches, and the
+# 4 ps there put in 1,388 hold cells after the tree's 1,550, where the
+# extracted layout then met hold by 8.9 ps (run top-t1). A margin of 0
+# still pads ends that meet it narrowly (4,521 cells in top-t2), and one
+# just below 0 does not (1,684 in top-t3). The last step on the extracted
+# layout repairs what still misses.
+set GRT_HOLD_MARGIN -1
 
 # Hold on the extracted layout
 # Paths from the ingress into the mixer met hold by 22 ps on the global
@@ -199,5 +247,7 @@ set GRT_LAYER_ADJUSTMENT 0.15
 # pins' paths into the pair FIFOs take hold cells instead, and 16 to 22
 # gcell edges at the pair FIFOs came out one track over the cut capacity,
 # with free tracks beneath (runs top-r6 to top-r14). Detailed routing left
-# no violation in any of these runs.
-set GRT_MARKER_LIMIT 30
+# no violation in any of these runs. With the clock gates next to their
+# registers, 40 edges came out so across the spine at x = 99 um, where
+# the ingress, mixer and dispatch gates now stand.
+set GRT_MARKER_LIMIT 50

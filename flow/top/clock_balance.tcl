@@ -81,12 +81,17 @@ proc delay_clock_pins {pins prefix measure tolerance most} {
 }
 
 # Shard pins
-# The ring_clk pin gets the cells until the skew, less what routing takes
-# off it (SHIFT_PIN_ROUTING), is within SHIFT_PIN_SKEW at both corners.
-# The ring_clk tree only has to meet its own 10 ns period in functional
-# mode, so the delay costs nothing there.
+# The ring_clk pin gets the cells until the clk pin's arrival, midway
+# between early and late and less what routing takes off it
+# (SHIFT_PIN_ROUTING), is within SHIFT_PIN_SKEW of its own at both
+# corners. Both directions between the trees then see half the spread of
+# early and late arrivals. The ring_clk tree only has to meet its own
+# 10 ns period in functional mode, so the delay costs nothing there.
 proc shard_skews {shard offset} {
-    lmap scene {shift_slow shift_fast} {expr {[lindex [shard_pin_skew $shard $scene] 0] - $offset}}
+    lmap scene {shift_slow shift_fast} {
+        lassign [shard_pin_skew $shard $scene] inward outward
+        expr {($inward - $outward) / 2.0 - $offset}
+    }
 }
 
 proc balance_shift_pins {} {
@@ -372,5 +377,94 @@ proc balance_port_registers {} {
             incr index
         }
     }
+    set_mode shift
+}
+
+# The top's clk registers against the shards' registers
+# A shard's registers are clocked at its clk pin's arrival plus the
+# insertion that its timing view gives at the pin's slew. The top's
+# registers get tree cells at the root of their own branch until their
+# mean arrival at SS meets the mean of the shards' registers, with what
+# routing adds to the shards' side (CLOCK_LEVEL_ROUTING).
+
+# Insertion of the view at a clock pin, midway between the earliest and
+# the latest register, interpolated over the slew at the pin (ps)
+proc view_insertion {lib_file pin slew} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "clock balance: $lib_file has no pin $pin"
+    }
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set latency {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\) \x7b\s*values\("([^"]+)"\)}]
+        if {![regexp $pattern $pin_text -> template values]} {
+            error "clock balance: $lib_file has no $type table on $pin"
+        }
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \x7b[^\x7d]*index_1\("([^"]+)"\)}]
+        if {![regexp $pattern $text -> index]} {
+            error "clock balance: $lib_file has no template $template"
+        }
+        set index [split $index ,]
+        set values [split $values ,]
+        set x [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
+        for {set at 1} {$at < [llength $index] - 1 && $x > [lindex $index $at]} {incr at} {}
+        set x0 [lindex $index $at-1]
+        set x1 [lindex $index $at]
+        set y0 [lindex $values $at-1]
+        set y1 [lindex $values $at]
+        lappend latency [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+    expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}
+}
+
+# Mean arrival of the shards' clk registers at SS, in ps
+proc shard_register_mean {} {
+    global SHARD_COUNT
+    set sum 0.0
+    for {set index 0} {$index < $SHARD_COUNT} {incr index} {
+        set pin u_shard$index/clk
+        with_output_to_variable text [list report_arrival -scene func_slow -digits 3 [get_pins $pin]]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "clock balance: no rising clk at $pin"
+        }
+        set slew [get_property [get_pins $pin] slew_max]
+        set sum [expr {$sum + ($early + $late) / 2 + [view_insertion $::env(TOP_SHARD_LIB) clk $slew]}]
+    }
+    expr {$sum / $SHARD_COUNT}
+}
+
+# Mean arrival of the top's clk registers at SS, in ps
+proc top_register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        with_output_to_variable text [list report_arrival -scene func_slow -digits 3 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set sum [expr {$sum + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
+proc level_gap {} {
+    global CLOCK_LEVEL_ROUTING
+    list [expr {[shard_register_mean] + $CLOCK_LEVEL_ROUTING - [top_register_mean]}]
+}
+
+proc balance_top_registers {} {
+    global CLOCK_LEVEL_TOLERANCE CLOCK_LEVEL_MOST
+    set_mode func
+    set root [lindex [get_cells clkbuf_clk_top*] 0]
+    lassign [delay_clock_pins [list [get_full_name $root]/A] clkbuf_clk_level level_gap \
+        $CLOCK_LEVEL_TOLERANCE $CLOCK_LEVEL_MOST] before after cells
+    puts [format "clock balance: the top's clk registers %.1f ps ahead of the shards' at SS, less routing, %.1f after %d cells" \
+        {*}$before {*}$after $cells]
     set_mode shift
 }

@@ -24,16 +24,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROU
 
 set block [ord::get_db_block]
 
-# Clock port buffers
-# Each clock pin meets its mux 234 um away in the spine. A buffer at the
-# pin gives the port a driver of its own ahead of the tree.
-foreach port {clk ring_clk scan_clk} {
-    set net [[$block findBTerm $port] getNet]
-    insert_buffer -net [$net getName] -buffer_cell $CTS_ROOT_BUFFER \
-        -buffer_name ${port}_port_buffer -net_name ${port}_port
-}
-
-clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER
+# Trunks and the shards' trees, then the tree builder below the roots of
+# the top's own registers. The gated branches are built first, so that the
+# trees above them are balanced with their delay.
+source flow/top/clock_trunk.tcl
+set top_roots [build_clock_trunks]
+set gated_nets [place_clock_gates]
+detailed_placement
+clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -clk_nets $gated_nets
+clock_tree_synthesis -max_skew $CTS_MAX_SKEW -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -clk_nets $top_roots
 source flow/stages/scan_reorder.tcl
 detailed_placement
 
@@ -51,6 +50,7 @@ file mkdir $reports
 source flow/top/clock_balance.tcl
 estimate_parasitics -placement
 report_shift_pins $reports/cts_shift_pins_before.txt
+balance_top_registers
 balance_shift_pins
 balance_top_ring_registers
 

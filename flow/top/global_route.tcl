@@ -11,4 +11,7 @@ source flow/top/clock_balance.tcl
 proc level_route_steps {} {
     tune_shift_pins -global_routing
 }
+
+# Hold on the global routes, only where it misses
+set HOLD_MARGIN $GRT_HOLD_MARGIN
 source flow/stages/global_route.tcl
