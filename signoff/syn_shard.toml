@@ -21,17 +21,11 @@ sdc = ["constraints/syn_shard.shift.sdc"]
 # 450 ps out of the 909 ps core clock, and the ring side 4 ns of its 10 ns.
 # In shift mode every port has 4 ns of scan_clk. The request inputs arrive
 # 40 ps after the mean at the least in both modes, the other ports at 0.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
 
 # The top's request bus reaches the nearest shards 33 to 39 ps after
 # their mean at FF (make shard-budgets, run top-t11), and the shard's hold
-# margin of 15 ps covers the rest of the least delay.
+# margin of 15 ps covers the rest of the least delay. The first entry that
+# matches binds, so these stand ahead of "*".
 [[timing.port]]
 name = "req_valid"
 modes = ["func"]
@@ -41,6 +35,24 @@ input_ns = [0.04, 0.5]
 name = "req_data*"
 modes = ["func"]
 input_ns = [0.04, 0.5]
+
+[[timing.port]]
+name = "req_valid"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "req_data*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[timing.port]]
 name = "ring_*"
@@ -60,16 +72,6 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = "req_valid"
-modes = ["shift"]
-input_ns = [0.04, 4.0]
-
-[[timing.port]]
-name = "req_data*"
-modes = ["shift"]
-input_ns = [0.04, 4.0]
 
 [[macro]]
 name = "fakeram_256x128"
