@@ -705,61 +705,70 @@ The clock trees of both levels follow from the insertion that the floorplan
 needs (see "Clock insertion" under "Sizes and margins"). The unit's
 registers sit up to about 480 um of wire from the clock pins, and at the
 slow corner a repeated wire costs about 0.37 ps/um at best, so the wire
-alone takes some 180 ps at the top and 90 ps inside a shard. Every tree
-is therefore laid as a trunk of strong buffers on the upper layers, and
-the tree builder only makes the leaf groups below the trunk's taps.
+alone takes some 180 ps at the top and 95 ps inside a shard. The trunks
+are therefore laid by script with strong buffers on the upper layers, and
+the tree builder only makes the trees below them.
 
 Top
-   Each clock pin has one buffer beside it. The two clock muxes stand next
-   to the pin buffers, so that ``scan_clk`` reaches both muxes over a few
-   microns and each tree leaves the south edge as one net. The ``clk``
-   trunk runs north up the middle channel of the south row to the centre
-   of the spine, with repeaters about 150 um apart on M6 and M7 (M7 only in
-   the tracks that the reservation leaves free). At the spine's centre it
-   splits east and west. Along the spine a fishbone reaches the four shard
-   columns, and at each column one tap drives the ``clk`` pins of shard n
-   and n + 4, which face each other across the spine at the same x. The
-   taps are balanced, so all eight shard pins see the same arrival. The
-   top's own registers hang on leaf groups below further taps in the spine
-   and the head column. They are clocked level with the shards' registers,
-   that is later than the shard pins by the insertion that the shard's
-   timing view gives. The tree builder makes the leaves, and the trunk and
-   its taps are placed by script.
+   Each clock pin has one buffer beside it, and each of the three clocks
+   climbs the middle channel of the south row to the centre of the spine
+   as a trunk on M6 and M7, with a repeater halfway (272 um in all). Both
+   clock muxes stand at the centre of the spine, where the ``scan_clk``
+   trunk meets them, so the two trees of shift mode share the whole trunk.
+   Each mux drives one buffer, and that buffer drives the root of the
+   top's own registers and a driver for each half of the spine. A driver
+   stands halfway to the outer tap of its half and serves two taps on the
+   centre line, one under each pair of facing shard pins (shards n and
+   n + 4 at the same x), and a tap drives those two pins. The outer tap is
+   a ``BUFx12f`` and the inner one a ``BUFx4f``, so that the shards behind
+   both come level. The muxes are given their LVT cell.
 
-   ``ring_clk`` follows the ``clk`` trunk on a parallel path to the same
-   taps. In shift mode both carry ``scan_clk``, and the two trees part at
-   its pin buffer, so some 250 ps of each path is not common and the 5%
-   derates put about 25 ps between the late arrival of one pin and the
-   early arrival of the other. The top therefore holds the direction that
-   the shard's repair constraints bound: the ``clk`` pin's late arrival
-   comes at most 10 ps after the ``ring_clk`` pin's early arrival, at SS
-   and FF. The other direction, ``ring_clk`` late against ``clk`` early,
-   is then up to about 35 ps, and only paths from ``clk`` to ``ring_clk``
-   registers see it, which flat timing judges in shift mode. The ring head's
-   registers are clocked level with the top's ``clk`` registers, because in
-   shift mode every bit from the head node into the core domain would
-   otherwise need the difference as hold delay.
+   The clock gates stand at the middle of the registers they gate. The
+   tree builder makes the gated branches first and then the trees from
+   the root of the top's registers, so that it balances the gated branches
+   with their delay. Tree cells at that root then bring the mean arrival
+   at the top's registers to that of the shards' registers, which the top
+   reads as each pin's arrival plus the insertion that the shard's timing
+   view gives at the pin's slew.
 
-   The top's clock gates stand next to the registers they gate, and the
-   gated and ungated leaves are balanced together, so that a register fed
-   across a gate sees the same arrival as its launch within the skew of
-   the tree.
+   ``ring_clk`` is built the same way from its own mux, with its taps
+   beside the ``clk`` taps, and the ring head's registers are clocked level
+   with the top's ``clk`` registers, because in shift mode every bit from
+   the head node into the core domain would otherwise need the difference
+   as hold delay. In shift mode both trees carry ``scan_clk`` from the
+   muxes on. The balance brings each shard's two pins to the same arrival,
+   midway between early and late, within 5 ps at SS and FF. The early and
+   late arrivals of a pin lie some 50 ps apart at SS, because of the
+   derates and because the mux passes ``scan_clk`` on two inputs, so each
+   direction between the trees sees up to about half of that. The shard's
+   repair constraints carry 10 ps either way and its hold margin 15 ps,
+   and flat timing judges the rest in shift mode.
 
 Shard
-   The shard's ``clk`` pin is at the middle of its pin edge. A trunk on M5
-   runs from the pin buffer north between the table cluster and the decide
-   region, with taps at the height of the pin strip, the lower SRAM row
-   and the upper SRAM row. Each tap feeds the leaf groups east and west of
-   it, and the tree builder makes the leaves. Gates stand at their
-   registers, and a register behind a gate is balanced with the ungated
-   registers that launch into it.
+   The shard's ``clk`` pin is at the middle of its pin edge. Its leaves
+   are the clock gates and, for the ungated registers, leaf buffers. A gate
+   is copied so that each copy clocks a compact group of at most 16
+   registers and stands beside it, and the copies share the gate's enable
+   and test enable. The ungated registers get leaf buffers in groups of
+   the same size. Region buffers (``BUFx16f``) each drive eight
+   neighbouring leaves, and the copies of one gate share as few regions as
+   they can, because their registers talk to each other over short paths.
+   The tree builder makes the tree from the pin to the region buffers only,
+   so gated and ungated registers lie two cells below a region buffer
+   alike and no branch is delayed to match a deeper one. The gates keep
+   the ``ICGx4`` that they are given. The ``ring_clk`` tree is delayed after
+   its pin until its registers are within 8 ps of the ``clk`` registers'
+   mean at SS, because in shift mode both pins see ``scan_clk`` together
+   and the command word and its acknowledge cross between the two trees.
 
    The SRAM clock pins are taken off the clock while the tree is built and
    then hang on the register tree, each behind a buffer of its own beside
-   its pin. The net they hang on is chosen by timing among the trunk's and
-   the tree's nets nearest the pin, so that each SRAM is clocked 60 ps
-   before the mean arrival at the registers at SS (about 35 ps at FF). A
-   branch longer than 60 um gets a buffer every 60 um. The early clock is on
+   its pin. The net they hang on is chosen by timing among the tree's nets
+   nearest the pin, so that each SRAM is clocked up to 60 ps before the
+   mean arrival at the registers at SS (about 35 ps at FF). A branch longer
+   than 60 um gets a buffer every 60 um. The lower three SRAMs come 49 to
+   59 ps early, and the upper three, whose branches from the root run 267
+   to 280 um, only 14 to 19 ps (run shard-s10). The early clock is on
    purpose. It gives the read path the time that the compare logic needs,
    and it covers most of the hold that the SRAM inputs ask for (see "Hold
    buffers at the SRAM inputs"), while the paths into the SRAMs keep more
@@ -779,9 +788,9 @@ Shard
 Views and levels
    Port budgets at both levels count from the mean clock arrival at the
    level's registers, so the chip brings its clock to the unit's pins
-   early by the insertion (see the integration note). The timing view of the shard gives the insertion delay of its registers
-   from each clock pin, the earliest and the latest register over the slew
-   at the pin. The SRAMs and the lockup latches are left out, because the
+   early by the insertion (see the integration note). The timing view of
+   the shard gives the insertion delay of its registers from each clock
+   pin, the earliest and the latest register over the slew at the pin. The SRAMs and the lockup latches are left out, because the
    top balances its own registers against the shard's. The top's tree
    takes each shard ``clk`` pin as a sink that is that much early, reads
    the figure from the view, and balances its own registers to it, so that
@@ -791,9 +800,10 @@ Shift mode
    ``ring_clk`` has its own mux and a small tree to the ring head node and
    to the ``ring_clk`` pin of each shard. At 10 ns its skew matters only for
    hold on the hops between ring nodes. In shift mode both muxes pass
-   ``scan_clk``, which then reaches the flops through the two trees. Their
-   insertion delays differ, and a scan chain that passes from one tree to
-   the other has a lockup latch (``DLLx*``) where it crosses. The shard's
+   ``scan_clk``, which then reaches the flops through the two trees. The
+   trees are level at the shards' pins and inside the shards, and a scan
+   chain that passes from one tree to the other still has a lockup latch
+   (``DLLx*``) where it crosses. The shard's
    repair constraints let ``ring_clk`` come up to 10 ps before or after
    ``clk`` in shift mode, and its hold margin of 15 ps covers the rest.
    Sign-off of the shard alone times one clock on both pins, so the flat
@@ -1022,11 +1032,24 @@ Clock insertion
    branch, so the floor of the mean is the floor of the slowest branch.
    It lies at the target of 450 ps. Only the pin buffer and the mux (86 ps)
    are not set by the wire, so the trees must take less than 1.0's cells
-   there, and every other stage has to come out close to its figure. Release 1.0 had
-   561.8 ps (run top-r15), from 340 ps to the shard pins and 225 ps inside
-   the shard, because the trunk doubled its pin buffer, went north on M5
-   with repeaters about 110 um apart, and inside the shard the gates
-   sat up to three buffer levels deep.
+   there, and every other stage has to come out close to its figure.
+
+   ===================================  ==========  =============  =============
+   ``clk``, SS, midway arrival          floor (ps)  1.0 (ps)       1.1 (ps)
+   ===================================  ==========  =============  =============
+   shard ``clk`` pins                   262         342            270
+   inside the shard, from its pin       190         225            208
+   the unit's registers                 452         572            483
+   ===================================  ==========  =============  =============
+
+   Release 1.0 is runs shard-r11 and top-r15, and release 1.1 runs
+   shard-s10 and top-t15. The unit's figure is the mean over all 75,122
+   registers in flat timing. Release 1.1 misses the target by 33 ps. In
+   the top the mux output comes at 154 ps, on the floor of the trunk, and
+   a buffer behind it that covers no distance takes 31 ps. The shard's
+   tree takes 18 ps over its floor, because the fan-out to 8,208 registers
+   needs two levels of branching, each slower than a repeater (see
+   ``runs/shard_route.rst``).
 
 Shard port budgets
    A port path between the levels takes one cycle. The shard has 500 ps of
@@ -1068,6 +1091,34 @@ Shard port budgets
    takes at most one request every two cycles, and four credits keep a single
    shard busy. The longest path inside the top, from the register of pair 0
    to the verdict output register (385 um), needs about 530 ps of the cycle.
+
+   The least delays count from the same mean, and flat timing proves them
+   at every corner in both modes. They follow from the routed levels
+   (``make shard-budgets``, ``runs/shard_budgets.rst``): the launching
+   register's clock against the shard's register mean, plus clock to
+   output and wire at FF, the least over the eight placements.
+
+   ==================================  ==================  ===========
+   inputs, FF                          least delay from    least
+                                       the top (ps)        delay (ps)
+   ==================================  ==================  ===========
+   ``req_data``, nearest shard         32.7 to 39.0        40
+   ``req_valid``                       39.2                40
+   ``res_credit``                      41.2                0
+   every other input                   n/a                 0
+   ==================================  ==================  ===========
+
+   The request bus reaches the nearest shards (0, 4 and 5) 32.7 to 39.0 ps
+   after their mean at FF in run top-t11 and the farther ones later. The
+   request inputs take 40 ps, and the shard's hold margin of 15 ps covers
+   the difference, which flat timing checks. The bus is built by repair,
+   so the figure is that of the routed top and no planned minimum. A least
+   delay of 25 ps gave 1,012 hold cells on the shard's ports, against 404
+   with 40 ps (runs shard-s10 and its trial), because each 15 ps takes one
+   more cell on every request bit. ``res_credit`` keeps 0, because it is one
+   bit. The outputs keep a least delay of 0: the pair FIFOs capture
+   ``res_data`` up to 25 ps after the shard's mean at FF, which the top's
+   own hold repair covers once for each pin.
 
 Read cycle
    The SRAM has a clock to output of 218 ps in its typical-only view, 240 ps

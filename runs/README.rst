@@ -33,10 +33,15 @@ top-r4     syn_admit  routed       +30.2      0          +13.0     0      241,20
 top-r5     syn_admit  routed       +39.6      0          +15.1     0      241,291 [5]  ``top_route.rst``
 top-r14    syn_admit  routed       +37.6      0          +2.5      0      240,088 [5]  ``top_route.rst``
 top-r15    syn_admit  routed       +40.1      0          +13.9     0      229,244 [5]  ``top_route.rst``
+top-t9     syn_admit  routed       +44.3      0          +4.6      0      229,107 [5]  ``top_route.rst``
 shard-e1   syn_shard  ECO          +51.1      0          +14.6     0      13,905 [4]   ``eco.rst``
 shard-e2   syn_shard  ECO          +58.3      0          +14.6     0      13,905 [4]   ``eco.rst``
 top-e1     syn_admit  ECO          +24.7      0          +14.7     0      229,244 [5]  ``eco.rst``
 top-e2     syn_admit  ECO          +37.6      0          +14.7     0      229,244 [5]  ``eco.rst``
+shard-t1   syn_shard  routed       +47.4      0          +13.4     0      n/r          ``shard_route.rst``
+shard-t2   syn_shard  routed       +51.8      0          +11.9     0      n/r          ``shard_route.rst``
+shard-t3   syn_shard  routed       +64.8      0          +11.2     0      13,995 [4]   ``shard_route.rst``
+shard-t4   syn_shard  routed       +59.3      0          +13.6     0      13,950 [4]   ``shard_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%

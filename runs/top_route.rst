@@ -282,3 +282,231 @@ sign-off hold at FF (ps)               +2.0        +9.5
 The cell counts are from ``make top-cell-table``. The sign-off figures of
 top-r15 are from its run of every check but levels, which needs the
 shard's whole run to have ended first.
+
+Clock trunks (runs top-t1 to top-t9a)
+-------------------------------------
+
+In top-r15 the shards' ``clk`` pins got the clock 342.5 ps after the pin
+at SS (mean of the midway arrivals), and the top's registers 561.8 ps,
+level with the shards' registers through the view's insertion. Most of
+that came before the spine. The tree builder put a root buffer on the
+port net ahead of the flow's port buffer, the mux stood at the pin, and
+the trunk climbed the middle channel on M5 (0.48 ps/um repeated) with
+buffers every 105 to 116 um. The spine then took about 80 ps more to the
+outer pins.
+
+The trunks are now built by ``flow/top/clock_trunk.tcl``. Each clock pin
+has one buffer and a repeater halfway up the middle channel, routed on
+M6 and M7. The muxes stand at the centre of the spine, so the two trees
+of shift mode share the whole ``scan_clk`` trunk. Each mux drives one
+buffer, which drives a driver for each half of the spine and the root of
+the top's own registers. The drivers serve two taps each on the centre
+line, one under each facing pair of shard pins. The tree builder then
+builds the gated branches first and the top's roots second, so that it
+balances the gated branches with their delay (one call with all nets
+left them 230 ps apart). The clock gates are placed at the middle of
+their registers before that. The top's registers get tree cells at their
+root until they meet the shards' registers, whose arrival is the pin's
+plus the insertion that ``syn_shard_SS.lib`` gives at the pin's slew. A
+chain of four ``BUFx6f`` behind the ``ring_clk`` mux makes the
+``ring_clk`` pins about 60 ps later than the ``clk`` pins at SS, which
+the shift-mode skew asks for.
+
+The floorplan allows the following arrivals of ``clk`` at SS, counting
+10 ps for the SDC's driving cell, 0.38 ps/um for the wire on M6 and M7
+with its repeaters, and 40 ps for the mux:
+
+=====================================  ==========  ============  ============
+point                                  wire (um)   derived (ps)  top-t9 (ps)
+=====================================  ==========  ============  ============
+mux output at the centre of the spine  272         153           153.5
+inner shard pins                       357         199           262.4
+outer shard pins                       477         231           273.6
+=====================================  ==========  ============  ============
+
+The trunk meets the derivation. Behind the mux the layout loses about
+40 ps: the buffer behind the mux is a stage that covers no distance, and
+the 181 um of M6 from a driver to the outer tap came out 25 ps slower
+extracted than estimated. The inner taps are the smallest buffer, so
+that the shards behind them, whose pins see a slower edge, are clocked
+level with the outer ones.
+
+On the global routes hold is now repaired only where it misses. In
+top-t1 the margin of 4 ps there added 1,388 hold cells to the tree's
+1,550, and the extracted layout then met hold by 8.9 ps. A margin of 0
+padded more (4,521 cells in top-t2), and -1 ps ends the padding (1,684 in
+top-t3). The last step on the extracted layout still repairs what misses
+2 ps.
+
+========================================  ===============  ===============
+figure (flow, extracted)                  top-r15          top-t9
+========================================  ===============  ===============
+shard ``clk`` pins, SS (ps)               339.9 to 344.8   262.1 to 273.6
+shards' registers, pin plus view, SS      565.9            491.9
+top's ``clk`` registers, SS               561.8            484.7
+unit, both weighted by registers, SS      565.4            491.0
+top's ``ring_clk`` registers, SS          555.3            473.1
+port registers from the mean, clk, ring   19.3, 17.4 ps    10.4, 11.8 ps
+clock slew at TT                          29.1 ps          35.1 ps
+shift pins, SS and FF (ps)                -2.9 to 7.0      -10.7 to 5.7
+cells before the ``ring_clk`` pins        24               0
+clock tree cells                          905              781
+hold cells                                4,517            1,801
+repair buffers                            6,967            6,714
+cells without taps and shards             44,381           41,811
+their area (um2)                          6,644.7          6,508.0
+power, sign-off workload (mW)             18.80            18.50
+setup at SS, hold at FF (ps)              +40.1, +13.9     +44.3, +4.6
+gcell edges over capacity                 25               33
+router markers                            0                0
+========================================  ===============  ===============
+
+==================================  =======  =======
+hold cells by the ends they delay   top-r15  top-t9
+==================================  =======  =======
+input ports, hold budget 0          1,019    834
+scan hops between top flops         646      188
+shard outputs into the top          2        0
+top register to top register        2,805    772
+several classes                     45       1
+==================================  =======  =======
+
+The cell counts are from ``make top-cell-table``, the register arrivals
+from ``make check-targets-top``, and the shard pins and the shards'
+registers from the same timing with the SPEF read for each scene. Power
+is that of ``signoff run --only power`` on the sign-off workload, with the
+shards at the power that their Liberty states, which is none. Against
+top-r15 the tree takes 0.24 mW less and the hold cells 0.23 mW less, and
+the clock gates 0.05 mW more. top-t4 read 18.85 mW.
+
+==========  ========================================  ===========  ==========  ==========  ======  ==========
+run         change                                    setup (ps)   hold (ps)   shift SS    hold    overflow
+                                                                               (ps)        cells
+==========  ========================================  ===========  ==========  ==========  ======  ==========
+top-t1      trunks, ``BUFx24`` drivers and taps       +37.5        +8.9        -5.9 [1]    2,938   40
+top-t2      hold margin 0 on the global routes        +35.9        +14.0       -7.8 [1]    4,521   39
+top-t3      hold margin -1 on the global routes       +40.1        +7.8        -5.3 [1]    1,684   35
+top-t4      buffer behind each mux, ``BUFx12f``       +38.7        +6.9        -6.2        2,095   25
+top-t5      trunk rule on M6 and M7 only              +50.6        +13.8       -8.4        n/r     22
+top-t6      top's registers aimed 22 ps later         +33.7        +2.2        -12.1       1,781   34
+top-t7      ``BUFx8`` last in the ring_clk chain,     +45.9        +6.5        -16.0       n/r     30
+            aim 18 ps later
+top-t8      ring_clk taps sized on the extracted      +44.3        +4.2        -22.1       n/r     33
+            layout
+top-t9      top-t7 with four ``BUFx6f``               +44.3        +4.6        -10.7       1,801   33
+top-t9a     a node buffer halfway to the taps         n/a          n/a         n/a         n/r     61 [2]
+==========  ========================================  ===========  ==========  ==========  ======  ==========
+
+Setup is functional at SS and hold the worse mode at FF, extracted and
+after the last step. The shift column is the lowest ring-to-core skew at
+SS, where the limit is -10 ps. [1] after one cell in front of every
+``ring_clk`` pin on the extracted layout, and top-t3 reached +10.4 ps at
+FF on shard 4. [2] over the limit of 50, so the run stopped at global
+routing. Its estimates there gave the shards' pins 1.5 ps of spread in
+shift-mode skew, against 4.6 ps with the drivers of top-t9.
+
+Routing moves the shift-mode skew of a shard by up to 5 ps from run to
+run, mostly on the two drivers' 181 um of M6, and the skew at FF lies
+about 10 ps above that at SS in every run. The four ``BUFx6f`` centre it
+at about -6 ps at SS and +4 ps at FF, which left top-t4 and top-t5 within
+the limit and top-t9 0.1 to 0.7 ps past it at SS on shards 0, 4 and 5. A
+tap sized again on the extracted layout (top-t8) made the router lay the
+driver's 181 um again, and the skew of shards 0 and 4 fell to -22 ps, so
+that step was taken out. A ``BUFx12f`` in front of the ``clk`` pin of
+shards 0, 4 and 5 on the extracted top-t9 did not shrink their largest
+skew and was not kept either. Without the aim 18 ps later (top-t4,
+top-t5) the top's registers came 24 to 26 ps ahead of the shards' once
+extracted.
+
+Not run on top-t9: the whole sign-off, the shift simulation of the
+chains and flat timing across the levels. The insertion of a shard is
+read from the views of shard-r11, and a shard with a lower insertion
+needs no change to the scripts.
+
+Trunks on the new shard (runs top-t10 to top-t17)
+-------------------------------------------------
+
+These runs take the trunks onto the views of the shards with the new
+tree (shard-s8, then shard-s10, whose ``clk`` insertion is 211 ps in the
+view against 223 ps in shard-r11, and whose ``ring_clk`` registers are now
+level with the ``clk`` registers). Each run took about ten minutes from
+synthesis to the routed layout. Flat timing here reads the flow's own
+extraction for every corner, not sign-off's.
+
+top-t10, the scripts of top-t9 on shard-s8, clocked the shard pins at
+272 ps (247.5 to 296.7 ps early to late at SS) and the top's registers at
+478.8 ps. Behind the mux, the buffer after it (22 ps) and the driver at
+the centre (23 ps) covered no distance, and the 181 um to the outer tap
+took 73 ps with the tap. In top-t11 each driver stands halfway to its
+outer tap, and the shard pins came 10 ps earlier (262 ps). The chain of
+four buffers behind the ``ring_clk`` mux then put the ``ring_clk`` pins so
+far after the ``clk`` pins that, with the shard's ``ring_clk`` registers
+now level with its ``clk`` registers, the acknowledge from the crossing
+(``u_ring_cross.cmd_ack``) into the ring node's synchronizer missed hold
+by 34.5 ps in flat timing in shift mode at FF (launch 264.7 ps, capture
+370.5 ps). In top-t15 the ``ring_clk`` tree is built like the ``clk``
+tree, without the chain, and the balance brings the midway arrivals of
+each shard's two pins within 5 ps at both corners. Each direction between
+the trees then sees half the spread of early and late arrival, and flat
+timing met hold in shift mode at FF by 4.3 ps.
+
+=======  ===============================================  ==========  =======  ======  ==========
+run      change                                           top regs    setup    hold    flat hold,
+                                                          (ps)        (ps)     cells   shift FF
+=======  ===============================================  ==========  =======  ======  ==========
+top-t10  top-t9 on shard-s8                               478.8       +51.6    1,616   n/r
+top-t11  drivers halfway to the outer taps, shard-s10     496.4       +48.4    n/r     -34.5
+top-t12  top-t11 with ``BUFx6f`` inner taps               501.7       +46.6    n/r     n/r
+top-t13  top-t11, level aim 0, shard with a least delay   485.0       +29.4    2,232   n/r
+         of 25 ps
+top-t14  top-t13 with a level aim of 8 ps                 485.0       +29.4    2,232   n/r
+top-t15  top-t11, ``ring_clk`` without the chain, pins    501.7       +45.1    1,746   +4.3
+         balanced on their midway arrival
+top-t16  top-t15 without the buffer behind the mux,       553.3       +50.4    2,031   n/r
+         level aim 0
+top-t17  top-t15 with ``BUFx24`` root and drivers,        487.1       +46.4    1,679   n/r
+         level aim 0
+=======  ===============================================  ==========  =======  ======  ==========
+
+The top's registers are those of ``make check-targets-top``. In top-t13
+and top-t14 the top's registers already came later than the shards', so
+the level aim added no cell either way. Without the buffer behind the mux
+(top-t16) the mux drove the top's root too slowly, and the top's
+registers came 24.6 ps after the shards' with nothing to take back. The
+larger root and drivers of top-t17 put the shards' registers at 488.3 ps
+against 480.6 ps in top-t15. In top-t16 and top-t17 the repair buffers
+rose to 8,670 and 8,502, against 6,847.
+
+top-t15 is kept. Its flat timing on the flow's extraction met setup and
+hold in both modes at SS and FF (setup +45.1 ps at SS, hold +13.1 ps in
+functional mode and +4.3 ps in shift mode at FF), and gave a mean
+``clk`` arrival of 483.3 ps over the unit's 75,122 registers (480.6 ps at
+the shards' registers, 501.7 ps at the top's). The level aim of 18 ps
+now leaves the top's registers about 21 ps after the shards'. The shard
+pins come at 245.8 to 294.5 ps early to late at SS (270 ps midway): the
+mux output at 154 ps, 31 ps in the buffer behind it, 43 ps to the driver
+halfway out and 40 ps from there to the outer tap.
+
+With the sign-off's extraction, flat timing of top-t15 missed hold in
+shift mode at FF by 0.2 ps (two paths, 0.4 ps in all), on the command
+word from the ring node into the crossing of shards 2 and 6
+(``u_ring_node.cmd_data[119]`` to ``u_ring_cross.data[119]``, launch
+276.4 ps, capture 330.0 ps). The flow's extraction had met it by 4.3 ps.
+At FF the paths from ``ring_clk`` into ``clk`` registers saw 7 to 9 ps
+more of the spread than the paths back (40.0 to 42.2 ps against 31.9 to
+35.6 ps), so in top-t18 the ``ring_clk`` pins aim 4 ps after the ``clk``
+pins (``SHIFT_PIN_AIM``). The tuning on the extracted layout then put one
+cell before the ``ring_clk`` pins of two shards. Flat timing of top-t18
+on the sign-off's extraction meets setup and hold in both modes at every
+corner, hold in shift mode at FF by 1.3 ps, and gives a mean ``clk``
+arrival of 490.3 ps over the unit's registers (487.7 ps at the shards',
+508.7 ps at the top's), against 571.8 ps for release 1.0.
+
+=========================================  ==============  ==============
+flat timing, sign-off extraction (ps)      top-t15         top-t18
+=========================================  ==============  ==============
+setup, functional, SS                      +52.9           +58.1
+hold, functional, FF                       +11.5           +11.5
+hold, shift, FF                            -0.2            +1.3
+mean ``clk`` arrival, unit, SS             490.5           490.3
+=========================================  ==============  ==============

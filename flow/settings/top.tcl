@@ -173,6 +173,12 @@ set CLOCK_LEVEL_ROUTING 18
 # 8 ps.
 set SHIFT_PIN_SKEW 5
 
+# With the pins level, the paths from ring_clk into clk registers saw 7 to
+# 9 ps more of the spread at FF than the paths back (run top-t15), and
+# flat timing missed hold on the command word into the crossing by 0.2 ps,
+# so the ring_clk pins aim half of that later (ps).
+set SHIFT_PIN_AIM 4
+
 # The first balance, after the tree, goes by the placement's estimates, and
 # the chains are tuned again on the global routes and on the extracted
 # layout. Routing moved the skew by up to 5 ps either way with the trunks

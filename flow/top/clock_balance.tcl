@@ -81,16 +81,16 @@ proc delay_clock_pins {pins prefix measure tolerance most} {
 }
 
 # Shard pins
-# The ring_clk pin gets the cells until the clk pin's arrival, midway
-# between early and late and less what routing takes off it
-# (SHIFT_PIN_ROUTING), is within SHIFT_PIN_SKEW of its own at both
-# corners. Both directions between the trees then see half the spread of
+# The ring_clk pin gets the cells until its arrival, midway between early
+# and late, comes SHIFT_PIN_AIM after the clk pin's within SHIFT_PIN_SKEW
+# at both corners, less what routing takes off it (SHIFT_PIN_ROUTING). Both directions between the trees then see half the spread of
 # early and late arrivals. The ring_clk tree only has to meet its own
 # 10 ns period in functional mode, so the delay costs nothing there.
 proc shard_skews {shard offset} {
+    global SHIFT_PIN_AIM
     lmap scene {shift_slow shift_fast} {
         lassign [shard_pin_skew $shard $scene] inward outward
-        expr {($inward - $outward) / 2.0 - $offset}
+        expr {($inward - $outward) / 2.0 + $SHIFT_PIN_AIM - $offset}
     }
 }
 
