@@ -52,19 +52,19 @@ syn_shard,bench_latency_max,13
 syn_shard,bench_mac_latency_max,37
 syn_shard,bench_random_flood_per_kcycle,924
 syn_shard,bench_shard_per_kcycle,500
-syn_shard,cell_area_um2,5363.92
+syn_shard,cell_area_um2,5344.61
 syn_shard,core_area_um2,27029.3
 syn_shard,die_area_um2,27800
 syn_shard,excepted_endpoints,268
 syn_shard,exceptions,7
-syn_shard,hold_slack_ns,0.010636
+syn_shard,hold_slack_ns,0.010913
 syn_shard,max_delays_ns,0.909
 syn_shard,period_ns,0.909
-syn_shard,power_mw,51.3883
-syn_shard,setup_slack_ns,0.068557
+syn_shard,power_mw,52.951
+syn_shard,setup_slack_ns,0.063817
 syn_shard,synth_cells,27148
-syn_shard,timed_endpoints,43862
-syn_shard,wire_length_um,275413
+syn_shard,timed_endpoints,45221
+syn_shard,wire_length_um,282434
 syn_shard_eco,bench_cycles,5910
 syn_shard_eco,bench_flood_end_ns,5272
 syn_shard_eco,bench_flood_per_kcycle,1000

@@ -5,6 +5,55 @@ Lines of the sign-off command's whole runs that the README cites, one line
 a check with its items, and the project's own checks of the same layouts.
 The lines are those of each run's log, without their times.
 
+Release 1.1: shard, whole run shard-r13
+---------------------------------------
+
+The layout is that of run shard-s10 (the new clock tree, a least delay
+of 40 ps on the request inputs), rebuilt by ``make`` in this checkout
+with the same DEF. The run wrote its figures to ``signoff.csv``
+(``--record``), so its record check compared nothing.
+
+Verdict: SIGNOFF PASS. Figures: setup +63.8 ps at SS, hold +10.9 ps at FF,
+static drop 0.70% (VSS), clock slew 45.5 ps at TT, port register skew
+13.0 ps at SS, cell area 5,344.6 um2, power 52.95 mW, coverage 100.0% of
+lines and 99.7% of branches, mutants 90.0% (27 of 30, control 95.0%)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Shard, whole run shard-r12
 --------------------------
 
