@@ -288,7 +288,7 @@ second release, which read only the requirements and the plan.
        registers, as sign-off's port check reads them, and the chip
        brings its clock early by the insertion (integration note). The
        plan now says so under "Views and levels".
-     - sign-off's port budget check at the top
+     - sign-off's port budget check at the top (whole run top-r17)
    * - 23
      - In shift mode ``clk`` and ``ring_clk`` part at the ``scan_clk`` pin
        buffer, so about 240 ps of each path to a shard is not common.
@@ -296,13 +296,14 @@ second release, which read only the requirements and the plan.
        (FF) between one pin's late and the other's early arrival, so both
        pins cannot meet within 10 ps either way.
      - serious
-     - The top bounds the direction that the shard's repair constraints
-       carry (``clk`` late against ``ring_clk`` early, at most 10 ps at SS
-       and FF). The other direction grows by the derates to about 35 ps,
-       and only paths from ``clk`` to ``ring_clk`` registers see it. The
-       plan states both.
-     - the top's shift pin report, flat timing in shift mode at every
-       corner
+     - The plan first let the top bound only the direction that the
+       shard's repair constraints carry. With the shard's ``ring_clk``
+       registers level with its ``clk`` registers, that missed hold by
+       34.5 ps on the way back (run top-t11), so the top now brings the
+       two pins' midway arrivals together (``ring_clk`` 4 ps later), and
+       each direction sees half the spread. The plan states it.
+     - the top's shift pin report (run top-t18), flat timing in shift
+       mode at every corner (run flat-t18)
    * - 24
      - The insertion floor took 0.45 ps/um for a shard trunk on M5, where
        the plan's own table gives 0.48 to 0.50, and took the trunk and
@@ -314,7 +315,7 @@ second release, which read only the requirements and the plan.
        shard pins of shards 0 and 3, 198 um to the farthest shard
        register), and the floorplan text now places the address
        registers where they are.
-     - the insertion figure of flat timing at SS
+     - the insertion figure of flat timing at SS (run flat-t18)
    * - 25
      - The SRAM table placed the tenant SRAMs to x 114.59 um and the
        upper row to y 250.80 um, outside the shard's core of 111.94 by
@@ -322,16 +323,17 @@ second release, which read only the requirements and the plan.
      - minor
      - The table was that of an earlier outline. The SRAM, region and
        pin tables now give the positions of the routed shard and top.
-     - the shard's floorplan check
+     - the shard's floorplan check (run shard-s10)
    * - 26
      - The plan said that no channel holds cells, so the clock pin
        buffers, muxes and trunk repeaters below the spine had no legal
        site, and it put the muxes in the spine, 252 um from the pins.
      - minor
      - The floorplan keeps rows in the middle channel of the south row,
-       where the clock cells stand. The plan now says so and puts the
-       muxes next to the pin buffers.
-     - the top's floorplan check and its channel target
+       where the pin buffers and trunk repeaters stand. The plan now says
+       so, and the muxes stand at the centre of the spine, where the
+       three trunks end.
+     - the top's floorplan check and its channel target (run top-t18)
    * - 27
      - A leaf that meets 60 ps of clock slew at TT reads 82 ps at SS, and
        the plan bounds only register clock pins, not the tree's own
@@ -340,13 +342,14 @@ second release, which read only the requirements and the plan.
      - No change. The SDC sets no slew limit on clock paths, the 60 ps at
        TT is the sign-off rule for register clock pins, and the tree
        builder keeps every clock pin within Liberty's limits at SS.
-     - sign-off's clock and electrical checks
+     - sign-off's clock and electrical checks (whole runs shard-r13 and
+       top-r17)
    * - 28
      - The plan said that the upper SRAMs' clock pins lie more than 90 um
        from any net of the register tree, which a trunk tap at the upper
        SRAM row makes false.
      - minor
-     - Each SRAM hangs on the nearest trunk or tree net that gives it the
+     - Each SRAM hangs on the tree net nearest its pin that gives it the
        planned arrival, and a branch longer than 60 um gets a buffer every
-       60 um.
-     - the shard's SRAM clock report of the tree stage
+       60 um. The upper three SRAMs come only 14 to 19 ps early.
+     - the shard's SRAM clock report of the tree stage (run shard-s10)

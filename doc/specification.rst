@@ -737,7 +737,9 @@ Top
    the head node into the core domain would otherwise need the difference
    as hold delay. In shift mode both trees carry ``scan_clk`` from the
    muxes on. The balance brings each shard's two pins to the same arrival,
-   midway between early and late, within 5 ps at SS and FF. The early and
+   midway between early and late, within 5 ps at SS and FF, with the
+   ``ring_clk`` pin aimed 4 ps later, because the paths from ``ring_clk``
+   into ``clk`` registers see more of the spread than the paths back. The early and
    late arrivals of a pin lie some 50 ps apart at SS, because of the
    derates and because the mux passes ``scan_clk`` on two inputs, so each
    direction between the trees sees up to about half of that. The shard's
@@ -1039,12 +1041,14 @@ Clock insertion
    ===================================  ==========  =============  =============
    shard ``clk`` pins                   262         342            270
    inside the shard, from its pin       190         225            208
-   the unit's registers                 452         572            483
+   the unit's registers                 452         572            490
    ===================================  ==========  =============  =============
 
    Release 1.0 is runs shard-r11 and top-r15, and release 1.1 runs
-   shard-s10 and top-t15. The unit's figure is the mean over all 75,122
-   registers in flat timing. Release 1.1 misses the target by 33 ps. In
+   shard-s10 and top-t18. The unit's figure is the mean over all 75,122
+   registers in flat timing on the sign-off extraction (run flat-t18), and
+   the pins and the shard's tree are the flow's. Release 1.1 misses the
+   target by 40 ps. In
    the top the mux output comes at 154 ps, on the floor of the trunk, and
    a buffer behind it that covers no distance takes 31 ps. The shard's
    tree takes 18 ps over its floor, because the fan-out to 8,208 registers
