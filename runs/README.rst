@@ -42,6 +42,22 @@ shard-t1   syn_shard  routed       +47.4      0          +13.4     0      n/r   
 shard-t2   syn_shard  routed       +51.8      0          +11.9     0      n/r          ``shard_route.rst``
 shard-t3   syn_shard  routed       +64.8      0          +11.2     0      13,995 [4]   ``shard_route.rst``
 shard-t4   syn_shard  routed       +59.3      0          +13.6     0      13,950 [4]   ``shard_route.rst``
+shard-s5   syn_shard  routed       +43.1      0          +13.9     0      13,872 [4]   ``shard_route.rst``
+shard-s6   syn_shard  routed       +64.8      0          +13.1     0      13,920 [4]   ``shard_route.rst``
+shard-s7   syn_shard  routed       +52.9      0          +11.9     0      13,876 [4]   ``shard_route.rst``
+shard-s8   syn_shard  routed       +51.0      0          +13.2     0      13,890 [4]   ``shard_route.rst``
+shard-s9   syn_shard  routed       +48.6      0          +13.3     0      13,860 [4]   ``shard_route.rst``
+shard-s10  syn_shard  routed       +65.3      0          +13.1     0      13,886 [4]   ``shard_route.rst``
+shard-s11  syn_shard  routed       +47.6      0          +10.3     0      13,872 [4]   ``shard_route.rst``
+top-t10    syn_admit  routed       +51.6      0          +3.8      0      n/r          ``top_route.rst``
+top-t11    syn_admit  routed       +48.4      0          +11.0     0      n/r          ``top_route.rst``
+top-t12    syn_admit  routed       +46.6      0          +8.8      0      n/r          ``top_route.rst``
+top-t13    syn_admit  routed       +29.4      0          +8.9      0      n/r          ``top_route.rst``
+top-t14    syn_admit  routed       +29.4      0          +8.9      0      n/r          ``top_route.rst``
+top-t15    syn_admit  routed       +45.1      0          +9.9      0      n/r          ``top_route.rst``
+top-t16    syn_admit  routed       +50.4      0          n/r       0      n/r          ``top_route.rst``
+top-t17    syn_admit  routed       +46.4      0          n/r       0      n/r          ``top_route.rst``
+top-t18    syn_admit  routed       +46.7      0          +10.1     0      n/r          ``top_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
@@ -68,3 +84,11 @@ jobs, empty ``build/`` folder) passed all 19 steps in 3 h 44 min and
 reproduced every figure that the README gives for the four
 configurations, flat timing and the target checks. Its verdict lines are
 in the README under "Release".
+
+Rows shard-s5 to shard-s11 and top-t10 to top-t18 are runs of release
+1.1. Their hold column is the flow's final figure at FF, functional
+mode for the shards and the worse of the two modes for the tops. The layouts of shard-s10 and
+top-t18 are rebuilt by ``make`` in this checkout with the same DEF, and
+judged by the whole runs shard-r13 and top-r17, whose figures
+``signoff.csv`` now holds for ``syn_shard`` and ``syn_admit``. Release
+1.0's figures are those of commit ``010d912``.

@@ -128,3 +128,37 @@ shift  SS      +3362.7 / +40.6      +3305.3 / +42.0
 shift  TT      +4236.3 / +21.7      +4199.9 / +22.8
 shift  FF      +4688.6 / +9.4       +4663.6 / +10.2
 =====  ======  ===================  ===================
+
+Runs flat-t15 and flat-t18
+--------------------------
+
+These time the layouts of release 1.1 so far: the shard of shard-s10
+from the export and parasitics of its whole run shard-r13, and the top of
+top-t15 and top-t18 from the export and parasitics of a parasitics run of
+the sign-off command on each (``make flat-timing FLAT_TOP_NETLIST=...
+FLAT_TOP_PARASITICS=...``). Flat timing now also gives the mean ``clk``
+arrival over every register of the unit at SS, and fails above 450 ps.
+Every net was annotated and no endpoint was unconstrained.
+
+=====  ======  ===================  ===================
+mode   corner  flat-t15 (ps)        flat-t18 (ps)
+               setup / hold         setup / hold
+=====  ======  ===================  ===================
+func   SS      +52.9 / +37.4        +58.1 / +37.4
+func   TT      +168.8 / +22.9       +175.3 / +22.9
+func   FF      +229.0 / +11.5       +237.8 / +11.5
+shift  SS      +2687.3 / +37.4      +2693.0 / +37.4
+shift  TT      +3754.0 / +18.4      +3757.2 / +15.7
+shift  FF      +4313.9 / -0.2       +4316.8 / +1.3
+=====  ======  ===================  ===================
+
+In flat-t15 two paths of the command word from the ring node into the
+crossing of shards 2 and 6 missed hold in shift mode at FF (-0.2 ps, 0.4 ps
+in all). In flat-t18 the ``ring_clk`` pins come 4 ps later, and every
+session meets setup and hold. Both fail the insertion limit at func SS:
+490.5 ps (flat-t15) and 490.3 ps (flat-t18) over 75,122 registers, against
+571.8 ps for the layouts of release 1.0 timed the same way. The paths that
+cross a shard's boundary meet hold by +47.6 ps (flat-t15) and +48.0 ps
+(flat-t18) inward and +32.8 and +32.3 ps outward at FF in functional
+mode, so the request inputs' least delay of 40 ps holds with the margin
+that the shard keeps.
