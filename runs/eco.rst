@@ -99,3 +99,27 @@ project's target checks pass on the ECO layouts. The new capacitance adds
 (21.1 ps against 30 ps). Utilization stays at 51.45%, and every SRAM and
 shard stands where the frozen layout put it. The excerpts are in
 ``signoff_excerpts.rst``.
+
+ECO of release 1.1's layouts (runs shard-e3 and top-e3)
+-------------------------------------------------------
+
+``make freeze`` copied the layouts of shard-s10 and top-t18 to
+``build/frozen``, and ``make eco eco-layouts`` ran the ECO stage on them
+unchanged, the shard first and the top on the shard's new views. The
+banned-cell and origin checks pass (no banned cell among 95,483 and
+161,771 instances, every SRAM and shard where the frozen layouts put
+them), and the whole step took 4 min 52 s.
+
+=====  =====  =======  ==========  =======  =====  =============  ====================
+level  added  resized  Vt-swapped  removed  moved  nets rerouted  setup at SS (flow)
+=====  =====  =======  ==========  =======  =====  =============  ====================
+shard  0      7        2           0        2      66             +65.3 frozen, +57.1
+top    1      25       2           2        10     824            +46.7 frozen, +43.9
+=====  =====  =======  ==========  =======  =====  =============  ====================
+
+The counts are those of ``make eco-change-report``. The stage itself
+opened 25 nets in the shard and 90 at the top, and the router laid more
+of their neighbours again at the top. The flow's hold at FF after the
+ECO is +13.3 ps in the shard and +11.7 ps at the top. The ECO's whole
+sign-off runs, flat timing and target checks of these layouts were not
+run yet.
