@@ -567,8 +567,14 @@ Cell area, gate sizes and regions (runs shard-s5 to shard-s11)
    ports                                       1,594      1,080      404
    SRAM inputs                                 85         111        87
    others                                      1,100      819        638
+   of them into ``u_cookie``                   380        393        261
+   of them into ``u_ring_cross``               570        266        182
    all                                         3,268      2,420      1,753
    ==========================================  =========  =========  =========
+
+   The cookie unit's cells are the class of registers fed across their
+   gates: with the copies of one gate in as few regions as they can share,
+   they fell from 380 to 261.
 
    The target of 1,634 hold cells, half of shard-r11's, is missed by 119.
    The scan hops rose with the leaves (about 360 leaves against 67 gates),
