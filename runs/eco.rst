@@ -123,3 +123,12 @@ of their neighbours again at the top. The flow's hold at FF after the
 ECO is +13.3 ps in the shard and +11.7 ps at the top. The ECO's whole
 sign-off runs, flat timing and target checks of these layouts were not
 run yet.
+
+The ECO shard's whole run on shard-e3 (run shard-e4, ``--record``) read
+SIGNOFF FAIL on one check: its configuration ``signoff/syn_shard_eco.toml``
+still gave every port a least input delay of 0, so the sdc check failed
+on the 40 ps of the request inputs (21 of 23 items). Every other check
+passed: setup +57.0 ps at SS, hold +11.7 ps at FF, frozen check, power
+53.10 mW, DRC and LVS clean. The configuration now carries the same
+entries as the frozen shard's, and the run is to be made again. Its
+figures were not kept in ``signoff.csv``.

@@ -40,6 +40,29 @@ sdc = ["constraints/syn_shard.shift.sdc"]
 # dispatch side, the resets on clk and the scan ports have 500 ps in and
 # 450 ps out of the 909 ps core clock, and the ring side 4 ns of its 10 ns.
 # In shift mode every port has 4 ns of scan_clk.
+# As the frozen shard: the top's request bus reaches the nearest shards
+# 33 to 39 ps after their mean at FF, and the hold margin of 15 ps covers
+# the rest of the least delay. The first entry that matches binds.
+[[timing.port]]
+name = "req_valid"
+modes = ["func"]
+input_ns = [0.04, 0.5]
+
+[[timing.port]]
+name = "req_data*"
+modes = ["func"]
+input_ns = [0.04, 0.5]
+
+[[timing.port]]
+name = "req_valid"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+
+[[timing.port]]
+name = "req_data*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
