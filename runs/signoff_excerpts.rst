@@ -54,6 +54,56 @@ lines and 99.7% of branches, mutants 90.0% (27 of 30, control 95.0%)::
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS syn_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Release 1.1: top, whole run top-r17
+-----------------------------------
+
+The layout is that of run top-t18 on the shard of shard-s10, rebuilt by
+``make`` in this checkout with the same DEF. Its levels check reads
+shard-r13's report. It was run with ``--record``, and since it failed,
+its figures were not kept in ``signoff.csv``.
+
+Verdict: SIGNOFF FAIL on one item of the electrical check, the slew at
+``rebuffer3733/A`` (a repair inverter, ``CKINVDCx16``), 329 ps against
+320 ps at SS, 327 ps at TT and 334 ps at FF in both modes. Figures: setup
++58.4 ps at SS, hold +13.0 ps at FF, cell area 6,629.4 um2, power 442.9 mW
+with the eight shards at 52.95 mW each, DRC on 594 windows and LVS clean::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   7 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL syn_admit (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 Shard, whole run shard-r12
 --------------------------
 
