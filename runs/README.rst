@@ -89,6 +89,7 @@ Rows shard-s5 to shard-s11 and top-t10 to top-t18 are runs of release
 1.1. Their hold column is the flow's final figure at FF, functional
 mode for the shards and the worse of the two modes for the tops. The layouts of shard-s10 and
 top-t18 are rebuilt by ``make`` in this checkout with the same DEF, and
-judged by the whole runs shard-r13 and top-r17, whose figures
-``signoff.csv`` now holds for ``syn_shard`` and ``syn_admit``. Release
-1.0's figures are those of commit ``010d912``.
+judged by the whole runs shard-r13 (SIGNOFF PASS) and top-r17 (SIGNOFF
+FAIL on one slew item). ``signoff.csv`` now holds shard-r13's figures for
+``syn_shard``; its other rows are still those of release 1.0, whose
+figures are those of commit ``010d912``.
