@@ -510,3 +510,13 @@ hold, functional, FF                       +11.5           +11.5
 hold, shift, FF                            -0.2            +1.3
 mean ``clk`` arrival, unit, SS             490.5           490.3
 =========================================  ==============  ==============
+
+Whole run top-r17 on top-t18 failed one item of its electrical check: the
+slew at the input of ``rebuffer3733`` (a ``CKINVDCx16`` that setup repair
+put on the request bus, bit 348 to the shards) is 329 ps against
+Liberty's 320 ps. The flow's own report of the final layout had it too
+(``reports/final_limits.txt``, 342.6 ps on the flow's extraction), but no
+stage of the flow stops on a slew or capacitance violation, and top-t15
+had none. The routed top needs a stage that repairs such violations on
+the extracted layout, as the hold step does, and the flow should fail a
+final layout that keeps one.
