@@ -259,7 +259,7 @@ eco-top: $(ECO_TOP)/final.gds
 
 ECO_TOP_SHARD := TOP_SHARD_LEF=$(ECO_SHARD)/views/syn_shard.lef TOP_SHARD_LIB=$(ECO_SHARD)/views/syn_shard_SS.lib
 
-$(ECO_TOP)/eco.md5: $(FROZEN_TOP)/frozen.md5 $(ECO_SHARD)/views.done $(ECO_STAGE_FILES) flow/top/kit_eco.tcl flow/top/clock_balance.tcl \
+$(ECO_TOP)/eco.md5: $(FROZEN_TOP)/frozen.md5 $(ECO_SHARD)/views.done $(ECO_STAGE_FILES) flow/top/kit_eco.tcl flow/top/clock_balance.tcl scripts/view_latency.tcl \
 		$(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
 	$(content_stamp)
 

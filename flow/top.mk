@@ -105,14 +105,14 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUIL
 	$(call top_stage,detail_place)
 
 # Clock trees, repair at SS and FF, detailed placement
-$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
+$(TOP_BUILD)/cts.md5: $(TOP_BUILD)/place.odb flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl scripts/view_latency.tcl flow/stages/scan_reorder.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC) $(TOP_SHARD_CORNER_LIBS)
 	$(top_stamp)
 
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.md5
 	$(call top_stage,cts)
 
 # Global routing and repair on its wires
-$(TOP_BUILD)/global_route.md5: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/stages/global_route.tcl flow/stages/open_modes.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+$(TOP_BUILD)/global_route.md5: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl scripts/view_latency.tcl flow/stages/global_route.tcl flow/stages/open_modes.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
 	$(top_stamp)
 
 $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.def $(TOP_BUILD)/global_route.guide &: $(TOP_BUILD)/global_route.md5
@@ -121,7 +121,7 @@ $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.def $(TOP_BUILD)/global_
 # Detailed routing, fill and extracted timing at SS and FF, then hold
 # repair on the extracted layout where it misses
 $(TOP_BUILD)/final.md5: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.guide flow/top/detail_route.tcl flow/stages/detail_route.tcl \
-		flow/stages/routed_finish.tcl flow/stages/open_modes.tcl flow/top/hold_eco.tcl flow/top/clock_balance.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+		flow/stages/routed_finish.tcl flow/stages/open_modes.tcl flow/top/hold_eco.tcl flow/top/clock_balance.tcl scripts/view_latency.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
 	$(top_stamp)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.md5

@@ -387,40 +387,7 @@ proc balance_port_registers {} {
 # mean arrival at SS meets the mean of the shards' registers, with what
 # routing adds to the shards' side (CLOCK_LEVEL_ROUTING).
 
-# Insertion of the view at a clock pin, midway between the earliest and
-# the latest register, interpolated over the slew at the pin (ps)
-proc view_insertion {lib_file pin slew} {
-    set handle [open $lib_file]
-    set text [read $handle]
-    close $handle
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "clock balance: $lib_file has no pin $pin"
-    }
-    set end [string first "\n    pin(" $text [expr {$start + 1}]]
-    set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set latency {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\) \x7b\s*values\("([^"]+)"\)}]
-        if {![regexp $pattern $pin_text -> template values]} {
-            error "clock balance: $lib_file has no $type table on $pin"
-        }
-        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \x7b[^\x7d]*index_1\("([^"]+)"\)}]
-        if {![regexp $pattern $text -> index]} {
-            error "clock balance: $lib_file has no template $template"
-        }
-        set index [split $index ,]
-        set values [split $values ,]
-        set x [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
-        for {set at 1} {$at < [llength $index] - 1 && $x > [lindex $index $at]} {incr at} {}
-        set x0 [lindex $index $at-1]
-        set x1 [lindex $index $at]
-        set y0 [lindex $values $at-1]
-        set y1 [lindex $values $at]
-        lappend latency [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
-    }
-    expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}
-}
+source scripts/view_latency.tcl
 
 # Mean arrival of the shards' clk registers at SS, in ps
 proc shard_register_mean {} {
@@ -433,7 +400,7 @@ proc shard_register_mean {} {
             error "clock balance: no rising clk at $pin"
         }
         set slew [get_property [get_pins $pin] slew_max]
-        set sum [expr {$sum + ($early + $late) / 2 + [view_insertion $::env(TOP_SHARD_LIB) clk $slew]}]
+        set sum [expr {$sum + ($early + $late) / 2 + [view_latency $::env(TOP_SHARD_LIB) clk $slew]}]
     }
     expr {$sum / $SHARD_COUNT}
 }
