@@ -41,16 +41,20 @@ mutants-top: | build
 # check needs the shard's run on the same GDS. The project's own checks of
 # the final netlists and layouts follow. The frozen layouts are then
 # copied, and the ECO is applied and judged the same way. Every step runs,
-# and any failure fails the target.
+# and any failure fails the target. SIGNOFF_FLAGS goes to each of the four
+# sign-off runs: "--release --record" makes them the release runs, whose
+# figures are written to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: | build
 	python3 scripts/ci_steps.py \
 		"shard layout=$(MAKE) gds views" \
-		"shard sign-off=signoff run signoff/syn_shard.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_shard" \
+		"limit check case=$(MAKE) check-limits-case" \
+		"shard sign-off=signoff run signoff/syn_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/syn_shard" \
 		"top layout=$(MAKE) top-gds" \
 		"top feed points=$(MAKE) check-power-sources" \
-		"top sign-off=signoff run signoff/syn_admit.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit" \
+		"top sign-off=signoff run signoff/syn_admit.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/syn_admit" \
 		"flat timing=$(MAKE) flat-timing" \
 		"targets=$(MAKE) check-targets-shard check-targets-top" \
 		"scan shift=$(MAKE) scan-shift-shard scan-shift-top CHECK_STAGE=final" \
@@ -59,8 +63,8 @@ signoff: | build
 		"kit update=$(MAKE) eco eco-checks" \
 		"ECO layouts=$(MAKE) eco-layouts" \
 		"ECO origins and banned cells=$(MAKE) check-eco-origins check-banned-cells" \
-		"shard ECO sign-off=signoff run signoff/syn_shard_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_shard_eco" \
-		"top ECO sign-off=signoff run signoff/syn_admit_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/syn_admit_eco" \
+		"shard ECO sign-off=signoff run signoff/syn_shard_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/syn_shard_eco" \
+		"top ECO sign-off=signoff run signoff/syn_admit_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/syn_admit_eco" \
 		"ECO flat timing=$(MAKE) eco-flat-timing" \
 		"ECO targets=$(MAKE) eco-check-targets" \
 		"ECO scan shift and four-state reset check=$(MAKE) eco-netlist-checks" \

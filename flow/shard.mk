@@ -15,7 +15,7 @@ SHARD_VIEWS := $(SHARD_VIEWS_DIR)/syn_shard.lef $(foreach corner,SS TT FF,$(SHAR
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route gds views signoff-shard-layout \
+.PHONY: synth floorplan place cts global-route route gds views signoff-shard-layout check-limits-case \
 	check-shard check-floorplan-case ci-shard picture-shard
 
 synth: $(SHARD_BUILD)/synth.v
@@ -115,7 +115,7 @@ $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.def $(SHARD_BUILD)/g
 	$(call router_stage,global_route)
 
 # Detailed routing, fill and extracted timing at SS and FF
-$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl flow/stages/detail_route.tcl flow/stages/routed_finish.tcl flow/stages/open_modes.tcl \
+$(SHARD_BUILD)/final.md5: $(SHARD_BUILD)/global_route.odb $(SHARD_BUILD)/global_route.guide flow/shard/detail_route.tcl flow/stages/detail_route.tcl flow/stages/routed_finish.tcl flow/stages/open_modes.tcl flow/stages/check_limits.tcl \
 		$(SHARD_CORNER_SETTINGS) $(SHARD_MODE_SDC)
 	$(content_stamp)
 
@@ -165,6 +165,19 @@ $(SHARD_VIEWS) &: $(SHARD_BUILD)/views.md5 $(SHARD_VIEWS_DIR)/syn_shard.views.sd
 signoff-shard-layout: $(SHARD_BUILD)/final.def $(SHARD_BUILD)/final.gds
 	signoff run signoff/syn_shard.toml --only slack,electrical,clocks,routing,placement,grid,antenna \
 		--out build/signoff/syn_shard.layout -j 4
+
+# The finished-layout limit check must stop a session whose layout has a
+# pin over a limit: here the routed shard under a slew limit of 20 ps
+LIMITS_CASE_SLEW := 20
+
+check-limits-case: $(SHARD_BUILD)/final.odb $(SHARD_BUILD)/final.spef scripts/check_limits_case.tcl flow/stages/check_limits.tcl
+	@mkdir -p $(SHARD_LOGS)
+	@if SHARD_BUILD=$(SHARD_BUILD) CASE_MAX_SLEW=$(LIMITS_CASE_SLEW) $(ROUTER) scripts/check_limits_case.tcl \
+		> $(SHARD_LOGS)/check_limits_case.log 2>&1; then \
+		echo "check-limits-case: a slew limit of $(LIMITS_CASE_SLEW) ps passed"; exit 1; fi
+	@grep -q "limits case: [0-9]* pins over the slew or capacitance limit" $(SHARD_LOGS)/check_limits_case.log \
+		|| { echo "check-limits-case: the session failed for another reason, see $(SHARD_LOGS)/check_limits_case.log"; exit 1; }
+	@echo "check-limits-case: $$(grep -o 'limits case: [0-9]* pins over the slew or capacitance limit' $(SHARD_LOGS)/check_limits_case.log)"
 
 # Checks of the placed shard
 check-shard: $(SHARD_BUILD)/place.def

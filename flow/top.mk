@@ -121,7 +121,7 @@ $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.def $(TOP_BUILD)/global_
 # Detailed routing, fill and extracted timing at SS and FF, then hold
 # repair on the extracted layout where it misses
 $(TOP_BUILD)/final.md5: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route.guide flow/top/detail_route.tcl flow/stages/detail_route.tcl \
-		flow/stages/routed_finish.tcl flow/stages/open_modes.tcl flow/top/hold_eco.tcl flow/top/clock_balance.tcl scripts/view_latency.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
+		flow/stages/routed_finish.tcl flow/stages/open_modes.tcl flow/stages/check_limits.tcl flow/top/hold_eco.tcl flow/top/clock_balance.tcl scripts/view_latency.tcl $(TOP_CORNER_SETTINGS) $(TOP_MODE_SDC)
 	$(top_stamp)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.md5

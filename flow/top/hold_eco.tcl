@@ -1,5 +1,5 @@
-# Top hold repair and shift-mode clock pins on the extracted layout,
-# where they miss
+# Top repair of slew, hold and shift-mode clock pins on the extracted
+# layout, where they miss
 
 # The global routes read some clock branches of the top 25 to 45 ps later
 # than extraction does, and not by the same amount on both sides of a
@@ -9,11 +9,19 @@
 # HOLD_ECO_MARGIN, repair works on the extracted parasitics for the ends
 # that miss it, only the new and resized cells move, and their nets are
 # routed again.
+#
+# Setup repair on the global routes can leave a long wire that the router
+# lays on the lower layers, whose extracted slew then passes the limit:
+# request bit 348 reached rebuffer3733 at 343 ps against 320 (run
+# top-r17). Where any pin is over a slew or capacitance limit, design
+# repair runs on the extracted parasitics ahead of hold repair, and the
+# stage stops if any pin is still over after the nets are routed again.
 
 source flow/settings/top.tcl
 set corners {slow fast}
 source flow/top/open_corners.tcl
 source flow/shard/report_slack.tcl
+source flow/stages/check_limits.tcl
 set build $::env(TOP_BUILD)
 set reports $build/reports
 
@@ -28,12 +36,13 @@ foreach scene [sta::scenes] {
 source flow/top/clock_balance.tcl
 set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {expr {1e12 * [sta::worst_slack_scene $scene min]}}]]
 set apart [shift_pins_apart]
-if {$worst_hold >= $HOLD_ECO_MARGIN && !$apart} {
-    puts [format "hold eco: extracted hold meets by %.1f ps and the shards' clock pins are level, nothing to do" $worst_hold]
+set over_limits [limit_violations]
+if {$worst_hold >= $HOLD_ECO_MARGIN && !$apart && !$over_limits} {
+    puts [format "hold eco: extracted hold meets by %.1f ps, the shards' clock pins are level and no pin is over a limit, nothing to do" $worst_hold]
     exit 0
 }
-puts [format "hold eco: extracted hold %.1f ps against %.1f ps, shards' clock pins %s" \
-    $worst_hold $HOLD_ECO_MARGIN [expr {$apart ? "apart" : "level"}]]
+puts [format "hold eco: extracted hold %.1f ps against %.1f ps, shards' clock pins %s, %d pins over a slew or capacitance limit" \
+    $worst_hold $HOLD_ECO_MARGIN [expr {$apart ? "apart" : "level"}] $over_limits]
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -46,7 +55,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The shards' clock pins first, so that hold repair sees their last cells
+# Slew and capacitance on the extracted parasitics, then the shards' clock
+# pins, so that hold repair sees their last cells
+if {$over_limits} {
+    repair_design
+}
 set retimed {}
 if {$apart} {
     set retimed [tune_shift_pins ""]
@@ -105,3 +118,4 @@ detailed_route -output_drc $reports/route_drc.rpt \
 
 source flow/stages/routed_finish.tcl
 report_shift_pins $reports/final_shift_pins.txt
+check_limits "hold eco" $reports/final_limits.txt
