@@ -132,3 +132,33 @@ passed: setup +57.0 ps at SS, hold +11.7 ps at FF, frozen check, power
 53.10 mW, DRC and LVS clean. The configuration now carries the same
 entries as the frozen shard's, and the run is to be made again. Its
 figures were not kept in ``signoff.csv``.
+
+ECO of the top's slew repair (runs shard-e5 and top-e5)
+-------------------------------------------------------
+
+Once the top was laid again as top-t19 (``top_route.rst``), ``make freeze
+eco eco-checks eco-layouts`` copied the layouts of shard-s10 and top-t19 to
+``build/frozen`` and ran the same ECO stage on them, in 2 min 46 s. The
+shard's frozen layout is that of shard-s10 as before, so shard-e5 has the
+DEF of shard-e3. The banned-cell and origin checks pass (no banned cell
+among 95,480 and 161,779 instances).
+
+=====  =====  =======  ==========  =======  =====  =============  ====================
+level  added  resized  Vt-swapped  removed  moved  nets rerouted  setup at SS (flow)
+=====  =====  =======  ==========  =======  =====  =============  ====================
+shard  0      7        2           0        2      66             +65.3 frozen, +57.1
+top    0      27       2           2        11     850            +46.7 frozen, +36.5
+                                                                  before repair, +43.6
+=====  =====  =======  ==========  =======  =====  =============  ====================
+
+The counts are those of ``make eco-change-report``; the stage opened 25
+nets in the shard and 99 at the top. The flow's hold at FF after the ECO
+is +13.3 ps in the shard and +11.4 ps at the top, and its limit report of
+the ECO top is empty. Partial sign-off runs of the ECO levels read: the
+shard's sdc, slack and electrical checks pass (setup +57.0 ps at SS, hold
++11.7 ps at FF), which clears the miss of shard-e4, and the top's
+placement, electrical and slack checks pass (setup +56.4 ps, hold
++13.4 ps). ``make eco-check-targets`` passes on both ECO layouts (shard
+insertion 211.5 ps against its view's 215.1 ps, port registers within
+13.7 ps, clock slew 48.6 ps at TT), and the scan shift through all eight
+chains and the four-state reset check pass on the ECO netlists.

@@ -162,3 +162,29 @@ cross a shard's boundary meet hold by +47.6 ps (flat-t15) and +48.0 ps
 (flat-t18) inward and +32.8 and +32.3 ps outward at FF in functional
 mode, so the request inputs' least delay of 40 ps holds with the margin
 that the shard keeps.
+
+Run flat-r18
+------------
+
+This times the layouts of release 1.1, the shard of shard-s10 and the top
+of top-t19, from the exports and parasitics of the whole runs shard-r14
+and top-r18, as a clean checkout's ``make signoff`` ran it. Every net was
+annotated and no endpoint was unconstrained.
+
+=====  ======  ===================  ============================
+mode   corner  setup / hold (ps)    crossing hold in / out (ps)
+=====  ======  ===================  ============================
+func   SS      +58.3 / +37.4        +113.8 / +81.5
+func   TT      +176.4 / +22.9       +74.6 / +53.3
+func   FF      +238.6 / +11.5       +48.0 / +32.3
+shift  SS      +2693.0 / +37.4      +113.8 / +81.5
+shift  TT      +3757.2 / +15.7      +74.6 / +53.3
+shift  FF      +4316.8 / +1.3       +48.0 / +32.3
+=====  ======  ===================  ============================
+
+Every session meets setup and hold. The session at func SS fails the
+insertion limit: the mean ``clk`` arrival is 490.3 ps over 75,122
+registers (487.7 ps over the shards' 65,712, 508.7 ps over the top's
+9,410), and the mean ``ring_clk`` arrival 509.3 ps over 1,396, so ``make
+flat-timing`` exits with a failure. The figures equal those of flat-t18
+within 1 ps: the top's slew repair changed four cells on the request bus.

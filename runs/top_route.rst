@@ -520,3 +520,29 @@ stage of the flow stops on a slew or capacitance violation, and top-t15
 had none. The routed top needs a stage that repairs such violations on
 the extracted layout, as the hold step does, and the flow should fail a
 final layout that keeps one.
+
+Run top-t19
+-----------
+
+Run top-t19 is top-t18 with two changes to the flow's last layout stage.
+Where any pin of the extracted layout is over a slew or capacitance
+limit, the stage that repairs hold on the extracted parasitics now runs
+design repair first, and both levels' last layout stages stop if a pin is
+still over after their nets are routed again (the check is seen to fail
+by ``make check-limits-case``: the routed shard under a slew limit of
+20 ps stops it with 125,825 pins over). On top-t18's extracted layout the
+repair sized the driver of request bit 348 (``rebuffer3731``) down to
+``INVx3`` and put one ``BUFx3`` halfway along its 114 um wire to
+``rebuffer3733``; with the two cells of the shift-pin tuning, four cells
+were new or resized and six nets routed again. The flow's limit report of
+top-t19 is empty.
+
+A partial sign-off run of top-t19 (placement, electrical, slack, routing,
+clocks) read no slew or capacitance item over its limit at any corner in
+either mode, and every slack item passed.
+
+The hold cells of top-t19 by the ends that they delay (``make
+top-cell-table``): 927 on input ports with a hold budget of 0, 189 on
+scan hops between the top's flops, 629 between the top's own registers
+(the mixer and dispatch words among them) and 1 on several classes, 1,746
+in all, against 1,019, 646, 2,805 and 45 (4,517) in top-r15.
