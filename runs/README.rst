@@ -58,6 +58,7 @@ top-t15    syn_admit  routed       +45.1      0          +9.9      0      n/r   
 top-t16    syn_admit  routed       +50.4      0          n/r       0      n/r          ``top_route.rst``
 top-t17    syn_admit  routed       +46.4      0          n/r       0      n/r          ``top_route.rst``
 top-t18    syn_admit  routed       +46.7      0          +10.1     0      n/r          ``top_route.rst``
+top-t19    syn_admit  routed       +46.7      0          +9.9      0      n/r          ``top_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
@@ -71,10 +72,10 @@ ECO rows start from the frozen layouts of shard-r11 and top-r15 and give
 the flow's timing extracted with the kit update's rules. The whole
 sign-off runs shard-r12 and top-r16 judged the layouts of shard-r11 and
 top-r15 again, as ``make`` rebuilds them, with the final testbench steps of
-that commit. ``signoff.csv`` holds the main figures of the last whole
-sign-off run of each level and of each ECO level (shard-r12, top-r16,
-shard-e2 and top-e2), written by ``signoff run --record``; its record
-check compares later runs against it. ``flat_timing.rst`` records the
+that commit. In release 1.0 ``signoff.csv`` held the main figures of
+the last whole sign-off run of each level and of each ECO level
+(shard-r12, top-r16, shard-e2 and top-e2), written by ``signoff run
+--record``; its record check compares later runs against it. ``flat_timing.rst`` records the
 flat timing runs of the routed levels, and ``shard_budgets.rst`` the
 derivation of the shard's least port delays from them, with trial runs
 of the shard's clock tree and of a planned request bus at the top.
@@ -85,11 +86,14 @@ reproduced every figure that the README gives for the four
 configurations, flat timing and the target checks. Its verdict lines are
 in the README under "Release".
 
-Rows shard-s5 to shard-s11 and top-t10 to top-t18 are runs of release
+Rows shard-s5 to shard-s11 and top-t10 to top-t19 are runs of release
 1.1. Their hold column is the flow's final figure at FF, functional
-mode for the shards and the worse of the two modes for the tops. The layouts of shard-s10 and
-top-t18 are rebuilt by ``make`` in this checkout with the same DEF, and
-judged by the whole runs shard-r13 (SIGNOFF PASS) and top-r17 (SIGNOFF
-FAIL on one slew item). ``signoff.csv`` now holds shard-r13's figures for
-``syn_shard``; its other rows are still those of release 1.0, whose
-figures are those of commit ``010d912``.
+mode for the shards and the worse of the two modes for the tops. The
+layouts of shard-s10 and top-t19 are those of release 1.1. They and the
+ECO layouts shard-e5 and top-e5 were judged by the whole runs shard-r14,
+top-r18, shard-e6 and top-e6, which a clean checkout's ``make signoff``
+made with ``SIGNOFF_FLAGS=--record``; ``signoff.csv`` holds their figures.
+Earlier whole runs of release 1.1: shard-r13 (SIGNOFF PASS on the same
+shard layout), top-r17 (SIGNOFF FAIL on one slew item of top-t18, see
+``top_route.rst``) and shard-e4 (SIGNOFF FAIL on its configuration's
+least delays, see ``eco.rst``).

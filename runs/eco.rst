@@ -162,3 +162,38 @@ placement, electrical and slack checks pass (setup +56.4 ps, hold
 insertion 211.5 ps against its view's 215.1 ps, port registers within
 13.7 ps, clock slew 48.6 ps at TT), and the scan shift through all eight
 chains and the four-state reset check pass on the ECO netlists.
+
+Whole runs shard-e6 and top-e6, and flat timing flat-e6
+-------------------------------------------------------
+
+A clean checkout's ``make signoff`` at commit ``2d6de37`` rebuilt the
+ECO layouts with the same counts as shard-e5 and top-e5 and judged them:
+both whole runs read SIGNOFF PASS, the frozen check finding no change to
+the outline, pins, SRAMs or shards (shard-e6: setup +57.0 ps at SS, hold
++11.7 ps at FF, 53.10 mW; top-e6: setup +56.4 ps, hold +13.4 ps,
+444.65 mW, levels check on shard-e6's report).
+
+Flat timing of the ECO levels (flat-e6, on the two whole runs'
+extraction) meets setup at every corner (+50.2 ps at SS) and hold in
+functional mode (+12.3 ps at FF), but misses hold in shift mode at FF on
+two paths: ``u_shard2/u_ring_node.cmd_data[119]`` to
+``u_shard2/u_ring_cross.data[119]`` by 0.4 ps (launch on ``ring_clk`` at
+282.4 ps, capture on ``clk`` at 336.4 ps) and the same path of shard 3 by
+less than 0.05 ps. The frozen levels meet these paths by +1.3 ps, and the
+unit's mean ``clk`` arrival rises from 490.3 to 500.0 ps with the new
+capacitance.
+
+Two readings of the cause. First, the ECO stage's retuning of the
+shift-mode clock pins removed the delay cells that the frozen top had
+put before the ``ring_clk`` pins of shards 2 and 6
+(``shift_balance_2_tune_022741`` and ``shift_balance_6_tune_022745``, the
+stage's two removed cells), because on the ECO views their skew read past
+5 ps the other way. A probe of the same stage that leaves the pins as
+frozen kept both cells, but its flat timing in shift mode at FF on the
+flow's extraction read +2.4 ps against +3.7 ps for the ECO layout as made,
+so keeping the cells is no fix. Second, the flow's extraction of the ECO
+top reads this hold about 4 ps better than the sign-off extraction, so
+the stage's hold repair, which works on its own extraction, saw no miss.
+A fix needs hold margin on these crossings inside the shard or a tighter
+shift-pin aim at the top; neither was made in this release, and the miss
+is listed in ``signoff/pending``.

@@ -5,6 +5,330 @@ Lines of the sign-off command's whole runs that the README cites, one line
 a check with its items, and the project's own checks of the same layouts.
 The lines are those of each run's log, without their times.
 
+Release 1.1: shard, whole run shard-r14
+---------------------------------------
+
+Made by a clean checkout's ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` at commit ``2d6de37`` on the layout of shard-s10
+as that run rebuilt it. It wrote its figures to ``signoff.csv``, and they
+equal those of shard-r13. The lock check had nothing to compare, because
+that checkout stood outside the folder that holds the lock; the release
+run below compared it.
+
+Verdict: SIGNOFF PASS. Figures: setup +63.8 ps at SS, hold +10.9 ps at FF,
+static drop 0.70% (VSS), clock slew 45.5 ps at TT, port register skew
+22.3 ps as the command counts it, utilization 51.37%, cell area
+5,344.6 um2, power 52.95 mW, mutants 90.0% (27 of 30, control 95.0%)::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_shard: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1: top, whole run top-r18
+-----------------------------------
+
+Made by the same clean checkout's ``make signoff`` on the layout of
+top-t19 on the shard of shard-s10; its levels check read shard-r14's
+report on the same GDS. It wrote its figures to ``signoff.csv``.
+
+Verdict: SIGNOFF PASS. Figures: setup +58.5 ps at SS, hold +13.0 ps at FF,
+static drop 1.66% (VSS), clock slew 33.6 ps at TT, cell area 6,629.1 um2,
+power 442.9 mW with the eight shards at 52.95 mW each, mutants 100% (30
+of 30, control 100%), DRC and LVS clean::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_admit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Release 1.1: release run of the shard
+-------------------------------------
+
+``signoff run signoff/syn_shard.toml --release`` in this checkout on the
+same layout (flow and configurations of commit ``2d6de37``). Its record
+check read the ``syn_shard`` rows of ``signoff.csv``, written by shard-r13,
+which shard-r14 wrote again unchanged::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS syn_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1: release run of the top
+-----------------------------------
+
+``signoff run signoff/syn_admit.toml --release`` in this checkout on the
+layout of top-t19, its record check against top-r18's figures in
+``signoff.csv`` and its levels check on shard-r13's report for the same
+shard GDS::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS syn_admit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1: ECO shard, whole run shard-e6
+------------------------------------------
+
+Made by the clean checkout's ``make signoff`` on the ECO layout of the
+shard (shard-e5's counts). It wrote its figures to ``signoff.csv``; a run
+of the same configuration in this checkout wrote the same figures.
+
+Verdict: SIGNOFF PASS. Figures: setup +57.0 ps at SS, hold +11.7 ps at FF,
+static drop 0.72% (VSS), cell area 5,344.6 um2, power 53.10 mW, frozen
+check with no change::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_shard_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Release 1.1: ECO top, whole run top-e6
+--------------------------------------
+
+Made by the clean checkout's ``make signoff`` on the ECO layout of the top
+(top-e5's counts), its levels check on shard-e6's report. It wrote its
+figures to ``signoff.csv``.
+
+Verdict: SIGNOFF PASS. Figures: setup +56.4 ps at SS, hold +13.4 ps at FF,
+static drop 1.66% (VSS), clock slew 34.5 ps at TT, cell area
+6,629.6 um2, power 444.65 mW, mutants 100%, frozen check with no change,
+DRC and LVS clean::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_admit_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Release 1.1: release run of the ECO shard
+-----------------------------------------
+
+``signoff run signoff/syn_shard_eco.toml --release`` in this checkout,
+its record check against the ``syn_shard_eco`` rows of ``signoff.csv``::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS syn_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.1: shard, whole run shard-r13
 ---------------------------------------
 
