@@ -21,11 +21,12 @@ that they count from, which sign-off picks at each corner as the one
 nearest the mean clock arrival, so an SDC serves one corner. Read back
 with the set's netlist and SPEF in a fresh timing session, every SDC gives
 sign-off's worst setup and hold slack within 0.5 ps. The corners are SS (0.63 V, 100 C), TT (0.70 V) and
-FF. Figures in this note are those of the frozen layouts, the shard of
-run shard-r11 and the top of run top-r15 (signed off in the whole runs
-shard-r12 and top-r16), unless a section says otherwise. Both levels are
-signed off in the frozen design and after the kit-update ECO (runs
-shard-e2 and top-e2).
+FF. This note is that of release 1.1. Its figures are those of the frozen
+layouts, the shard of run shard-s10 and the top of run top-t19 (judged in
+the whole runs shard-r14 and top-r18), and of the kit-update ECO of those
+layouts (runs shard-e5 and top-e5, judged in shard-e6 and top-e6), unless
+a section says otherwise. Section "Changes since release 1.0" lists what
+is new for the integrator.
 
 Clocks and modes
 ----------------
@@ -56,13 +57,23 @@ input in that mode, so every path of the unit is timed at 10 ns on
 ``scan_clk``.
 
 The unit's clock trees clock the top's registers level with those of the
-shards. At SS the mean arrival at the registers is 561.8 ps after the
-``clk`` pin and 555.3 ps after the ``ring_clk`` pin, every register on a
-port path lies within 19.3 ps (``clk``) and 17.4 ps (``ring_clk``) of that
-mean, and the clock slew at the registers is at most 29.1 ps at TT (run
-top-r15). The chip's clock tree should reach the unit's clock pins early
-by the insertion above, so that its own registers and the unit's take the
-same edge. The port budgets below assume this.
+shards. Each clock pin drives a trunk up the middle channel of the south
+row to the clock muxes at the centre of the spine, and from there drivers
+halfway out along the spine feed a tap at each shard's clock pins and the
+top's own leaf groups ("SYN-flood admission unit: specification", section
+"Clock structure"). At SS the mean arrival over the unit's 75,122 ``clk``
+registers is 490.3 ps after the ``clk`` pin (487.7 ps at the shards'
+registers, 508.7 ps at the top's), and over its 1,396 ``ring_clk``
+registers 509.3 ps after the ``ring_clk`` pin (flat timing on the sign-off
+extraction of runs shard-r14 and top-r18). The floorplan allows no less
+than about 452 ps (specification, section "Clock insertion"). Every
+register on a port path of the top lies within 10.9 ps (``clk``) and
+14.2 ps (``ring_clk``) of its clock's mean at the top's registers, and the
+clock slew at the registers is at most 34.2 ps at the top and 46.7 ps in
+the shard, at TT (``make check-targets-top check-targets-shard`` on
+top-t19 and shard-s10). The chip's clock tree should reach the unit's
+clock pins early by the insertion above, so that its own registers and
+the unit's take the same edge. The port budgets below assume this.
 
 ``clk`` and ``ring_clk`` are asynchronous, and the chip should treat them
 so. Inside the unit the crossings between them have a bound of one core
@@ -102,6 +113,20 @@ verdict budget leaves room for the insert unit across the die. In shift
 mode every port has 4 ns of the 10 ns period, functional ports included,
 which launch and capture on ``scan_clk``. ``req_ready``, ``verdict_valid``,
 ``verdict_data`` and the ring outputs come from registers.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The shard's own constraints, with which its views were written and which
+count for anyone who times ``syn_shard`` alone, give 500 ps of input delay
+and 450 ps of output delay, counted from the mean clock arrival at the
+shard's registers. Their least delays are 40 ps on ``req_data`` and
+``req_valid`` and 0 on every other port. The 40 ps follow from the routed
+top: the request bus reaches the nearest shards 32.7 to 39.0 ps after
+their mean at FF, and the shard's hold margin covers the rest. Flat timing
+across the levels proves them in both modes at every corner
+(specification, section "Shard port budgets"). The top's own ports keep
+the budgets of the table above, with a least delay of 0.
 
 The unit reads neither the sequence number (``req_data[354:323]``) nor the
 PSH, URG, ECE and CWR flags (``req_data[390]`` and ``req_data[394:392]``).
@@ -200,7 +225,8 @@ synchronizers. There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. C
 ``k`` is the top's segment ``k`` followed by shard ``k``'s four chains in
 series. A shard's chains hold 2,090, 2,090, 2,090 and 2,091 flops, and its
 153 ``ring_clk`` flops end its last chain. The figures below are those of
-the scan shift check on the final netlists of runs shard-r11 and top-r15.
+the scan shift check on the final netlists of runs shard-s10 and top-t19,
+and the ECO netlists have the same chains.
 
 =====  ===========  ============  ============  ==============  =============
 chain  top segment  whole chain   ``ring_clk``  lockup latches  output
@@ -210,9 +236,9 @@ chain  top segment  whole chain   ``ring_clk``  lockup latches  output
 1      1,197        9,558         0             1               true
 2      1,196        9,557         0             1               inverted
 3      1,197        9,558         0             1               true
-4      1,197        9,558         58            2               true
-5      1,197        9,558         90            2               true
-6      1,197        9,558         20            2               true
+4      1,197        9,558         103           2               true
+5      1,197        9,558         50            2               true
+6      1,197        9,558         15            2               true
 7      1,197        9,558         0             1               true
 =====  ===========  ============  ============  ==============  =============
 
@@ -233,7 +259,7 @@ flops::
 
 The shift check passed every chain of both levels with no miscompare (the
 top's eight chains over 38,232 edges), and flat timing across the levels
-meets hold in shift mode by +9.4 ps at FF (run flat-r15).
+meets hold in shift mode by +1.3 ps at FF (runs shard-r14 and top-r18).
 
 Power grid
 ----------
@@ -287,8 +313,8 @@ vertical stripes of whole tracks over the full height of the die, halfway
 between two pairs of M7 straps. No wire, pin or via of the unit lies in a
 stripe.
 
-The stripes follow the M7 strap pitch, a ninth of the shard pitch. In run
-top-r15 the shard pitch is 113.022 + 7.938 = 120.960 um, so the period is
+The stripes follow the M7 strap pitch, a ninth of the shard pitch. In runs
+top-r15 and top-t19 the shard pitch is 113.022 + 7.938 = 120.960 um, so the period is
 13.440 um, or 210 tracks of 0.064 um, and a stripe is a third of it,
 70 tracks or 4.480 um. The 40 stripes start at x = 2.992 um (the first
 spans 2.992 to 7.472 um) and repeat every 13.440 um. They hold 33.53% of
@@ -318,39 +344,71 @@ The frozen design was closed with room for the update. The banned cells
 were kept out of synthesis and repair from the first run, and setup was
 closed with at least 30 ps of slack at SS inside each level. The ECO
 repaired every end that the new capacitance took below the frozen
-layout's worst setup slack, by sizing and Vt swaps alone, and no end
-needed a hold cell. The figures are those of the whole runs (shard-r12
-and top-r16 frozen, shard-e2 and top-e2 after the ECO) and of the
-project's checks of the same layouts.
+layout's worst setup slack, by sizing, Vt swaps and the removal of two
+buffers at the top, and no end needed a hold cell. The figures are those
+of the whole runs (shard-r14 and top-r18 frozen, shard-e6 and top-e6
+after the ECO) and of the project's checks of the same layouts.
 
 ==========================================  ==================  ==================
 figure                                      frozen              ECO
 ==========================================  ==================  ==================
 shard, cells added                          n/a                 0
-shard, cells resized                        n/a                 8
-shard, cells Vt-swapped                     n/a                 0
+shard, cells resized                        n/a                 7
+shard, cells Vt-swapped                     n/a                 2
 shard, cells removed                        n/a                 0
 top, cells added                            n/a                 0
-top, cells resized                          n/a                 30
-top, cells Vt-swapped                       n/a                 20
-top, cells removed                          n/a                 0
-shard, worst setup at SS                    +68.6 ps            +66.9 ps
-shard, worst hold at FF                     +10.6 ps            +9.6 ps
-top, worst setup at SS                      +48.9 ps            +48.8 ps
-top, worst hold at FF                       +9.5 ps             +10.3 ps
-flat timing, worst hold at FF               +9.4 ps             +10.2 ps
+top, cells resized                          n/a                 27
+top, cells Vt-swapped                       n/a                 2
+top, cells removed                          n/a                 2
+shard, worst setup at SS                    +63.8 ps            +57.0 ps    
+shard, worst hold at FF                     +10.9 ps            +11.7 ps   
+top, worst setup at SS                      +58.5 ps            +56.4 ps    
+top, worst hold at FF                       +13.0 ps            +13.4 ps   
+flat timing, worst hold at FF               +1.3 ps             -0.4 ps [2]
 shard, SLVT share                           0%                  0%
 top, SLVT share                             0%                  0%
-shard, utilization                          51.45%              51.45%
+shard, utilization                          51.37%              51.37%
 top, utilization                            2.4% [1]            2.4% [1]
 ==========================================  ==================  ==================
 
-The changed cells are counted against the frozen layout. One of the
-shard's resized cells also changed flavour, and the top's swaps take RVT
-cells to LVT. [1] The top has no utilization target, because its core is
+The changed cells are counted against the frozen layout
+(``make eco-change-report``). [2] Flat timing of the ECO levels misses
+hold in shift mode at FF on two paths, by 0.4 ps in shard 2 and by less
+than 0.05 ps in shard 3, from the ring node's command word into the ring
+crossing (``ring_clk`` into ``clk``). Scan shift at the unit's pins is unaffected in the frozen
+design, which meets it by +1.3 ps; the ECO design's shift at FF is not
+proved by flat timing (section "Open items"). [1] The top has no utilization target, because its core is
 set by the shards and the channels. The figure is its own cells over its
 core, as "SYN-flood admission unit: specification" gives it in section "Sizes and
 margins", under "Utilization for the kit update".
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps the RTL, the function, the outline, the pins and their
+order, the port budgets, the power grid, the M7 reservation and the scan
+chains' order of release 1.0. It lays both levels again with new clock
+trees.
+
+- Clock insertion: the mean arrival at the unit's registers falls from
+  571.8 to 490.3 ps after the ``clk`` pin at SS (flat timing of both
+  releases), and it is 509.3 ps after the ``ring_clk`` pin. The chip's
+  clock must now reach the unit's pins that much less early.
+- Port registers: the top's port registers lie within 10.9 ps
+  (``clk``) and 14.2 ps (``ring_clk``) of their clock's mean, against
+  19.3 and 17.4 ps.
+- Shard views: the shard's Liberty views carry a register insertion of
+  211.3 ps at SS (223.0 ps in 1.0), and the shard's request inputs now
+  have a least input delay of 40 ps, as section "Partition budgets"
+  gives. The LEF is unchanged in outline and pins.
+- Hold cells: 1,753 in each shard and 1,746 at the top, against 3,268 and
+  4,517; cells without taps fall to 33,659 in each shard and 41,986 at the
+  top, against 35,178 and 44,381.
+- Power: the unit reads 442.9       mW on the sign-off workload, against
+  429.9 mW, because each shard's clock network grew (section "Open
+  items").
+- The ECO of the kit update changes 9 cells of the shard and 31 of the
+  top, against 8 and 50 in 1.0, and still adds none.
 
 Open items
 ----------
@@ -358,18 +416,46 @@ Open items
 These are the items of ``signoff/pending`` in the commit that carries
 this note. None of them fails a sign-off check.
 
+``clock_insertion``
+   The mean ``clk`` arrival at the unit's registers is 490.3 ps at SS,
+   against the release's target of 450 ps and the floor of about 452 ps
+   that the floorplan allows. The trunk reaches the clock muxes on its
+   floor; the loss is a buffer behind each mux, the drivers and taps
+   along the spine and the shard's two branching levels.
+
+``eco_flat_hold``
+   Flat timing of the ECO levels misses hold in shift mode at FF by
+   0.4 ps in shard 2 and by less than 0.05 ps in shard 3, on the command
+   word from the ring node into the ring crossing. Sign-off of each ECO
+   level passes, and the frozen levels meet the same paths by +1.3 ps.
+   The ECO design's shift mode at FF is therefore not proved clean
+   across the levels.
+
+``shard_hold_cells``
+   Each shard holds 1,753 hold cells against the release's target of
+   1,634 (half of 1.0's 3,268): 613 on scan hops between the tree's
+   leaves, 404 on ports, 87 at SRAM inputs and 638 on other paths.
+
+``shard_power`` and ``top_power``
+   The shard reads 52.95         mW and the unit 442.9       mW on the
+   sign-off workload, against 51.39 and 429.9 mW in 1.0, because the
+   shard's clock network grew from 453 to 673 cells (gate copies and
+   region buffers) while its hold cells fell by 1,515.
+
+``request_bus_plan``
+   The request bus is still built by setup repair (2,855 repair buffers);
+   a planned chain with one repeater per shard column overflowed global
+   routing and was not kept.
+
 ``shard_size``
-   The routed shard holds 35,178 cells without taps (run shard-r11)
-   against the 26,000 of the first estimate, because synthesis with the two
-   cookie engines that the flood rate needs gives about 30,000 and layout
-   adds 3,268 hold cells and 2,224 repair buffers. The ceiling of 52,000 is
-   met.
+   The routed shard holds 33,659 cells without taps against the 26,000 of
+   the first estimate, because synthesis with the two cookie engines that
+   the flood rate needs gives about 30,000. The ceiling of 52,000 is met.
 
 ``top_size``
-   The top holds 44,381 cells without taps (run top-r15) against the 17,000
-   of the first estimate, because synthesis with the keyed mixer gives
-   about 31,500 and layout adds 4,517 hold cells and 6,967 repair buffers.
-   The synthesized netlist is within the ceiling of 34,000.
+   The top holds 41,986 cells without taps against the 17,000 of the
+   first estimate, because synthesis with the keyed mixer gives about
+   31,500. The synthesized netlist is within the ceiling of 34,000.
 
 ``mutant_survivors``
    The shard's own mutant draw catches 27 of 30 and 19 of 20 control
@@ -378,4 +464,5 @@ this note. None of them fails a sign-off check.
    control survivor needs about 2,500 cycles of traffic a shard. The
    top's draw catches all 30.
 
-The ECO added no cell, so both sizes are those of the frozen design.
+The ECO added no cell and removed two buffers at the top, so the sizes
+above are those of the frozen design.
