@@ -3,7 +3,9 @@ Sign-off report excerpts
 
 Lines of the sign-off command's whole runs that the README cites, one line
 a check with its items, and the project's own checks of the same layouts.
-The lines are those of each run's log, without their times.
+The lines are those of each run's log, without their times; in the runs of
+the clean checkout the lock line's reason, which names the lock's place on
+the machine, is given in brackets in other words.
 
 Release 1.1: shard, whole run shard-r14
 ---------------------------------------
@@ -20,7 +22,7 @@ static drop 0.70% (VSS), clock slew 45.5 ps at TT, port register skew
 22.3 ps as the command counts it, utilization 51.37%, cell area
 5,344.6 um2, power 52.95 mW, mutants 90.0% (27 of 30, control 95.0%)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -70,7 +72,7 @@ of 30, control 100%), DRC and LVS clean::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed
@@ -204,7 +206,7 @@ static drop 0.72% (VSS), cell area 5,344.6 um2, power 53.10 mW, frozen
 check with no change::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed
@@ -251,7 +253,7 @@ static drop 1.66% (VSS), clock slew 34.5 ps at TT, cell area
 6,629.6 um2, power 444.65 mW, mutants 100%, frozen check with no change,
 DRC and LVS clean::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed
