@@ -331,6 +331,50 @@ its record check against the ``syn_shard_eco`` rows of ``signoff.csv``::
    PASS  record       24 of 24 items passed
    SIGNOFF PASS syn_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Release 1.1: release run of the ECO top
+---------------------------------------
+
+``signoff run signoff/syn_admit_eco.toml --release`` in this checkout,
+its record check against top-e6's figures in ``signoff.csv`` and its
+levels check on the report of the ECO shard's whole run in this checkout,
+which equals shard-e6's::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS syn_admit_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Release 1.1: shard, whole run shard-r13
 ---------------------------------------
 
