@@ -42,8 +42,9 @@ mutants-top: | build
 # the final netlists and layouts follow. The frozen layouts are then
 # copied, and the ECO is applied and judged the same way. Every step runs,
 # and any failure fails the target. SIGNOFF_FLAGS goes to each of the four
-# sign-off runs: "--release --record" makes them the release runs, whose
-# figures are written to runs/signoff.csv.
+# sign-off runs: "--record" has them write their figures to
+# runs/signoff.csv. The sign-off command refuses "--release" together with
+# "--record", so the release runs are made on their own afterwards.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
