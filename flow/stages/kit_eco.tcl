@@ -7,7 +7,44 @@ set reports $build/reports
 file mkdir $reports
 
 read_db $start/final.odb
-read_guides $start/global_route.guide
+# The guides come from global routing, and the last repair of the top can
+# take out a tune cell and its net after that. The reader stops on a net
+# that the database lacks, so those nets' guides are left out of a copy.
+proc copy_guides {from to} {
+    set block [ord::get_db_block]
+    set input [open $from]
+    set output [open $to w]
+    set keep 1
+    set inside 0
+    set dropped 0
+    while {[gets $input line] >= 0} {
+        if {$inside} {
+            if {$keep} {
+                puts $output $line
+            }
+            if {$line eq ")"} {
+                set inside 0
+            }
+        } elseif {$line eq "("} {
+            set inside 1
+            if {$keep} {
+                puts $output $line
+            }
+        } else {
+            set keep [expr {[$block findNet $line] ne "NULL"}]
+            if {$keep} {
+                puts $output $line
+            } else {
+                incr dropped
+            }
+        }
+    }
+    close $input
+    close $output
+    puts "kit eco: guides of $dropped nets that the database lacks left out"
+}
+copy_guides $start/global_route.guide $build/start.guide
+read_guides $build/start.guide
 source flow/stages/open_modes.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_ROUTING_LAYERS
 
