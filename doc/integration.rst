@@ -429,7 +429,11 @@ this note. None of them fails a sign-off check.
    word from the ring node into the ring crossing. Sign-off of each ECO
    level passes, and the frozen levels meet the same paths by +1.3 ps.
    The ECO design's shift mode at FF is therefore not proved clean
-   across the levels.
+   across the levels. The cause is in the shard's repair constraints,
+   which allow the two clock pins 10 ps apart, where the top brings
+   ``clk`` up to 42 ps after ``ring_clk`` at FF, late against early. A
+   trial layout with 30 ps there met these paths by +7.1 ps (frozen) and
+   +8.0 ps (ECO) in flat timing; it is not in this release.
 
 ``shard_hold_cells``
    Each shard holds 1,753 hold cells against the release's target of
@@ -437,10 +441,13 @@ this note. None of them fails a sign-off check.
    leaves, 404 on ports, 87 at SRAM inputs and 638 on other paths.
 
 ``shard_power`` and ``top_power``
-   The shard reads 52.95         mW and the unit 442.9       mW on the
+   The shard reads 52.95 mW and the unit 442.9 mW on the
    sign-off workload, against 51.39 and 429.9 mW in 1.0, because the
    shard's clock network grew from 453 to 673 cells (gate copies and
-   region buffers) while its hold cells fell by 1,515.
+   region buffers) while its hold cells fell by 1,515: it takes 3.38 mW
+   against 1.77 mW, since the tree above the gate copies switches on
+   every cycle. Five trial layouts of the shard reached at best
+   52.02 mW; none is in this release.
 
 ``request_bus_plan``
    The request bus is still built by setup repair (2,855 repair buffers);

@@ -59,6 +59,15 @@ top-t16    syn_admit  routed       +50.4      0          n/r       0      n/r   
 top-t17    syn_admit  routed       +46.4      0          n/r       0      n/r          ``top_route.rst``
 top-t18    syn_admit  routed       +46.7      0          +10.1     0      n/r          ``top_route.rst``
 top-t19    syn_admit  routed       +46.7      0          +9.9      0      n/r          ``top_route.rst``
+shard-s12  syn_shard  routed       +56.9      0          +12.7     0      13,918 [4]   ``shard_route.rst``
+shard-s13  syn_shard  routed       +50.4      0          +14.4     0      13,877 [4]   ``shard_route.rst``
+shard-s14  syn_shard  routed       +61.4      0          +14.3     0      13,900 [4]   ``shard_route.rst``
+shard-s15  syn_shard  routed       +53.5      0          +12.6     0      13,885 [4]   ``shard_route.rst``
+shard-s16  syn_shard  routed       +58.3      0          +14.0     0      13,947 [4]   ``shard_route.rst``
+shard-s17  syn_shard  routed       +63.1      0          +14.7     0      13,897 [4]   ``shard_route.rst``
+top-t20    syn_admit  routed       +53.7      0          +3.2      0      n/r          ``shard_route.rst``
+shard-e7   syn_shard  ECO          +54.4      0          +14.9     0      n/r          ``shard_route.rst``
+top-e7     syn_admit  ECO          +53.7      0          +3.2      0      n/r          ``shard_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
@@ -97,3 +106,10 @@ Earlier whole runs of release 1.1: shard-r13 (SIGNOFF PASS on the same
 shard layout), top-r17 (SIGNOFF FAIL on one slew item of top-t18, see
 ``top_route.rst``) and shard-e4 (SIGNOFF FAIL on its configuration's
 least delays, see ``eco.rst``).
+
+Rows shard-s12 to shard-s17, top-t20, shard-e7 and top-e7 are trials
+made after release 1.1 on its files with one change each
+(``runs/trials``, and "Fourth round" in ``shard_route.rst``): five
+attempts on the shard's power, and a wider shift-mode crossing budget in
+the shard with the top and the ECO built on it. Their layouts are in no
+release, and no whole sign-off run judged them.

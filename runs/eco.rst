@@ -197,3 +197,14 @@ the stage's hold repair, which works on its own extraction, saw no miss.
 A fix needs hold margin on these crossings inside the shard or a tighter
 shift-pin aim at the top; neither was made in this release, and the miss
 is listed in ``signoff/pending``.
+
+After the release, the shard alone was found to keep 33 ps of hold on
+the 131 paths from the ring node into the crossing and 42.5 ps on the
+one path back, while the top's pins stand about 75 ps apart over both
+directions at FF (late against early), so no shift-pin aim at the top
+can mend both. A trial shard whose repair allows ``ring_clk`` 30 ps
+either way (shard-s17, with top-t20 and the ECO runs shard-e7 and
+top-e7) meets the paths by +8.0 ps after the ECO in flat timing
+(``shard_route.rst``, "Fourth round"). Its first top ECO stopped on a
+guide of a net that the top's last repair had removed, which the ECO
+stage now leaves out; on release 1.1's layouts that changes nothing.

@@ -188,3 +188,30 @@ registers (487.7 ps over the shards' 65,712, 508.7 ps over the top's
 9,410), and the mean ``ring_clk`` arrival 509.3 ps over 1,396, so ``make
 flat-timing`` exits with a failure. The figures equal those of flat-t18
 within 1 ps: the top's slew repair changed four cells on the request bus.
+
+Runs flat-r19 and flat-e7 (trial)
+---------------------------------
+
+These time the trial layouts of the wider shift-mode crossing budget in
+the shard (shard-s17 with top-t20, and their ECO shard-e7 with top-e7,
+``shard_route.rst``, "Fourth round"), from the exports and parasitics of
+the sign-off command's ``--only parasitics`` runs on each level. Every
+net was annotated and no endpoint was unconstrained.
+
+=====  ======  ====================  ====================  ====================  ====================
+mode   corner  flat-r19 setup /      flat-r19 crossing     flat-e7 setup /       flat-e7 crossing
+               hold (ps)             hold in / out (ps)    hold (ps)             hold in / out (ps)
+=====  ======  ====================  ====================  ====================  ====================
+func   SS      +52.4 / +33.4         +134.3 / +74.1        +44.1 / +34.0         +137.6 / +78.9
+func   TT      +178.5 / +22.1        +91.6 / +48.2         +173.1 / +22.5        +93.0 / +51.1
+func   FF      +238.4 / +14.0        +62.8 / +28.6         +235.4 / +14.2        +63.4 / +30.9
+shift  SS      +2773.2 / +33.4       +134.3 / +74.1        +2708.8 / +34.0       +137.6 / +78.9
+shift  TT      +3810.2 / +15.3       +91.6 / +48.2         +3768.0 / +17.8       +93.0 / +51.1
+shift  FF      +4350.5 / +7.1        +62.8 / +28.6         +4319.4 / +8.0        +63.4 / +30.9
+=====  ======  ====================  ====================  ====================  ====================
+
+Every session meets setup and hold, the shift-mode sessions at FF by
++7.1 and +8.0 ps, where flat-r18 read +1.3 ps and flat-e6 missed by 0.4
+ps; the worst shift-mode hold path is now a top input into the ring head.
+Both fail the insertion limit at func SS (492.2 and 502.0 ps). These
+layouts are in no release.

@@ -596,3 +596,141 @@ Open points
    gave no answer on shard-t1's and shard-t3's within its budget (1,375
    and 1,326 s), where it found no relation between the registers. The
    sign-off's equiv and rtl checks pass on shard-t3.
+
+Fourth round: power and the shift-mode crossing (runs shard-s12 to shard-s17)
+------------------------------------------------------------------------------
+
+These runs start from release 1.1 (shard-s10) and change one cause each.
+Each took 4 to 5 minutes from synthesis to GDS and views at 4 threads, in
+a checkout of its own; the changes against release 1.1's files are in
+``runs/trials``, as ``git diff`` wrote them in each trial's checkout
+(``git apply runs/trials/RUN.diff``, then ``make gds views``). Power is the sign-off command's power check alone (``signoff
+run signoff/syn_shard.toml --only power``) on the same workload as the
+whole runs; the other columns are ``make check-targets-shard``, the
+flow's final timing and ``scripts/hold_cells_by_endpoint.tcl``.
+
+Where the power went
+   Release 1.0's shard, rebuilt from commit ``010d912`` and judged by the
+   same power check, read 51.39 mW, the figure of its whole run
+   shard-r12. Set against shard-s10 (52.95 mW), every group but the clock
+   network came within 0.04 mW (SRAMs 42.74 mW, registers 3.29 mW, logic
+   3.59 and 3.55 mW); the clock network took 1.77 mW in release 1.0 and
+   3.38 mW in release 1.1, which is the whole difference. Release 1.0's
+   67 gates stood near the root, so most of its 371 tree buffers sat
+   behind them and switched only while they were open. Release 1.1 puts
+   a copy of the gate beside each group of 16 registers, so the tree
+   above the copies switches on every cycle. Per class, from the power
+   check's instance table:
+
+   ==========================  =================  =================  =================
+   clock network class         shard-r11 (1.0)    shard-s10 (1.1)    shard-s16
+   ==========================  =================  =================  =================
+   tree buffers                371, 1.45 mW       35, 0.38 mW        41, 0.60 mW
+   region buffers              none               81, 1.68 mW        8, 0.16 mW
+   clock gates and copies      67, 0.07 mW        520, 0.85 mW       114, 0.30 mW
+   leaf buffers                none               18, 0.22 mW        497, 1.13 mW
+   SRAM clock buffers          15, 0.25 mW        15, 0.25 mW        15, 0.25 mW
+   all                         1.77 mW            3.38 mW            2.44 mW
+   ==========================  =================  =================  =================
+
+Attempts on power
+   ==========  ======================  ========  =========  =====  ========  =========  =====  ======
+   run         change                  power     clock      hold   cell      insertion  clock  setup
+                                       (mW)      network    cells  area      (ps)       slew   (ps)
+                                                 (mW)              (um2)                (ps)
+   ==========  ======================  ========  =========  =====  ========  =========  =====  ======
+   shard-s10   release 1.1             52.95     3.38       1,753  5,344.6   208.3      46.7   +65.3
+   shard-s12   ``ICGx2`` gates,        52.76     3.14       2,504  5,376.5   222.6      83.5   +56.9
+               ``BUFx6f`` leaves,                                                       fail
+               ``BUFx12f`` regions
+   shard-s13   ``BUFx6f`` leaves,      52.75     3.16       2,028  5,335.2   209.1      51.2   +50.4
+               ``BUFx12f`` regions
+   shard-s14   regions of 16 leaves    52.71     3.16       2,170  5,358.0   210.6      48.3   +61.4
+   shard-s15   power recovery after    53.02     3.40       1,915  5,343.6   209.7      50.8   +53.5
+               setup repair
+   shard-s16   one gate a region,      52.02     2.44       3,008  5,405.7   218.5      43.3   +58.3
+               leaf buffers behind it
+   ==========  ======================  ========  =========  =====  ========  =========  =====  ======
+
+   Shard-s12 and shard-s13 size the clock cells to their loads. The
+   smaller gates of shard-s12 broke the clock slew limit on 666 register
+   pins (every pin over it sat behind an ``ICGx2``), and shard-s13 keeps
+   ``ICGx4``. Shard-s14 halves the region buffers (55 in place of 81).
+   Shard-s15 gives the setup slack above the 40 ps margin to power
+   (``repair_timing -recover_power``) before hold repair; leakage is
+   0.8 mW of the 52.95, nearly all of it in the SRAMs, so threshold swaps
+   have nothing to take, and the smaller cells cost hold cells. Shard-s16
+   treats the cause: where every leaf of a region is a copy of one gate,
+   the region gets that gate once (``ICGx8DC``) at its centre and each
+   copy becomes a ``BUFx12f`` leaf buffer behind it, so the region's wire
+   and leaves switch only while the gate is open (73 such regions, 8
+   region buffers left). Its clock network fell by 0.94 mW, but the gated
+   regions are clocked later than the ungated ones by the gate's delay,
+   which the tree builder does not see below its sinks, and the hold
+   cells rose to 3,008 and the cell area above release 1.0's.
+
+   None of these reaches release 1.0's 51.39 mW. The clock network would
+   have to come back to about 1.8 mW, which means gates near the root
+   again, with the gated-branch skew and the hold cells that release 1.1
+   took away. The top's power follows the shards': 8 x 52.95 mW of
+   shards and 19.3 mW of the top's own cells, against 429.9 mW, so no
+   change at the top alone can meet its target while the shard misses
+   its own. Release 1.1 keeps shard-s10.
+
+The shift-mode crossing (shard-s17)
+   Flat timing of the ECO levels (flat-e6) missed hold in shift mode at
+   FF by 0.4 ps on ``u_ring_node.cmd_data[119]`` into
+   ``u_ring_cross.data[119]`` of shard 2. On that path the launch
+   register sees ``scan_clk`` at 282.4 ps and the capture register at
+   336.4 ps. In the shard alone the two arrive at 120.7 and 133.2 ps, so
+   41 ps of the 54 come from the top: the top's final report
+   (``final_shift_pins.txt``) gives 40.2 to 42.3 ps from the ``clk``
+   pin's late arrival to the ``ring_clk`` pin's early one at FF in the
+   ECO top, with the midway arrivals within 10 ps as aimed. The 5% either
+   way on the top's branches to the two pins, about 170 and 200 ps at
+   FF, adds about 19 ps, and the shard's repair constraints allowed only
+   10 ps either way. In the shard alone the 131 paths from the ring node
+   into the crossing kept 33.1 to 34 ps of hold slack and the one path
+   back 42.5 ps, so moving the ``ring_clk`` pins cannot help: the flat
+   slack comes to about half their sum less half the 75 ps of spread, or
+   about 0 ps, either way round.
+
+   Shard-s17 lets ``ring_clk`` come 30 ps before or after ``clk`` in the
+   shift repair constraints (10 ps midway and 19 ps of the top's OCV, at
+   the diff in ``runs/trials``). Repair then gave the crossing paths 55.4
+   ps in the shard alone, for 134 more hold cells (1,887). The top (run
+   top-t20) and the ECO (runs shard-e7 and top-e7) were built on it by
+   ``make``, and flat timing (runs flat-r19 and flat-e7) on the sign-off
+   command's extraction (``--only parasitics``) reads:
+
+   ==============================  =============  =============  =============  =============
+   figure                          flat-r18       flat-r19       flat-e6        flat-e7
+                                   (frozen)       (frozen)       (ECO)          (ECO)
+   ==============================  =============  =============  =============  =============
+   hold, shift FF                  +1.3 ps        +7.1 ps        -0.4 ps        +8.0 ps
+   setup, func SS                  +58.3 ps       +52.4 ps       +50.2 ps       +44.1 ps
+   mean ``clk`` arrival, SS        490.3 ps       492.2 ps       500.0 ps       502.0 ps
+   ==============================  =============  =============  =============  =============
+
+   The worst shift-mode hold path of flat-r19 is a top input
+   (``ring_in_data[4]`` into the ring head); the crossings inside the
+   shards no longer bind. The shard of shard-s17 has 33,778 cells without
+   taps and 5,355.4 um2, below release 1.0's, and the flow's setup of
+   +63.1 ps. The top of top-t20 has 1,804 hold cells and 8,184 repair
+   buffers (1,746 and 6,848 in top-t19); repair converged otherwise on
+   the new views. Its flow reads setup +53.7 ps and hold +3.2 ps in
+   shift mode at FF (+46.7 and +9.9 ps in top-t19). The ECO changed 0
+   added, 1 resized and 2 swapped cells in the shard and 0 added, 22
+   resized, 3 swapped and 0 removed at the top.
+
+   The first ECO of top-t20 stopped at its start (GRT-0234): the top's
+   last repair had taken out a tune cell before the ``ring_clk`` pin of
+   shard 2 after global routing, and the guide reader met its net. The
+   ECO stage now reads a copy of the guides without such nets (four
+   here, none on release 1.1's layouts, whose ECO rebuilt byte for byte
+   with the change).
+
+   Shard-s17 is not in release 1.1: taking it means new layouts at both
+   levels and all four whole runs, the release runs and a clean
+   checkout's ``make signoff`` again. The whole runs, the decks, IR and
+   the sign-off's own timing of these layouts were not run.
