@@ -7,7 +7,8 @@ carries and the run that covers it. Rows 12 to 15 are cases that the
 specification already answered. Rows 16 and 17 were found by tests of the
 first full pass, rows 18 and 19 by its sign-off and flat timing, and rows 20 and 21 by the mutant check.
 Rows 22 to 28 come from the review of the clock distribution plan of the
-second release, which read only the requirements and the plan.
+second release, which read only the requirements and the plan. Row 29
+was found by flat timing of the second release's ECO levels.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,19 @@ second release, which read only the requirements and the plan.
        planned arrival, and a branch longer than 60 um gets a buffer every
        60 um. The upper three SRAMs come only 14 to 19 ps early.
      - the shard's SRAM clock report of the tree stage (run shard-s10)
+   * - 29
+     - In shift mode the plan brings a shard's two clock pins within 10 ps
+       of each other, midway between early and late, and the shard's
+       repair allows 10 ps between them. Flat timing takes the ``clk``
+       pin's late arrival against the ``ring_clk`` pin's early one, with
+       5% on each of the top's branches: up to 42 ps at FF. The ECO levels
+       then missed hold by 0.4 ps on the ring node's command word into the
+       ring crossing, and the frozen levels met it by only 1.3 ps.
+     - serious
+     - None in release 1.1, whose layouts and sign-off would all have to
+       be made again. A trial shard whose shift repair allows 30 ps
+       either way (10 ps midway and about 19 ps of the top's OCV) met the
+       paths by +7.1 ps (frozen) and +8.0 ps (ECO), for 134 more hold
+       cells; the miss is listed as pending.
+     - flat timing runs flat-e6 (the miss), flat-r19 and flat-e7 (the
+       trial shard-s17 with top-t20)
