@@ -68,6 +68,11 @@ shard-s17  syn_shard  routed       +63.1      0          +14.7     0      13,897
 top-t20    syn_admit  routed       +53.7      0          +3.2      0      n/r          ``shard_route.rst``
 shard-e7   syn_shard  ECO          +54.4      0          +14.9     0      n/r          ``shard_route.rst``
 top-e7     syn_admit  ECO          +53.7      0          +3.2      0      n/r          ``shard_route.rst``
+shard-s18  syn_shard  routed       +58.4      0          +13.8     0      13,908 [4]   ``shard_route.rst``
+shard-s19  syn_shard  routed       +63.8      0          +14.0     0      13,918 [4]   ``shard_route.rst``
+top-t21    syn_admit  routed       +35.6      0          +9.0      0      n/r          ``shard_route.rst``
+shard-e8   syn_shard  ECO          +54.9      0          +14.4     0      n/r          ``shard_route.rst``
+top-e8     syn_admit  ECO          +34.5      0          +11.6     0      n/r          ``shard_route.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
@@ -107,9 +112,10 @@ shard layout), top-r17 (SIGNOFF FAIL on one slew item of top-t18, see
 ``top_route.rst``) and shard-e4 (SIGNOFF FAIL on its configuration's
 least delays, see ``eco.rst``).
 
-Rows shard-s12 to shard-s17, top-t20, shard-e7 and top-e7 are trials
-made after release 1.1 on its files with one change each
-(``runs/trials``, and "Fourth round" in ``shard_route.rst``): five
-attempts on the shard's power, and a wider shift-mode crossing budget in
-the shard with the top and the ECO built on it. Their layouts are in no
+Rows shard-s12 to shard-s19, top-t20, top-t21 and the ECO rows
+shard-e7, top-e7, shard-e8 and top-e8 are trials made after release 1.1
+on its files (``runs/trials``, and "Fourth round" in
+``shard_route.rst``): five attempts on the shard's power, a wider
+shift-mode crossing budget in the shard with the top and the ECO built
+on it, and the scan chains in clock order, alone and with that budget. Their layouts are in no
 release, and no whole sign-off run judged them.

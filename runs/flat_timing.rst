@@ -215,3 +215,26 @@ Every session meets setup and hold, the shift-mode sessions at FF by
 ps; the worst shift-mode hold path is now a top input into the ring head.
 Both fail the insertion limit at func SS (492.2 and 502.0 ps). These
 layouts are in no release.
+
+Runs flat-r20 and flat-e8 (trial)
+---------------------------------
+
+The same on shard-s19 (the crossing budget of shard-s17 and scan chains
+in clock order) with top-t21, and their ECO shard-e8 with top-e8:
+
+=====  ======  ====================  ====================  ====================  ====================
+mode   corner  flat-r20 setup /      flat-r20 crossing     flat-e8 setup /       flat-e8 crossing
+               hold (ps)             hold in / out (ps)    hold (ps)             hold in / out (ps)
+=====  ======  ====================  ====================  ====================  ====================
+func   SS      +34.3 / +33.4         +122.8 / +85.7        +25.8 / +34.9         +123.2 / +90.4
+func   TT      +151.7 / +20.3        +82.0 / +54.2         +145.7 / +21.6        +83.2 / +58.2
+func   FF      +210.3 / +10.3        +55.7 / +28.8         +204.9 / +11.3        +56.3 / +31.7
+shift  SS      +2761.8 / +29.6       +122.8 / +85.7        +2699.5 / +34.2       +123.2 / +90.4
+shift  TT      +3798.7 / +16.7       +82.0 / +54.2         +3758.1 / +20.2       +83.2 / +58.2
+shift  FF      +4339.5 / +8.5        +55.7 / +28.8         +4310.4 / +11.3       +56.3 / +31.7
+=====  ======  ====================  ====================  ====================  ====================
+
+Every session meets setup and hold, but the mean ``clk`` arrival is
+511.5 ps (523.0 ps after the ECO), and setup at SS is 24 ps lower than
+in flat-r19, because the top of top-t21 converged otherwise. These
+layouts are in no release.

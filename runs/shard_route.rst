@@ -734,3 +734,38 @@ The shift-mode crossing (shard-s17)
    levels and all four whole runs, the release runs and a clean
    checkout's ``make signoff`` again. The whole runs, the decks, IR and
    the sign-off's own timing of these layouts were not run.
+
+Attempts on the hold cells (shard-s18 and shard-s19)
+   The scan hops hold 613 of shard-s10's 1,753 hold cells: the chains
+   follow the leaf groups nearest first, and a hop from one leaf to a
+   later one meets a later capture. The top orders the leaf groups of
+   each run from the latest clock to the earliest, so that a hop between
+   two leaves launches no earlier than it captures. Shard-s18 does the
+   same in the shard (``SCAN_LEAF_ORDER latency``), and shard-s19 joins it
+   to the crossing budget of shard-s17; the top (top-t21), the ECO
+   (shard-e8, top-e8) and flat timing (flat-r20, flat-e8) were built on
+   shard-s19 as above.
+
+   ==============================  =========  =========  =========  =========
+   figure                          shard-s10  shard-s17  shard-s18  shard-s19
+   ==============================  =========  =========  =========  =========
+   hold cells                      1,753      1,887      1,562      1,781
+   of them on scan hops            613        621        353        350
+   cells without taps              33,659     33,778     33,861     34,023
+   cell area (um2)                 5,344.6    5,355.4    5,366.7    5,376.9
+   power (mW)                      52.95      n/r        53.15      53.15
+   setup at SS, flow (ps)          +65.3      +63.1      +58.4      +63.8
+   ==============================  =========  =========  =========  =========
+
+   Shard-s18 meets the hold-cell target (1,562 against 1,634) but misses
+   the cell area target by 2.8 um2 (5,366.7 against release 1.0's
+   5,363.9) and reads 0.2 mW more: the hops between far leaves load the
+   flops' outputs with longer scan wires, and setup repair took 153 more
+   buffers and 276 more remapped gates. Shard-s19 holds 1,781 cells. The
+   top built on it came out otherwise than top-t20: setup +35.6 ps in the
+   flow (+53.7 ps in top-t20), and flat timing reads a mean ``clk``
+   arrival of 511.5 ps (523.0 ps after the ECO), setup +34.3 ps (+25.8 ps
+   after the ECO) and shift-mode hold at FF +8.5 ps (+11.3 ps). The tops
+   of the last three runs changed by more than the shards' views did, so
+   a shard change is judged with its top rebuilt. Neither layout is in a
+   release.
