@@ -117,5 +117,9 @@ shard-e7, top-e7, shard-e8 and top-e8 are trials made after release 1.1
 on its files (``runs/trials``, and "Fourth round" in
 ``shard_route.rst``): five attempts on the shard's power, a wider
 shift-mode crossing budget in the shard with the top and the ECO built
-on it, and the scan chains in clock order, alone and with that budget. Their layouts are in no
-release, and no whole sign-off run judged them.
+on it, and the scan chains in clock order, alone and with that budget.
+The whole runs shard-r15, top-r19, shard-e9 and top-e9 judged the
+crossing trial (shard-s17, top-t20, shard-e7, top-e7) in the trial's own
+checkout and read SIGNOFF PASS; their figures are in ``shard_route.rst``
+and not in ``signoff.csv``. No whole run judged the other trials, and
+none of these layouts is in a release.

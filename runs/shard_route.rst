@@ -730,10 +730,34 @@ The shift-mode crossing (shard-s17)
    here, none on release 1.1's layouts, whose ECO rebuilt byte for byte
    with the change).
 
+   Whole runs of the trial were made in its own checkout, which started
+   with an empty ``build/`` folder (``signoff run --record``, 7 jobs, the
+   frozen and the ECO chain side by side; the record went to that
+   checkout's ``signoff.csv``, and its lock check had nothing to compare
+   there). All four read SIGNOFF PASS:
+
+   ==========  ==========  ================  ========  ========  ========  =========  =====
+   run         layout      verdict           setup     hold      power     cell area  IR
+                                             (ps)      (ps)      (mW)      (um2)      drop
+   ==========  ==========  ================  ========  ========  ========  =========  =====
+   shard-r15   shard-s17   PASS, 27 checks   +67.1     +14.0     52.94     5,355.4    0.67%
+   top-r19     top-t20     PASS, 28 checks   +63.0     +12.6     442.52    6,598.5    1.66%
+   shard-e9    shard-e7    PASS, 28 checks   +60.8     +14.2     53.10     5,355.3    0.68%
+   top-e9      top-e7      PASS, 29 checks   +54.0     +14.6     444.26    6,598.7    1.66%
+   ==========  ==========  ================  ========  ========  ========  =========  =====
+
+   Flat timing on these runs' exports gave the figures of flat-r19 and
+   flat-e7 again, and the project's checks of ``make signoff`` (targets of
+   both levels and of the ECO, scan shift, the four-state reset check of
+   the netlists, the ECO's origins and banned cells) passed on the
+   trial's layouts. The top's port register skew is 24.0 ps on ``clk``
+   and 22.9 ps on ``ring_clk`` (10.9 and 14.2 ps in release 1.1), within
+   30 ps.
+
    Shard-s17 is not in release 1.1: taking it means new layouts at both
-   levels and all four whole runs, the release runs and a clean
-   checkout's ``make signoff`` again. The whole runs, the decks, IR and
-   the sign-off's own timing of these layouts were not run.
+   levels and, from a commit that carries them, a clean checkout's
+   ``make signoff`` and the release runs again, which did not fit
+   after these runs. The hand-off sets of the trial were not built.
 
 Attempts on the hold cells (shard-s18 and shard-s19)
    The scan hops hold 613 of shard-s10's 1,753 hold cells: the chains

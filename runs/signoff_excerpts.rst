@@ -840,3 +840,168 @@ ECO set, against shard-e2 and top-e2:
    syn_admit  shift  TT      4596.041         4596.041          22.830          22.830           0.000
    syn_admit  shift  FF      4823.282         4823.282          10.327          10.327           0.000
    =========  =====  ======  ===============  ================  ==============  ===============  ==================
+
+Trial after release 1.1: whole runs of the shift-mode crossing trial
+--------------------------------------------------------------------
+
+Made in the trial's own checkout (release 1.1's files with the shard's
+shift repair constraints of ``trials/shard-s17.diff`` and the ECO stage
+of commit ``8e8ae6c``), which started with an empty ``build/`` folder,
+by ``signoff run --record`` at 7 jobs, the frozen and the ECO chain side
+by side. The record went to that checkout's ``signoff.csv``, and the
+lock check had nothing to compare there. These layouts are in no
+release (``shard_route.rst``, "Fourth round"). Check lines, with the lock
+line's reason in other words:
+
+shard-r15 on shard-s17::
+
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_shard: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+top-r19 on top-t20::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_admit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+shard-e9 on shard-e7::
+
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_shard_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+top-e9 on top-e7::
+
+   N/A   lock         [no lock found beside that checkout], so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS syn_admit_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
