@@ -597,8 +597,8 @@ Open points
    and 1,326 s), where it found no relation between the registers. The
    sign-off's equiv and rtl checks pass on shard-t3.
 
-Fourth round: power and the shift-mode crossing (runs shard-s12 to shard-s17)
-------------------------------------------------------------------------------
+Fourth round: power, the shift-mode crossing and scan order (runs shard-s12 to shard-s19)
+----------------------------------------------------------------------------------------
 
 These runs start from release 1.1 (shard-s10) and change one cause each.
 Each took 4 to 5 minutes from synthesis to GDS and views at 4 threads, in
