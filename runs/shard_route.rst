@@ -598,7 +598,7 @@ Open points
    sign-off's equiv and rtl checks pass on shard-t3.
 
 Fourth round: power, the shift-mode crossing and scan order (runs shard-s12 to shard-s19)
-----------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 These runs start from release 1.1 (shard-s10) and change one cause each.
 Each took 4 to 5 minutes from synthesis to GDS and views at 4 threads, in
