@@ -1019,7 +1019,7 @@ Clock insertion
    477 um of trunk to shards 0 and 3 at 0.37 ps/um      176
    at the shard ``clk`` pins                            262
    shard root buffer                                    30
-   198 um on M5 to the farthest registers at 0.48 ps/um 95
+   198 um on M5 to the farthest registers, 0.48 ps/um   95
    leaf buffer                                          30
    clock gate, for gated registers                      35
    inside the shard                                     190
