@@ -759,6 +759,17 @@ The shift-mode crossing (shard-s17)
    ``make signoff`` and the release runs again, which did not fit
    after these runs. The hand-off sets of the trial were not built.
 
+   The trial's routed layouts, drawn by ``make picture-shard`` and ``make
+   picture-top`` in its checkout (generated pictures, copied here):
+
+   .. image:: trials/shard-s17.png
+      :width: 300
+      :alt: the routed trial shard shard-s17
+
+   .. image:: trials/top-t20.png
+      :width: 520
+      :alt: the routed trial top top-t20
+
 Attempts on the hold cells (shard-s18 and shard-s19)
    The scan hops hold 613 of shard-s10's 1,753 hold cells: the chains
    follow the leaf groups nearest first, and a hop from one leaf to a
