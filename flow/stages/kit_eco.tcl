@@ -18,25 +18,19 @@ proc copy_guides {from to} {
     set inside 0
     set dropped 0
     while {[gets $input line] >= 0} {
-        if {$inside} {
-            if {$keep} {
-                puts $output $line
-            }
-            if {$line eq ")"} {
-                set inside 0
-            }
-        } elseif {$line eq "("} {
-            set inside 1
-            if {$keep} {
-                puts $output $line
-            }
-        } else {
+        if {!$inside && $line ne "("} {
             set keep [expr {[$block findNet $line] ne "NULL"}]
-            if {$keep} {
-                puts $output $line
-            } else {
+            if {!$keep} {
                 incr dropped
             }
+        }
+        if {$line eq "("} {
+            set inside 1
+        } elseif {$line eq ")"} {
+            set inside 0
+        }
+        if {$keep} {
+            puts $output $line
         }
     }
     close $input
