@@ -150,17 +150,24 @@ At power-up:
 #. Release both. The core reset starts a sweep that writes zero into every
    table and tenant word, 256 slots of two cycles (512 ``clk`` cycles), and
    ``req_ready`` stays low through it.
-#. Keep the ring idle for 8 ``ring_clk`` cycles after the ring reset's
-   release, then program the ring as below.
+#. Keep the ring idle for 8 ``ring_clk`` cycles after both resets are
+   released, then program the ring as below.
 
 Either reset may also be applied alone in service. A core reset clears the
 secrets, the hash key, the config registers and the tables, and the
 requests in flight are lost, so the whole programming sequence must be
 sent again afterwards. A ring reset drops a partial command in any node
-and leaves the core's state as it was. A command that is crossing into
-the core when either domain is reset is lost and must be sent again. In
-shift mode ``test_mode`` holds the synchronizers off, and neither reset
-has any effect.
+and leaves the core's state as it was. In shift mode ``test_mode`` holds
+the synchronizers off, and neither reset has any effect.
+
+After the release of either reset the ring must be idle for 8 ``ring_clk``
+cycles before the first header. A shard's ring node takes no command until
+the core reset's release has reached it, about 7 ``ring_clk`` cycles after
+``rst_n`` rises, and a broadcast that it refuses comes back looking the
+same as one that every shard took. A command that is crossing into the
+core when either domain is reset is lost and must be sent again. A command
+sent while either reset is held has no effect, whether its echo shows it
+taken or not.
 
 Ring programming
 ----------------

@@ -29,8 +29,9 @@ port                  dir  width  clock     note
 ====================  ===  =====  ========  ===========================================
 
 A transfer happens on a rising ``clk`` edge at which valid and ready are both
-high. ``req_ready`` may fall while ``req_valid`` is high; the two-entry skid
-buffer takes what arrives in that cycle.
+high. Only a transfer takes a request, and a request that is not taken may be
+held or withdrawn. ``verdict_valid`` stays high and ``verdict_data`` steady
+until the transfer.
 
 Ports of ``syn_shard``
 ----------------------
@@ -101,10 +102,12 @@ register  name             bits   reset      meaning
 ========  ===============  =====  =========  =========================================
 0         tick_period      24     0          core cycles per tick; 0 stops the tick
 1         expiry           7      64         entry lifetime in ticks
-2         slot_ticks       8      1          ticks per cookie time slot
-3         walk_period      16     256        core cycles between walk visits
+2         slot_ticks       8      1          ticks per cookie time slot; 0 stops
+                                             the slot
+3         walk_period      16     256        core cycles per walk visit; 0 acts as 1
 ========  ===============  =====  =========  =========================================
 
-A config write to the head node, or to an unlisted register, changes
-nothing. A limits write (op 2) sets a tenant's quota, burst and rate and fills
-its bucket (tokens = burst); its count is kept.
+A value wider than its register is cut to the register's low bits. A config
+write to the head node, or to an unlisted register, changes nothing. A limits
+write (op 2) sets a tenant's quota, burst and rate and fills its bucket
+(tokens = burst); its count is kept.

@@ -125,7 +125,8 @@ Requests flow west to east. The top accepts one request per cycle.
 Ingress
    ``req_ready`` is a register. The input register takes a request when
    ``req_valid`` and ``req_ready`` are both high, and a two-entry skid buffer
-   holds the requests that arrive in the cycle after ``req_ready`` falls.
+   holds requests taken while the path ahead fills, because ``req_ready``
+   falls a cycle late.
    ``req_ready`` is low in reset, during the core sweep, until the hash key is
    loaded and every shard has a valid current secret, and whenever the path
    to the verdict output cannot take another request.
@@ -210,7 +211,8 @@ Table entries and tenant words
 Time
    A tick counter counts the coarse tick, whose period in core cycles is a
    ring register (tens of milliseconds in service, a few hundred cycles in
-   the testbench). ``now`` is the tick counter's low eight bits. An entry's
+   the testbench). ``now`` is the tick counter's low eight bits. A core
+   reset sets the tick counter and the cookie time slot to 0. An entry's
    age is ``now - stamp`` modulo 256, and it is expired when its age is
    greater than the expiry limit (a ring register, at most 127). Every pass
    treats an expired entry as free, so lookups never depend on the aging
@@ -252,8 +254,8 @@ Request handling
      writes the entry into a free way (lowest numbered), else over the set's
      oldest entry (largest age, lowest way on a tie). A tenant at or over
      quota reserves nothing, and its second pass replaces the tenant's own
-     oldest entry in the set if it has one (count unchanged), else the SYN
-     stays stateless.
+     oldest entry in the set (largest age, lowest way on a tie) if it has
+     one (count unchanged), else the SYN stays stateless.
    - An ACK that hits (valid, not expired, same fingerprint and same tenant)
      is admitted when ``ack - 1`` equals the stored ISN, and the entry is
      freed and its tenant's count decremented in the same pass. An ACK that
@@ -286,6 +288,11 @@ Request handling
      first pass makes no second pass.
    - The secret, generation and time slot of a SYN's cookie are those at the
      decide edge of its first pass. The entry's stamp is ``now`` at its second pass.
+     An ACK is checked against the slot and the valid bits at the decide
+     edge of its first pass, and against the secret that its generation
+     names when its MAC job enters the engines' queue. A secret load in
+     between therefore fails an ACK whose cookie names the secret that the
+     load replaces.
    - A full in-flight table stalls the ingress until an entry is freed. An
      entry is taken when a SYN or ACK pass issues and given back at its
      decide edge when the request was answered there.
@@ -324,10 +331,12 @@ Cookie and MAC
    generation (29), MSS index (28:27), sack_ok (26), MAC bits 25:0 (25:0).
    The MSS index chooses the largest of 536, 1220, 1440 and 1460 that is not
    above the SYN's MSS (index 0 when none is). The MAC is SipHash-2-4, keyed
-   by the current secret for a SYN, over a 42-byte message: ``src_addr``
-   (bytes 0 to 15, least significant byte first), ``dst_addr`` (16 to 31),
-   ``src_port`` (32, 33), ``dst_port`` (34, 35), tenant (36, 37), the 16-bit
-   time slot (38, 39), proto (40), and ``{4'b0, v6, sack_ok, mss_index}`` (41).
+   by the current secret for a SYN, over a 42-byte message with every field
+   least significant byte first: ``src_addr`` (bytes 0 to 15), ``dst_addr``
+   (16 to 31), ``src_port`` (32, 33), ``dst_port`` (34, 35), tenant (36, 37),
+   the 16-bit time slot (38, 39), proto (40), and
+   ``{4'b0, v6, sack_ok, mss_index}`` (41). SipHash's key bytes are the
+   secret's payload bytes in the order sent, so ``k0`` is secret bits 63:0.
    That is five full blocks and a last block, so 2 x 6 compression rounds
    and 4 final rounds make 16 SipRounds. An ACK's cookie is ``ack - 1``. It
    verifies when its generation names a valid secret (the current one, or
@@ -348,14 +357,17 @@ Ring
 ----
 
 The ring carries bytes with a valid bit on ``ring_clk``. Each node registers
-the ring word and forwards it. The head node is hop 0 and shard ``n`` is hop
-``n + 1``. A command is a header byte followed by its payload, in consecutive
-valid cycles: ``header = {done, broadcast, hop[3:0], op[1:0]}``. A node that
-sees a header with ``done = 0`` and either ``broadcast = 1`` or ``hop = 0``
-takes the command if the op is one that it takes. Secrets are normally loaded
-by broadcast, so that every shard holds the same ones. A node forwards an addressed header with ``hop - 1`` until
-it is taken, and the taking node forwards it with ``done = 1``, so the command
-returns on ``ring_out`` marked as applied. A broadcast header is forwarded
+the ring word and forwards it. A word takes 10 ring cycles through the top
+(an entry register and nine nodes) and one through a shard. The head node is
+hop 0 and shard ``n`` is hop ``n + 1``. A command is a header byte followed by
+its payload, in consecutive valid cycles:
+``header = {done, broadcast, hop[3:0], op[1:0]}``. A node that sees a header
+with ``done = 0`` and either ``broadcast = 1`` or ``hop = 0`` takes the
+command if the op is one that it takes. Secrets are normally loaded by
+broadcast, so that every shard holds the same ones. A node forwards an
+addressed header with ``hop - 1`` (modulo 16) until it is taken, and the
+taking node forwards it with ``done = 1``, so the command returns on
+``ring_out`` marked as applied. A broadcast header is forwarded
 unchanged, and ``done`` stays 0.
 
 ====  ==============  =======================  ===============================
@@ -368,8 +380,9 @@ op    command         payload bytes            taken by
 3     hash key load   16, key bit 7:0 first    head node, addressed only
 ====  ==============  =======================  ===============================
 
-Multi-byte fields are sent least significant byte first. A config value
-uses bytes 1 to 3 (24 bits), and each limits field uses the low bits of its
+Multi-byte fields are sent least significant byte first. A config write's
+register is payload byte 0, its value is payload bytes 1 to 3 (bits 23:0),
+and payload byte 4 is ignored. Each limits field uses the low bits of its
 two bytes (10 for the tenant, quota and rate, 13 for the burst). The registers of
 config write are in the interface specification. A node passes a taken
 command to the core through a handshake whose data register is held while
@@ -398,8 +411,11 @@ All other flops reset synchronously or not at all, so both clocks must run
 for the whole reset. ``rst_n`` and ``ring_rst_n`` must each stay low for at
 least 16 ``ring_clk`` cycles (160 ns, 176 ``clk`` cycles), which covers the
 synchronizers, the cross-domain flops and the reset pipeline of both domains.
-After a ring reset the ring must be idle for 8 ring cycles before the first
-header.
+After the release of either reset the ring must be idle for 8 ring cycles
+before the first header. A shard's ring node refuses every command until the
+release of the core reset reaches its ring side, about 7 ring cycles after
+``rst_n`` rises, and it passes a refused broadcast on unchanged, so the echo
+does not show that the shard missed it.
 
 A core reset starts a sweep that writes every table word with zero and
 every tenant word with zero, one set and one tenant word a cycle pair, 256
@@ -1205,8 +1221,11 @@ Throughput
    limit of one at the top. With two engines a SYN flood also takes half of
    the slots of a shard, because each SYN makes a first and a second pass
    (two of the four slots in eight cycles). The other half remains for ACKs
-   and maintenance. A single shard makes one pass every two cycles (500 in
-   1,000 cycles), but it answers SYNs that need a MAC only at the rate of its
+   and maintenance once the flood runs at its steady rate. Until the engines
+   settle, a few of a shard's requests can be shed, because the first pass of
+   every SYN or ACK needs a free job buffer while the engines run at full
+   load. A single shard makes one pass every two cycles (500 in 1,000
+   cycles), but it answers SYNs that need a MAC only at the rate of its
    engines (125 in 1,000 cycles with two engines), and the top sheds the
    rest. A flood of random tuples reaches the shards unevenly. With two
    engines part of it is shed, and the testbench records that rate beside
