@@ -1,8 +1,9 @@
 // ENGINES SipHash-2-4 cookie engines behind a two-entry job queue. The lowest
 // numbered engine that can load takes the queue head, either when idle or at the
-// end of its last round. Finished MACs are served round robin into one result
-// register. An engine keeps its MAC until the result register takes it, and it
-// neither loads nor ends another job before then.
+// end of its last round. Finished MACs are served into one result register in
+// the order in which their engines loaded, which is the job order because every
+// job takes the same number of rounds. An engine keeps its MAC until the result
+// register takes it, and it neither loads nor ends another job before then.
 module cookie_unit #(
     parameter ENGINES = 2,
     parameter ENTRIES = 9
@@ -22,8 +23,6 @@ module cookie_unit #(
 );
 
     localparam ID_BITS = $clog2(ENTRIES);
-    localparam INDEX_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
-    localparam [INDEX_BITS-1:0] LAST_ENGINE = ENGINES[INDEX_BITS-1:0] - 1'b1;
 
     reg                   head_valid;
     reg  [ID_BITS-1:0]    head_id;
@@ -33,16 +32,17 @@ module cookie_unit #(
     reg  [ID_BITS-1:0]    tail_id;
     reg  [127:0]          tail_key;
     reg  [335:0]          tail_message;
-    reg  [INDEX_BITS-1:0] last_served;
+    reg  [ENGINES*ENGINES-1:0] loaded_before;
     reg  [ENGINES-1:0]    load;
     reg  [ENGINES-1:0]    grant;
-    reg  [INDEX_BITS-1:0] grant_index;
     reg  [63:0]           grant_mac;
     reg  [ID_BITS-1:0]    grant_id;
     reg                   engine_claimed;
-    reg                   engine_granted;
     integer               engine;
     integer               candidate;
+    integer               other;
+    integer               loader;
+    integer               peer;
     integer               source;
 
     wire                  accept;
@@ -141,24 +141,29 @@ module cookie_unit #(
         end
     endgenerate
 
-    // Result arbitration, round robin after the engine served last
-    always @(*) begin
-        grant = {ENGINES{1'b0}};
-        grant_index = last_served;
-        engine_granted = 1'b0;
-        for (candidate = 0; candidate < ENGINES; candidate = candidate + 1) begin
-            if (finished[candidate] && candidate[INDEX_BITS-1:0] > last_served && !engine_granted) begin
-                grant[candidate] = 1'b1;
-                grant_index = candidate[INDEX_BITS-1:0];
-                engine_granted = 1'b1;
-            end
+    // Load order: loaded_before[a*ENGINES+b] is set while engine a holds an
+    // older job than engine b
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            loaded_before <= {(ENGINES*ENGINES){1'b0}};
+        end else begin
+            for (loader = 0; loader < ENGINES; loader = loader + 1)
+                if (load[loader])
+                    for (peer = 0; peer < ENGINES; peer = peer + 1)
+                        if (peer != loader) begin
+                            loaded_before[peer*ENGINES + loader] <= 1'b1;
+                            loaded_before[loader*ENGINES + peer] <= 1'b0;
+                        end
         end
+    end
+
+    // Result arbitration, the oldest finished job first
+    always @(*) begin
         for (candidate = 0; candidate < ENGINES; candidate = candidate + 1) begin
-            if (finished[candidate] && !engine_granted) begin
-                grant[candidate] = 1'b1;
-                grant_index = candidate[INDEX_BITS-1:0];
-                engine_granted = 1'b1;
-            end
+            grant[candidate] = finished[candidate];
+            for (other = 0; other < ENGINES; other = other + 1)
+                if (other != candidate && finished[other] && loaded_before[other*ENGINES + candidate])
+                    grant[candidate] = 1'b0;
         end
     end
 
@@ -179,14 +184,10 @@ module cookie_unit #(
 
     // Result register
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             result_valid <= 1'b0;
-            last_served <= LAST_ENGINE;
-        end else if (output_free) begin
+        else if (output_free)
             result_valid <= |finished;
-            if (deliver)
-                last_served <= grant_index;
-        end
     end
 
     clock_gate u_result_gate (

@@ -18,6 +18,7 @@ module shard_config (
     input  wire         sweep_done,
     output reg          cfg_ready,
 
+    output wire         tick,
     output reg  [7:0]   now,
     output reg  [7:0]   live_low,
     output reg          live_wraps,
@@ -102,7 +103,6 @@ module shard_config (
     // Tick and cookie time slot
     reg  [23:0] cycle_count;
     reg  [7:0]  slot_tick_count;
-    wire        tick;
     wire        slot_end;
     wire [7:0]  now_next;
     wire [6:0]  expiry_next;

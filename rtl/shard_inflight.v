@@ -2,6 +2,8 @@
 // Every entry holds its key (set and fingerprint) for the match at issue, and
 // the request fields that its verdict and its second pass need. An entry is
 // allocated when a SYN or ACK first pass issues, and freed with the verdict.
+// Entries whose MAC is stored wait for their second pass in a queue, so second
+// passes follow the order of the MAC results, which is the order of the jobs.
 module shard_inflight #(
     parameter ENTRIES = 9
 ) (
@@ -13,7 +15,8 @@ module shard_inflight #(
     // Match and allocation at issue
     input  wire [7:0]   lookup_set,
     input  wire [55:0]  lookup_fingerprint,
-    output wire         lookup_hit,
+    output wire [ENTRIES-1:0] lookup_match,
+    output wire [ENTRIES-1:0] live,
     output wire         free_valid,
     output wire [$clog2(ENTRIES)-1:0] free_index,
     input  wire         prepare,
@@ -60,9 +63,10 @@ module shard_inflight #(
 );
 
     localparam ID_BITS = $clog2(ENTRIES);
+    localparam COUNT_BITS = $clog2(ENTRIES + 1);
+    localparam [ID_BITS-1:0] LAST_PLACE = ENTRIES[ID_BITS-1:0] - 1'b1;
 
     reg  [ENTRIES-1:0] valid;
-    reg  [ENTRIES-1:0] ready;
     reg  [ENTRIES-1:0] second;
     reg  [ENTRIES-1:0] reserved;
     reg  [ENTRIES-1:0] is_ack;
@@ -92,10 +96,7 @@ module shard_inflight #(
     reg  [ID_BITS-1:0] free_pick;
     reg  [ID_BITS-1:0] ready_pick;
     reg                ready_any;
-    reg  [ID_BITS-1:0] ready_pick_next;
-    reg  [ENTRIES-1:0] ready_next;
     integer k;
-    integer r;
 
     always @(*) begin
         free_pick = {ID_BITS{1'b0}};
@@ -108,7 +109,8 @@ module shard_inflight #(
     assign free_index = free_pick;
     assign second_valid = ready_any;
     assign second_id = ready_pick;
-    assign lookup_hit = |match;
+    assign lookup_match = match;
+    assign live = valid;
 
     // Read port
     wire [ID_BITS-1:0] read_id;
@@ -131,25 +133,37 @@ module shard_inflight #(
     assign result_verdict = result_take & (read_is_ack | !read_second);
     assign result_store = result_take & !read_is_ack & read_second;
 
-    // Second-pass pick, registered from the next ready bits so that the pick
-    // and the read port select start from flops
-    always @(*) begin
-        ready_next = ready;
+    // Second-pass queue
+    // The queue head is registered as the pick, so that the read port select
+    // starts from flops. Every entry is queued at most once, so it never fills.
+    reg  [ID_BITS*ENTRIES-1:0] ready_queue;
+    reg  [ID_BITS-1:0]    queue_head;
+    reg  [ID_BITS-1:0]    queue_tail;
+    reg  [COUNT_BITS-1:0] queue_count;
+    wire [ID_BITS-1:0]    head_next;
+    wire [ID_BITS-1:0]    head_after;
+    wire [COUNT_BITS-1:0] count_next;
+    wire [ID_BITS-1:0]    pick_next;
+
+    assign head_after = (queue_head == LAST_PLACE) ? {ID_BITS{1'b0}} : queue_head + 1'b1;
+    assign head_next = second_take ? head_after : queue_head;
+    assign count_next = queue_count + {{(COUNT_BITS-1){1'b0}}, result_store}
+                      - {{(COUNT_BITS-1){1'b0}}, second_take};
+    assign pick_next = (result_store && queue_tail == head_next) ? result_id
+                                                                 : ready_queue[head_next*ID_BITS +: ID_BITS];
+
+    always @(posedge clk) begin
         if (result_store)
-            ready_next[result_id] = 1'b1;
-        if (second_take)
-            ready_next[ready_pick] = 1'b0;
-        ready_pick_next = {ID_BITS{1'b0}};
-        for (r = ENTRIES - 1; r >= 0; r = r - 1)
-            if (ready_next[r])
-                ready_pick_next = r[ID_BITS-1:0];
+            ready_queue[queue_tail*ID_BITS +: ID_BITS] <= result_id;
     end
 
     // Control bits
     always @(posedge clk) begin
         if (!rst_n) begin
             valid <= {ENTRIES{1'b0}};
-            ready <= {ENTRIES{1'b0}};
+            queue_head <= {ID_BITS{1'b0}};
+            queue_tail <= {ID_BITS{1'b0}};
+            queue_count <= {COUNT_BITS{1'b0}};
             ready_any <= 1'b0;
             ready_pick <= {ID_BITS{1'b0}};
         end else begin
@@ -159,9 +173,12 @@ module shard_inflight #(
                 valid[decide_id] <= 1'b0;
             if (result_verdict)
                 valid[result_id] <= 1'b0;
-            ready <= ready_next;
-            ready_any <= |ready_next;
-            ready_pick <= ready_pick_next;
+            if (result_store)
+                queue_tail <= (queue_tail == LAST_PLACE) ? {ID_BITS{1'b0}} : queue_tail + 1'b1;
+            queue_head <= head_next;
+            queue_count <= count_next;
+            ready_any <= count_next != {COUNT_BITS{1'b0}};
+            ready_pick <= (count_next != {COUNT_BITS{1'b0}}) ? pick_next : {ID_BITS{1'b0}};
         end
     end
 

@@ -5,13 +5,16 @@
 // writes in the next one, and is cancelled when a pass writes the group then
 // or either pass around it addressed the same word. An operation that has
 // waited 64 slots is no longer stolen and makes the ingress skip a slot, in
-// which it runs as a full pass.
+// which it runs as a full pass. Besides its own timer, the walk is owed three
+// visits at every tick, and a walk more than eight visits behind takes slots
+// from the ingress until it has caught up.
 module shard_maintenance (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         write_phase,
 
+    input  wire         tick,
     input  wire [7:0]   now,
     input  wire [7:0]   live_low,
     input  wire         live_wraps,
@@ -162,6 +165,9 @@ module shard_maintenance (
     // Walk timer
     reg  [15:0] walk_count;
     reg         walk_due;
+    reg  [6:0]  walk_owed;
+    wire        walk_wanted;
+    wire        walk_behind;
     reg  [7:0]  walk_pointer;
     reg         walk_active;
     reg         walk_reading;
@@ -186,15 +192,35 @@ module shard_maintenance (
         end
     end
 
-    // A walk starts with room for five decrements, its own four and one that
-    // the pass decided in the slot ahead may still push. Its drain register
-    // must be empty because a visit unloads into it.
-    assign walk_ready = !sweeping & walk_due & !walk_active & (drain_valid == 4'd0) & (queue_count <= 4'd3);
+    // Visits owed to the tick
+    // Three visits a tick take a round of the 256 sets in 86 ticks. While the
+    // walk stays at most 42 ticks behind, every set is visited at least every
+    // 128 ticks, so an entry is cleared before its stamp comes round to the
+    // live window again, for any expiry up to 127.
+    wire [7:0] owed_sum;
+
+    assign owed_sum = {1'b0, walk_owed} + (tick ? 8'd3 : 8'd0) - {7'd0, walk_done & (walk_owed != 7'd0)};
+    assign walk_wanted = walk_due | (walk_owed != 7'd0);
+    assign walk_behind = walk_owed > 7'd8;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            walk_owed <= 7'd0;
+        else
+            walk_owed <= owed_sum[7] ? 7'd127 : owed_sum[6:0];
+    end
+
+    // A walk starts with room for six decrements: its own four and one each
+    // that the second passes in compare and in decide may still push. Its
+    // drain register must be empty because a visit unloads into it.
+    assign walk_ready = !sweeping & walk_wanted & !walk_active & (drain_valid == 4'd0) & (queue_count <= 4'd2);
     assign walk_request = walk_ready;
     assign walk_set = walk_pointer;
 
-    // Room for one decrement from a second pass, counting the four that a
-    // running walk or a walk read starting in this cycle may still push
+    // Room at issue for a second pass with a reservation: one decrement of its
+    // own and one of the second pass ahead, counting the four that a running
+    // walk may still push. A walk that starts later leaves room for both, so
+    // the pass can always evict at its decide.
     reg  [2:0] drain_count;
     wire [4:0] queue_claimed;
 
@@ -204,7 +230,7 @@ module shard_maintenance (
 
     assign queue_claimed = {1'b0, queue_count} + {2'b00, drain_count}
                          + ((walk_active | walk_steal_start) ? 5'd4 : 5'd0);
-    assign queue_room = queue_claimed < 5'd8;
+    assign queue_room = queue_claimed < 5'd7;
 
     // Tenant operation: a limits write first, else the queue front
     reg         tenant_active;
@@ -375,7 +401,7 @@ module shard_maintenance (
             walk_wait <= 7'd0;
             tenant_wait <= 7'd0;
         end else if (write_phase) begin
-            if (walk_done | !walk_due)
+            if (walk_done | !walk_wanted)
                 walk_wait <= 7'd0;
             else if (!walk_wait[6])
                 walk_wait <= walk_wait + 7'd1;
@@ -386,6 +412,6 @@ module shard_maintenance (
         end
     end
 
-    assign force_slot = walk_wait[6] | tenant_wait[6];
+    assign force_slot = walk_wait[6] | tenant_wait[6] | walk_behind;
 
 endmodule

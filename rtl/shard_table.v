@@ -32,7 +32,8 @@ module shard_table #(
     output wire [31:0]  head_isn,
     output wire         take,
 
-    input  wire         lookup_hit,
+    input  wire [ENTRIES-1:0] lookup_match,
+    input  wire [ENTRIES-1:0] inflight_live,
     input  wire         free_valid,
     input  wire [$clog2(ENTRIES)-1:0] free_index,
     output wire         prepare,
@@ -159,12 +160,17 @@ module shard_table #(
     wire slot_open;
     wire issue;
 
+    // A SYN or ACK takes an in-flight entry and a job buffer at issue even
+    // when its key is in flight, because the match that drops it is only
+    // known in its compare cycle. A second pass with a reservation waits
+    // while the decrement queue has no room for an eviction, and holds back
+    // first passes meanwhile, so that maintenance drains the queue.
     assign head_bad = head_kind[1];
-    assign head_needs_entry = !head_bad & !lookup_hit;
+    assign head_needs_entry = !head_bad;
     assign first_ready = head_valid & verdict_room & (!head_needs_entry | (free_valid & buffer_free));
     assign maint_ready = walk_request | tenant_request;
-    assign second_go = second_valid & verdict_room;
-    assign first_go = !second_go & !(force_slot & maint_ready) & first_ready;
+    assign second_go = second_valid & verdict_room & (!read_reserved | queue_room);
+    assign first_go = !second_valid & !(force_slot & maint_ready) & first_ready;
     assign maint_go = !second_go & !first_go & maint_ready;
     assign slot_open = !write_phase & !sweep_active;
     assign issue = slot_open & (second_go | first_go | maint_go);
@@ -195,7 +201,7 @@ module shard_table #(
     reg         a_valid;
     reg  [1:0]  a_type;
     reg  [1:0]  a_kind;
-    reg         a_drop;
+    reg  [ENTRIES-1:0] a_match;
     reg  [ID_BITS-1:0] a_id;
     reg         a_buffer;
     reg         a_walk;
@@ -221,7 +227,7 @@ module shard_table #(
     end
 
     // The issue register loads in every open slot, so the in-flight match
-    // that decides the pass stays off the gate enable
+    // stays off the gate enable
     clock_gate u_issue_gate (
         .clk         (clk),
         .enable      (slot_open),
@@ -232,7 +238,7 @@ module shard_table #(
     always @(posedge issue_clk) begin
         a_type <= next_type;
         a_kind <= second_go ? KIND_SYN : head_kind;
-        a_drop <= first_go & lookup_hit;
+        a_match <= first_go ? lookup_match : {ENTRIES{1'b0}};
         a_id <= second_go ? second_id : free_index;
         a_buffer <= free_buffer;
         a_walk <= walk_request;
@@ -396,10 +402,13 @@ module shard_table #(
         .gated_clk   (compare_clk)
     );
 
+    // Drop as in flight: an entry of the key that matched at issue and is
+    // still held in the compare cycle. Entries only free between the two, and
+    // the only one allocated then is the pass's own.
     always @(posedge compare_clk) begin
         b_type <= a_type;
         b_kind <= a_kind;
-        b_drop <= a_drop;
+        b_drop <= |(a_match & inflight_live);
         b_id <= a_id;
         b_buffer <= a_buffer;
         b_walk <= a_walk;
@@ -438,6 +447,7 @@ module shard_table #(
     wire maint;
     wire is_syn;
     wire is_ack;
+    wire holds_entry;
     wire plain;
 
     assign deciding = write_phase & b_valid;
@@ -446,7 +456,8 @@ module shard_table #(
     assign maint = b_type == TYPE_MAINT;
     assign is_syn = b_kind == KIND_SYN;
     assign is_ack = b_kind == KIND_ACK;
-    assign plain = first & !b_drop & !b_kind[1];
+    assign holds_entry = first & !b_kind[1];
+    assign plain = holds_entry & !b_drop;
 
     // Decide: SYN first pass
     wire [14:0] refill_less_one;
@@ -560,11 +571,9 @@ module shard_table #(
     assign evict_other = victim_valid & !victim_own;
     assign own_exists = |(b_way_live & b_way_tenant_equal);
 
-    // A reserved pass that would evict another tenant's entry into a full
-    // decrement queue hands its reservation back and stays stateless
-    assign stateless = b_reserved ? (evict_other & !queue_room) : !own_exists;
+    assign stateless = !b_reserved & !own_exists;
     assign insert = !stateless;
-    assign own_decrement = b_reserved & (stateless | (victim_valid & victim_own));
+    assign own_decrement = b_reserved & victim_valid & victim_own;
     assign evict_push = b_reserved & insert & evict_other;
 
     // Decide: outcome
@@ -619,16 +628,16 @@ module shard_table #(
     assign new_word = b_tenant[0] ? {new_half, b_other} : {b_other, new_half};
 
     // Decide: in-flight entry, job and maintenance feedback
-    assign decide_valid = deciding & (plain | second);
+    assign decide_valid = deciding & (holds_entry | second);
     assign decide_id = b_id;
-    assign decide_release = second | answered;
+    assign decide_release = second | answered | b_drop;
     assign decide_second = is_syn & !syn_hit;
     assign decide_reserved = is_syn & syn_reserve;
     assign decide_cookie_high = {time_slot[1:0], generation, mss_index, b_sack_ok};
 
-    assign job_decide_valid = deciding & plain;
+    assign job_decide_valid = deciding & holds_entry;
     assign job_decide_buffer = b_buffer;
-    assign job_decide_job = !answered;
+    assign job_decide_job = !b_drop & !answered;
     assign job_decide_tenant = b_tenant;
     assign job_decide_slot = is_syn ? time_slot : (slot_current ? time_slot : previous_slot);
     assign job_decide_options = is_syn ? {b_sack_ok, mss_index} : {b_isn[26], b_isn[28:27]};

@@ -120,6 +120,7 @@ module syn_shard #(
     wire         limits_pending;
     wire         limits_done;
     wire         sweep_done;
+    wire         tick;
     wire [7:0]   now;
     wire [7:0]   live_low;
     wire         live_wraps;
@@ -142,6 +143,7 @@ module syn_shard #(
         .limits_done    (limits_done),
         .sweep_done     (sweep_done),
         .cfg_ready      (cfg_ready),
+        .tick           (tick),
         .now            (now),
         .live_low       (live_low),
         .live_wraps     (live_wraps),
@@ -200,7 +202,8 @@ module syn_shard #(
 
     // In-flight table
     wire         write_phase;
-    wire         lookup_hit;
+    wire [ENTRIES-1:0] lookup_match;
+    wire [ENTRIES-1:0] inflight_live;
     wire         free_valid;
     wire [ID_BITS-1:0] free_index;
     wire         prepare;
@@ -245,7 +248,8 @@ module syn_shard #(
         .write_phase        (write_phase),
         .lookup_set         (head_set),
         .lookup_fingerprint (head_fingerprint),
-        .lookup_hit         (lookup_hit),
+        .lookup_match       (lookup_match),
+        .live               (inflight_live),
         .free_valid         (free_valid),
         .free_index         (free_index),
         .prepare            (prepare),
@@ -490,6 +494,7 @@ module syn_shard #(
         .rst_n                   (maintenance_rst_n),
         .scan_en                 (scan_en),
         .write_phase             (write_phase),
+        .tick                    (tick),
         .now                     (now),
         .live_low                (live_low),
         .live_wraps              (live_wraps),
@@ -569,7 +574,8 @@ module syn_shard #(
         .head_fingerprint        (head_fingerprint),
         .head_isn                (head_isn),
         .take                    (take),
-        .lookup_hit              (lookup_hit),
+        .lookup_match            (lookup_match),
+        .inflight_live           (inflight_live),
         .free_valid              (free_valid),
         .free_index              (free_index),
         .prepare                 (prepare),
