@@ -41,9 +41,9 @@ was found by flat timing of the second release's ECO levels.
        core reset.
      - serious
      - Decrements take idle slots ahead of the walk, a walk visit starts
-       only when the queue (now eight entries) has room for four, and a
-       second pass that would evict into a full queue takes the stateless
-       path and returns its reservation.
+       only when the queue (eight entries) has room for six, and a second
+       pass with a reservation issues only when the queue has room for its
+       eviction, so it waits while maintenance drains the queue.
      - aging (counts checked after aging-heavy traffic), the pipeline model
        at its smallest queue size
    * - 3

@@ -198,7 +198,8 @@ in use must be loaded before traffic:
   tuples rests on it.
 - ``tick_period`` resets to 0, which stops the tick. Entries then never
   age and the cookie time slot never advances. It is given in ``clk``
-  cycles.
+  cycles and must be at least 128 in service, so that the aging walk keeps
+  up with the tick.
 - The sweep leaves every tenant with zero tokens and a burst of zero, so a
   tenant without a limits write has every SYN dropped (reason 4). A
   broadcast sets the same limits in every shard.

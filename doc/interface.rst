@@ -100,14 +100,20 @@ Config write (op 0) to a shard:
 ========  ===============  =====  =========  =========================================
 register  name             bits   reset      meaning
 ========  ===============  =====  =========  =========================================
-0         tick_period      24     0          core cycles per tick; 0 stops the tick
+0         tick_period      24     0          core cycles per tick; 0 stops the tick,
+                                             and 1 to 127 are for tests only
 1         expiry           7      64         entry lifetime in ticks
 2         slot_ticks       8      1          ticks per cookie time slot; 0 stops
                                              the slot
-3         walk_period      16     256        core cycles per walk visit; 0 acts as 1
+3         walk_period      16     256        core cycles per timer visit of the
+                                             walk; 0 acts as 1
 ========  ===============  =====  =========  =========================================
 
-A value wider than its register is cut to the register's low bits. A config
+The aging walk makes three visits every tick besides its timer's, which
+keeps every expired entry expired when ``tick_period`` is at least 128. A
+shorter tick runs the cookie time slot fast for tests, and entries can then
+come back to life after 256 ticks. A value wider than its register is cut to
+the register's low bits. A config
 write to the head node, or to an unlisted register, changes nothing. A limits
 write (op 2) sets a tenant's quota, burst and rate and fills its bucket
 (tokens = burst); its count is kept.

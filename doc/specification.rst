@@ -108,8 +108,8 @@ reason   action  case
 0        admit   ACK hit a table entry and ack - 1 equals its ISN
 1        admit   ACK cookie verified
 2        cookie  SYN, entry inserted (or an own entry replaced)
-3        cookie  SYN, stateless (over quota with no own entry, set
-                 hit, or the decrement queue full)
+3        cookie  SYN, stateless (at or over quota with no own entry,
+                 or set hit)
 4        drop    SYN, tenant out of tokens
 5        drop    key in flight
 6        drop    shard busy (shed by the top)
@@ -216,8 +216,17 @@ Time
    age is ``now - stamp`` modulo 256, and it is expired when its age is
    greater than the expiry limit (a ring register, at most 127). Every pass
    treats an expired entry as free, so lookups never depend on the aging
-   walk. The walk must visit each set within ``256 - limit`` ticks, which it
-   does by a wide margin because it is also forced (below). The cookie time
+   walk. The walk must clear an expired entry before its age comes round to
+   the live window again, that is, visit each set within ``256 - limit``
+   ticks. Besides the visits of its own timer it is owed three visits at
+   every tick, which take a round of the 256 sets in 86 ticks, and a walk
+   more than eight visits behind takes slots from the requests until it has
+   caught up. While it stays less than 42 ticks behind, it visits every set
+   at least every 128 ticks, which serves every expiry up to 127. A visit
+   with its four decrements costs at most about 20 cycles in slots that it
+   takes, so any ``tick_period`` of 128 cycles or more is served under any
+   traffic. A shorter tick runs the cookie time slot fast for tests, and
+   entries are then not aged reliably. The cookie time
    slot is a 16-bit counter that advances every ``slot_ticks`` ticks.
 
 Token bucket
@@ -239,8 +248,11 @@ Slot schedule
    sit beside the SRAM pins. Forwarding compares SRAM word addresses, never
    tenant numbers, and replaces the whole 128-bit word, because two tenants
    share a tenant word and the SRAMs have no write mask. The in-flight match
-   is registered in the compare cycle, so a request one slot behind another
-   with the same key sees it.
+   is registered in the compare cycle, from the entries that matched the key
+   at issue and are still held. A request one slot behind another with the
+   same key is therefore dropped when the pass ahead keeps its entry, and
+   judged on its own when that pass was answered at its decide edge ``E+2``,
+   which is the later pass's read edge.
 
 Request handling
    - Every SYN's ISN is its own cookie, so every SYN that is not dropped
@@ -261,17 +273,22 @@ Request handling
      freed and its tenant's count decremented in the same pass. An ACK that
      misses, or hits with another ISN, queues for an engine and is admitted
      if its cookie verifies, else dropped. It makes no second pass.
-   - Any request whose key matches an in-flight request is dropped at once
-     (reason 5). A later request to one key can then never overtake an
+   - A request whose key is held by an in-flight entry at its compare edge
+     is dropped (reason 5), and gives back the entry and job buffer that it
+     took at issue. A later request to one key can then never overtake an
      earlier one, and an insert never races the ACK that validates it.
      Requests to one tenant take their passes in order, and the count is
-     reserved in the first pass.
+     reserved in the first pass. Second passes follow the order of the first
+     passes, because the engines return their MACs in job order and a SYN
+     whose MAC is stored waits for its second pass in a queue.
    - Evicting or expiring another tenant's entry queues a decrement for that
-     tenant. A second pass that would evict while the decrement queue is
-     full takes the stateless path and returns its own reservation. A walk
-     visit starts only when the queue has room for five more (four ways, and
-     one more for the second pass that can decide in the slot ahead of it). The count of
-     every tenant then always equals its stored entries plus its
+     tenant. A second pass with a reservation issues only while the queue
+     has room for two more (its own eviction and that of the second pass
+     ahead of it). Until then it waits, first passes wait behind it, and
+     maintenance drains the queue. A walk visit starts only when the queue
+     has room for six more (four ways, and one each for the two second
+     passes that can still decide), so an eviction always finds room. The
+     count of every tenant then always equals its stored entries plus its
      reservations.
    - A request's checks are taken in this order: in-flight key match
      (reason 5), bad flags (8), then the SYN or ACK rules. A SYN that hits
