@@ -60,6 +60,7 @@ class Shard:
         self.inflight = {}
         self.next_handle = 0
         self.decrements = deque()
+        self.waiting_pass = None
         self.walk_pointer = 0
 
     # ring commands
@@ -219,32 +220,62 @@ class Shard:
         return self._verdict(request, Reason.COOKIE_ADMIT, isn, (check.mss, 0, check.sack_ok))
 
     def second_pass(self, handle):
+        """The verdict of a SYN with its MAC, or None while its second pass waits.
+
+        A reserved pass waits when it must evict another tenant's entry and
+        the decrement queue is full. It writes nothing, keeps its reservation
+        in flight and holds back every other second pass, because the
+        shard's passes keep their order. Called again after a decrement has
+        been applied, it inserts.
+        """
         pending = self.inflight[handle]
         if pending.request.kind != Kind.SYN or pending.cookie is None:
             raise ValueError(f"request {handle} is not a SYN with its MAC")
-        del self.inflight[handle]
+        if self.waiting_pass not in (None, handle):
+            return None
+
         if pending.hit:
             reason = Reason.STATELESS
         elif pending.reserved:
             reason = self._insert(pending)
         else:
             reason = self._replace_own(pending)
+        if reason is None:
+            self.waiting_pass = handle
+            return None
+
+        del self.inflight[handle]
+        self.waiting_pass = None
         return self._verdict(pending.request, reason, pending.cookie)
 
     def finish(self, handle):
-        """The remaining steps of an in-flight request, without waiting in between."""
+        """The remaining steps of an in-flight request, without waiting in between.
+
+        When the second pass waits, the oldest queued decrement is applied so
+        that it can insert. The result is None only for a second pass held
+        back by another waiting pass.
+        """
         if self.inflight[handle].cookie is None:
             verdict = self.mac(handle)
             if verdict is not None:
                 return verdict
-        return self.second_pass(handle)
+        verdict = self.second_pass(handle)
+        if verdict is None and self.waiting_pass == handle:
+            self.apply_decrement()
+            verdict = self.second_pass(handle)
+        return verdict
 
     def process(self, request):
-        """First pass, MAC and second pass back to back."""
+        """First pass, MAC and second pass back to back, as in finish().
+
+        A SYN whose second pass is held back by a waiting pass stays in
+        flight, and the result is its handle, as from first_pass().
+        """
         result = self.first_pass(request)
         if isinstance(result, Verdict):
             return result
-        return self.finish(result)
+        verdict = self.finish(result)
+        return result if verdict is None else verdict
 
     def _new_entry(self, pending):
         request = pending.request
@@ -255,6 +286,7 @@ class Shard:
         return max(ways, key=lambda way: (self.age(row[way]), -way))
 
     def _insert(self, pending):
+        """INSERTED, or None when another tenant's entry must go and the decrement queue is full."""
         tenant = pending.request.tenant
         row = self.table[pending.request.set]
         free = [way for way in range(WAYS) if not self.live(row[way])]
@@ -267,8 +299,7 @@ class Shard:
             self.tenants[tenant].count -= 1
         elif victim.valid:
             if len(self.decrements) >= DECREMENT_ENTRIES:
-                self.tenants[tenant].count -= 1
-                return Reason.STATELESS
+                return None
             self.decrements.append(victim.tenant)
 
         row[way] = self._new_entry(pending)

@@ -404,7 +404,8 @@ def test_eviction_of_another_tenant_queues_a_decrement():
     assert not shard.count_mismatches(False)
 
 
-def test_full_decrement_queue_makes_the_insert_stateless():
+def full_queue_shard():
+    """Tenant 2 fills sets 0 to 8, then tenant 1 takes a way in each of sets 0 to 7 and fills the queue."""
     shard = ready_shard(quota=40, tenants=(1, 2))
     for set in range(DECREMENT_ENTRIES + 1):
         for way in range(4):
@@ -412,17 +413,65 @@ def test_full_decrement_queue_makes_the_insert_stateless():
     for set in range(DECREMENT_ENTRIES):
         assert shard.process(syn(1000 + set, tenant=1, set=set)).reason == Reason.INSERTED
     assert len(shard.decrements) == DECREMENT_ENTRIES
+    assert (shard.tenants[1].count, shard.tenants[2].count) == (8, 36)
+    return shard
 
+
+def test_full_decrement_queue_makes_the_second_pass_wait():
+    shard = full_queue_shard()
     table_before = [entry.copy() for entry in shard.table[8]]
-    count_before = shard.tenants[1].count
-    verdict = shard.process(syn(2000, tenant=1, set=8))
-    assert verdict.reason == Reason.STATELESS
-    assert shard.tenants[1].count == count_before and shard.table[8] == table_before
+    evicting = shard.first_pass(syn(2000, tenant=1, set=8))
+    behind = shard.first_pass(syn(2001, tenant=1, set=7))
+    shard.mac(evicting)
+    shard.mac(behind)
+
+    # waiting pass and the pass behind it
+    assert shard.second_pass(evicting) is None
+    assert shard.second_pass(behind) is None
+    assert shard.second_pass(evicting) is None
+    assert set(shard.inflight) == {evicting, behind} and shard.reservations()[1] == 2
+    assert shard.table[8] == table_before and shard.tenants[1].count == 10
     assert counts_hold(shard)
 
+    # one decrement makes room
+    assert shard.apply_decrement() and shard.tenants[2].count == 35
+    verdict = shard.second_pass(evicting)
+    assert (verdict.reason, verdict.tag) == (Reason.INSERTED, 2000)
+    assert shard.table[8][0].fp == syn(2000).fp and shard.table[8][0].isn == verdict.isn
+    assert len(shard.decrements) == DECREMENT_ENTRIES and shard.decrements[-1] == 2
+    assert (shard.tenants[1].count, shard.tenants[2].count) == (10, 35)
+    assert counts_hold(shard)
+
+    # own replacement needs no room
+    assert shard.second_pass(behind).reason == Reason.INSERTED
+    assert shard.table[7][0].fp == syn(2001).fp and not shard.inflight
+    assert shard.tenants[1].count == 9 and counts_hold(shard)
+
     shard.drain()
-    assert shard.tenants[2].count == 4 * (DECREMENT_ENTRIES + 1) - DECREMENT_ENTRIES
+    assert (shard.tenants[1].count, shard.tenants[2].count) == (9, 27)
     assert not shard.count_mismatches(False)
+
+
+def test_back_to_back_passes_apply_a_decrement_when_the_queue_is_full():
+    shard = full_queue_shard()
+    verdict = shard.process(syn(2000, tenant=2, set=0))
+    assert verdict.reason == Reason.INSERTED and shard.table[0][0].tenant == 2
+    assert len(shard.decrements) == DECREMENT_ENTRIES and shard.decrements[-1] == 1
+    assert (shard.tenants[1].count, shard.tenants[2].count) == (8, 36)
+    assert counts_hold(shard)
+
+    waiting = shard.first_pass(syn(2001, tenant=1, set=8))
+    shard.mac(waiting)
+    assert shard.second_pass(waiting) is None
+    behind = shard.process(syn(2002, tenant=1, set=9))
+    assert shard.waiting_for_second_pass() == [waiting, behind]
+    assert shard.finish(behind) is None
+
+    assert shard.finish(waiting).reason == Reason.INSERTED
+    assert shard.finish(behind).reason == Reason.INSERTED
+    assert shard.waiting_pass is None and not shard.inflight
+    assert (shard.tenants[1].count, shard.tenants[2].count) == (10, 35)
+    assert counts_hold(shard)
 
 
 def test_expired_entries_are_free_to_every_pass():
@@ -547,7 +596,10 @@ def test_config_registers():
 
 def test_count_invariant_after_random_traffic():
     generator = random.Random(7)
-    shard = ready_shard(quota=4, burst=12, rate=0, tenants=(1, 2, 3))
+
+    # Quotas above the eight ways of the two sets keep evictions frequent
+    # enough to fill the decrement queue and make second passes wait.
+    shard = ready_shard(quota=12, burst=12, rate=0, tenants=(1, 2, 3))
     shard.config_write(EXPIRY, 12)
     shard.config_write(SLOT_TICKS, 4)
     cookies = {}
@@ -577,7 +629,13 @@ def test_count_invariant_after_random_traffic():
         elif choice < 0.62 and waiting_mac:
             result = shard.mac(generator.choice(waiting_mac))
         elif choice < 0.80 and waiting_pass:
-            result = shard.second_pass(generator.choice(waiting_pass))
+            handle = generator.choice(waiting_pass)
+            reserved = shard.inflight[handle].reserved
+            result = shard.second_pass(handle)
+            if result is None:
+                seen["wait" if shard.waiting_pass == handle else "held back"] += 1
+            elif reserved:
+                assert result.reason == Reason.INSERTED
         elif choice < 0.84:
             shard.apply_decrement()
         elif choice < 0.90:
@@ -585,7 +643,7 @@ def test_count_invariant_after_random_traffic():
         elif choice < 0.97:
             shard.tick()
         elif choice < 0.995:
-            shard.limits_write(tenant, generator.randrange(6), 12, generator.randrange(2))
+            shard.limits_write(tenant, generator.randrange(14), 12, generator.randrange(2))
         else:
             shard.secret_load(generator.getrandbits(128))
 
@@ -597,16 +655,16 @@ def test_count_invariant_after_random_traffic():
                 cookies[flows[result.tag]] = result.isn
             if len(shard.decrements) > queued:
                 seen["eviction"] += 1
-            if result.reason == Reason.STATELESS and queued == DECREMENT_ENTRIES:
-                seen["queue full"] += 1
         mismatches = shard.count_mismatches()
         assert not mismatches, mismatches
 
+    if shard.waiting_pass is not None:
+        assert shard.finish(shard.waiting_pass).reason == Reason.INSERTED
     for handle in list(shard.inflight):
-        shard.finish(handle)
+        assert shard.finish(handle) is not None
     shard.drain()
     assert not shard.count_mismatches(False)
     print(dict(seen))
     for reason in (Reason.TABLE_ADMIT, Reason.COOKIE_ADMIT, Reason.INSERTED, Reason.STATELESS,
-                   Reason.NO_TOKENS, Reason.IN_FLIGHT, Reason.COOKIE_FAILED, "eviction"):
+                   Reason.NO_TOKENS, Reason.IN_FLIGHT, Reason.COOKIE_FAILED, "eviction", "wait"):
         assert seen[reason] >= 5, reason
