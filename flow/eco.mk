@@ -15,7 +15,8 @@ ECO_CAP_SCALE := M1=1.10 M2=1.10 M3=1.10 M4=1.10 M5=1.06 M6=1.06 M7=1.06
 
 eco: eco-banned-cells eco-router-rc eco-rcx-rules
 
-eco-checks: banned-cells-case check-banned-cells-case eco-router-rc-check eco-rcx-check eco-rcx-check-case check-eco-origins-case
+eco-checks: banned-cells-case check-banned-cells-case eco-router-rc-check eco-rcx-check eco-rcx-check-top eco-rcx-check-case \
+	check-eco-origins-case
 
 # Banned cells
 # Every flavour is read at SS, whose cells are those of the other corners.
@@ -111,15 +112,17 @@ define eco_extract
 endef
 
 # The routed layouts and the signal layers that must have nets to compare.
-# The shard routes up to M6, so M7 is compared on the top. M1 carries pins
-# only, and is left to the comparison of the rules' tables. OpenROAD, which
+# The shard routes up to M6, so M7 is compared on the top. The shard's M2
+# carries short hops only, with no net of 20 um or more that lies mostly on
+# it, so M2 is compared on the top too, and both levels run in the checks.
+# M1 carries pins only, and is left to the comparison of the rules' tables. OpenROAD, which
 # can't read the router's database, takes the DEF instead:
 # ECO_EXTRACTOR="openroad -threads 2 -no_splash -exit" ECO_RCX_FORMAT=def
 ECO_EXTRACTOR ?= $(ROUTER)
 ECO_RCX_FORMAT ?= odb
 ECO_RCX_SHARD ?= $(SHARD_BUILD)/final
 ECO_RCX_TOP ?= $(TOP_BUILD)/final
-ECO_RCX_SHARD_LAYERS := M2 M3 M4 M5 M6
+ECO_RCX_SHARD_LAYERS := M3 M4 M5 M6
 ECO_RCX_TOP_LAYERS := M2 M3 M4 M5 M6 M7
 
 # Compares the nets of one level: $(1) name, $(2) layout stem, $(3) rules, $(4) layers
