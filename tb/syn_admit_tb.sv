@@ -522,7 +522,7 @@ module syn_admit_tb;
         tick_bounds(shard, from, a, b);
         tick_bounds(shard, to, c, d);
         ok = (a == d);
-        now = a & 255;
+        now = a;
     endfunction
 
     // Secrets of the model
@@ -642,16 +642,18 @@ module syn_admit_tb;
 
     // Table of the model
 
+    // Stamps and now are whole tick counts here, not their low eight bits, so an entry that has expired
+    // stays expired however late the walk comes to its set.
     function automatic bit entry_live(int shard, int set, int way, int now);
         int age;
         if (!entry_valid[shard][set][way])
             return 0;
-        age = (now - entry_stamp[shard][set][way]) & 255;
+        age = now - entry_stamp[shard][set][way];
         return age <= expiry_m[shard];
     endfunction
 
     function automatic int entry_age(int shard, int set, int way, int now);
-        return (now - entry_stamp[shard][set][way]) & 255;
+        return now - entry_stamp[shard][set][way];
     endfunction
 
     function automatic int find_hit(int shard, int set, logic [55:0] fp, int tenant, int now);
@@ -2017,7 +2019,7 @@ module syn_admit_tb;
         wait_cycles(cycles);
         wait_quiet(8'hff, 200);
         for (int s = 0; s < SHARDS; s++)
-            model_walk(s, tick_now(s) & 255);
+            model_walk(s, tick_now(s));
     endtask
 
     // Evenly spread SYN flood
@@ -3561,7 +3563,7 @@ module syn_admit_tb;
             @(posedge clk);
         wait_cycles(1600);
         wait_quiet(1 << shard, 100);
-        model_walk(shard, tick_now(shard) & 255);
+        model_walk(shard, tick_now(shard));
         for (int n = 0; n < 4; n++) begin
             retry_shed(22, shard, 1, v);
             if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
