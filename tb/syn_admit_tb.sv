@@ -96,6 +96,7 @@ module syn_admit_tb;
         bit          keep;
         bit          remember;
         bit          in_flight;
+        bit          judge_later;
         bit          check_isn;
         bit          table_ok;
         logic [31:0] table_isn;
@@ -209,7 +210,7 @@ module syn_admit_tb;
     bit             tag_in_use[65536];
     int             next_tag;
     int             key_active[longint unsigned];
-    int             key_last_done[longint unsigned];
+    int             key_freed[longint unsigned];
     stored_t        stored_by_key[longint unsigned];
     bit             same_set_used[bit [66:0]];
     cookie_record_t done_syns[$];
@@ -413,7 +414,7 @@ module syn_admit_tb;
             tag_in_use[i] = 0;
         next_tag = 0;
         key_active.delete();
-        key_last_done.delete();
+        key_freed.delete();
         idle_junk = '0;
         latency_run = 0;
         latency_plain_max = 0;
@@ -734,10 +735,27 @@ module syn_admit_tb;
         return {8'(set), fp};
     endfunction
 
+    // Earlier requests of the key that hold an in-flight entry
     function automatic bit exact_in_flight(pending_t p);
         foreach (pending[tag])
-            if (pending[tag].in_flight && pending[tag].shard == p.shard &&
+            if (pending[tag].in_flight && pending[tag].accept < p.accept && pending[tag].shard == p.shard &&
                 pending[tag].set == p.set && pending[tag].fp == p.fp)
+                return 1;
+        return 0;
+    endfunction
+
+    // A bad-flags request behind a request of its key in flight is judged when its verdict arrives. It is
+    // dropped when the key is still held at its compare edge, three edges before its own verdict. An
+    // entry is given back two edges before the verdict that frees it, and a holder whose verdict is still
+    // to come holds the key past that compare edge. These distances hold while the verdict output is not
+    // stalled, which the steps that rely on them make sure of.
+    function automatic bit key_held(pending_t p, int seen);
+        longint unsigned key;
+        if (exact_in_flight(p))
+            return 1;
+        key = key_of(p.set, p.fp);
+        if (key_freed.exists(key))
+            if (key_freed[key] - 2 >= seen - 3)
                 return 1;
         return 0;
     endfunction
@@ -748,9 +766,36 @@ module syn_admit_tb;
         if (key_active.exists(key))
             if (key_active[key] > 0)
                 return 1;
-        if (key_last_done.exists(key))
-            if (cycle - key_last_done[key] < 24)
-                return 1;
+        return 0;
+    endfunction
+
+    // Whether an ACK's cookie names a valid secret and the current or previous slot, so that its first
+    // pass gives it to an engine. Where the window leaves both open, it counts as given.
+    function automatic bit ack_takes_engine(int shard, request_t r, int from, int to);
+        logic [31:0] cookie;
+        logic [15:0] slot16;
+        secret_state_t state;
+        int slot_lo, slot_hi;
+        bit valid;
+        cookie = req_ack(r) - 32'd1;
+        slot_bounds(shard, from, to, slot_lo, slot_hi);
+        for (int i = 0; i < secret_history[shard].size(); i++) begin
+            if (!state_overlaps(shard, i, from, to))
+                continue;
+            state = secret_history[shard][i];
+            for (int offset = 0; offset < 2; offset++) begin
+                if (gen_known && offset != int'(gen_offset))
+                    continue;
+                valid = (cookie[29] == generation_of(state, offset[0])) ? state.current_valid : state.previous_valid;
+                if (!valid)
+                    continue;
+                for (int slot = slot_lo; slot <= slot_hi; slot++) begin
+                    slot16 = 16'(slot);
+                    if (cookie[31:30] == slot16[1:0] || cookie[31:30] == 2'(slot16 - 16'd1))
+                        return 1;
+                end
+            end
+        end
         return 0;
     endfunction
 
@@ -769,7 +814,11 @@ module syn_admit_tb;
             report_error($sformatf("bench: exact request %0d on state that the model does not know",
                                    req_tag(p.req)));
         if (exact_in_flight(p)) begin
-            p.allowed = 1 << REASON_IN_FLIGHT;
+            if (p.kind == KIND_BAD) begin
+                p.judge_later = 1;
+                p.allowed = (1 << REASON_IN_FLIGHT) | (1 << REASON_BAD_FLAGS);
+            end else
+                p.allowed = 1 << REASON_IN_FLIGHT;
             return;
         end
         if (p.kind == KIND_BAD) begin
@@ -826,7 +875,7 @@ module syn_admit_tb;
             return;
         end
         p.allowed = ack_verify_mask(s, p.req, p.accept, p.accept + PASS_WINDOW);
-        p.in_flight = 1;
+        p.in_flight = ack_takes_engine(s, p.req, p.accept, p.accept + PASS_WINDOW);
     endfunction
 
     function automatic void mark_dirty(int shard, int set, int tenant);
@@ -907,6 +956,7 @@ module syn_admit_tb;
         p.keep = item.keep;
         p.remember = item.remember;
         p.in_flight = 0;
+        p.judge_later = 0;
         p.check_isn = 0;
         p.table_ok = 0;
         p.table_isn = '0;
@@ -926,10 +976,12 @@ module syn_admit_tb;
         if (item.allow_shed)
             p.allowed |= 1 << REASON_SHED;
         key = key_of(p.set, p.fp);
-        if (key_active.exists(key))
-            key_active[key]++;
-        else
-            key_active[key] = 1;
+        if (p.kind != KIND_BAD) begin
+            if (key_active.exists(key))
+                key_active[key]++;
+            else
+                key_active[key] = 1;
+        end
         if (pending.exists(tag))
             report_error($sformatf("bench: tag %0d is still pending", tag));
         pending[tag] = p;
@@ -960,6 +1012,7 @@ module syn_admit_tb;
         pending_t p;
         int tag, reason, latency;
         longint unsigned key;
+        string note;
         bit ok;
         stored_t stored;
         cookie_record_t record;
@@ -976,13 +1029,21 @@ module syn_admit_tb;
         p = pending[tag];
         reason = ver_reason(v);
         latency = seen - p.accept;
+        note = "";
+        if (p.judge_later) begin
+            key = key_of(p.set, p.fp);
+            p.allowed = key_held(p, seen) ? (1 << REASON_IN_FLIGHT) : (1 << REASON_BAD_FLAGS);
+            if (key_freed.exists(key))
+                note = $sformatf(", %0d cycles after the verdict of an earlier request of its key",
+                                 seen - key_freed[key]);
+        end
         if (verbose)
             $display("%0d: tag %0d kind %0d shard %0d set %0d tenant %0d reason %0d allowed %b isn %h ack %h", cycle,
                      tag, p.kind, p.shard, p.set, p.tenant, reason, p.allowed[8:0], ver_isn(v), req_ack(p.req));
         ok = 1;
         if (reason > REASON_BAD_FLAGS || !p.allowed[reason]) begin
-            report_error($sformatf("tag %0d: reason %0d, allowed mask %b (kind %0d shard %0d set %0d)",
-                                   tag, reason, p.allowed[8:0], p.kind, p.shard, p.set));
+            report_error($sformatf("tag %0d: reason %0d, allowed mask %b (kind %0d shard %0d set %0d)%s",
+                                   tag, reason, p.allowed[8:0], p.kind, p.shard, p.set, note));
             ok = 0;
         end
         if (reason <= REASON_BAD_FLAGS && ver_action(v) != action_of(reason)) begin
@@ -1081,9 +1142,10 @@ module syn_admit_tb;
         if (hot_shard >= 0 && p.shard != hot_shard && p.allowed[REASON_SHED] == 0)
             other_latency_max = max_int(other_latency_max, latency);
 
-        if (key_active.exists(key))
+        if (p.kind != KIND_BAD && key_active.exists(key))
             key_active[key]--;
-        key_last_done[key] = transfer;
+        if (p.in_flight)
+            key_freed[key] = seen;
         if (p.keep) begin
             received[tag] = v;
             received_cycle[tag] = seen;
@@ -1153,6 +1215,7 @@ module syn_admit_tb;
             pending.delete(tags[i]);
         end
         key_active.delete();
+        key_freed.delete();
         clear_model();
         clear_secrets(core_assert_cycle, core_assert_cycle + RESET_ACTS);
         hash_key_m = '0;
@@ -2274,7 +2337,11 @@ module syn_admit_tb;
         tags.delete();
         tags.push_back(push_request(e, MODE_EXACT));
         tags.push_back(push_request(e, MODE_EXACT));
+        // The ACK's cookie names the current secret and slot and has a wrong MAC, so that it waits for an
+        // engine. A cookie that names neither would be dropped at decide and free its key there.
+        state = secret_history[6][secret_history[6].size() - 1];
         f = fresh_request(2, FLAG_ACK, 6);
+        f = ack_for(f, make_cookie(f, state.current, generation_of(state, gen_offset), 16'd0) ^ 32'd1);
         tags.push_back(push_request(f, MODE_EXACT));
         tags.push_back(push_request(f, MODE_EXACT));
         g = fresh_in_clean_set(1, FLAG_SYN, 7);
