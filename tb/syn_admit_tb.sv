@@ -266,6 +266,10 @@ module syn_admit_tb;
     bit          tenant_dirty    [SHARDS][1024];
     bit          tokens_unsure   [SHARDS][1024];
 
+    // Inserts of each tenant in each shard, in order of acceptance
+    int          last_insert     [SHARDS][1024];
+    int          inserts_ordered;
+
     // Ring
     ring_word_t    ring_queue[$];
     ring_expect_t  ring_expect[$];
@@ -340,6 +344,7 @@ module syn_admit_tb;
                 tenant_last[s][t] = 0;
                 tenant_dirty[s][t] = 0;
                 tokens_unsure[s][t] = 0;
+                last_insert[s][t] = -NEVER;
             end
             tick_period_m[s] = 0;
             tick_start_lo[s] = 0;
@@ -415,6 +420,7 @@ module syn_admit_tb;
         next_tag = 0;
         key_active.delete();
         key_freed.delete();
+        inserts_ordered = 0;
         idle_junk = '0;
         latency_run = 0;
         latency_plain_max = 0;
@@ -1108,6 +1114,14 @@ module syn_admit_tb;
             stored = stored_by_key[key];
             if (stored.isn == req_ack(p.req) - 32'd1)
                 stored_by_key.delete(key);
+        end
+        if (ok && p.kind == KIND_SYN && reason == REASON_INSERTED) begin
+            if (p.accept < last_insert[p.shard][p.tenant])
+                report_error($sformatf("shard %0d tenant %0d: SYN accepted at %0d inserted after the one accepted at %0d",
+                                       p.shard, p.tenant, p.accept, last_insert[p.shard][p.tenant]));
+            else
+                last_insert[p.shard][p.tenant] = p.accept;
+            inserts_ordered++;
         end
         if (p.remember && (reason == REASON_INSERTED || reason == REASON_STATELESS)) begin
             record.req = p.req;
