@@ -2304,6 +2304,7 @@ module syn_admit_tb;
         add_limits(5, 50, 500, 0);
         add_limits(6, 1023, 8191, 0);
         add_limits(7, 1, 500, 0);
+        add_limits(8, 1023, 0, 0);
         bring_up();
 
         // SYN then ACK, admitted from the table
@@ -2367,6 +2368,93 @@ module syn_admit_tb;
                 report_error($sformatf("back-to-back request %0d: reason %0d", i, ver_reason(v)));
         end
         wait_cycles(8);
+
+        // Keys freed one slot ahead
+        // Each pair is accepted on consecutive edges, so the bad-flags request reads its set at the decide
+        // edge of the request ahead. That request gives its key back there unless it goes on to a MAC.
+        begin
+            request_t stored, lead[4];
+            verdict_t vs;
+            int lead_reason[4], follow_reason[4], pair[2], accepts[2], start;
+            string names[4];
+            stored = fresh_in_clean_set(1, FLAG_SYN, 0);
+            expect_reason(stored, REASON_INSERTED, vs, "SYN for a table admit");
+            state = secret_history[2][secret_history[2].size() - 1];
+            lead[0] = fresh_request(8, FLAG_SYN, 1);
+            lead[1] = ack_for(stored, ver_isn(vs));
+            lead[2] = fresh_request(2, FLAG_ACK, 2);
+            lead[2] = ack_for(lead[2], make_cookie(lead[2], state.current, generation_of(state, gen_offset), 16'd2));
+            lead[3] = fresh_in_clean_set(1, FLAG_SYN, 3);
+            names = '{"SYN out of tokens", "table admit", "cookie of a stale slot", "SYN with a MAC"};
+            lead_reason = '{REASON_TOKENS, REASON_TABLE, REASON_FAILED, REASON_INSERTED};
+            follow_reason = '{REASON_BAD_FLAGS, REASON_BAD_FLAGS, REASON_BAD_FLAGS, REASON_IN_FLIGHT};
+            foreach (lead[i]) begin
+                start = cycle + 4;
+                pair[0] = push_request(lead[i], MODE_EXACT, 0, 1, 0, start);
+                pair[1] = push_request(with_flags(lead[i], FLAG_FIN), MODE_EXACT, 0, 1, 0, start);
+                foreach (pair[n]) begin
+                    wait_verdict(pair[n], v);
+                    accepts[n] = last_accept;
+                    if (ver_reason(v) != ((n == 0) ? lead_reason[i] : follow_reason[i]))
+                        report_error($sformatf("%s one edge behind a %s: reason %0d, expected %0d",
+                                               (n == 0) ? "request" : "bad-flags request", names[i], ver_reason(v),
+                                               (n == 0) ? lead_reason[i] : follow_reason[i]));
+                end
+                if (accepts[1] != accepts[0] + 1)
+                    report_error($sformatf("bench: the pair behind a %s was accepted %0d edges apart", names[i],
+                                           accepts[1] - accepts[0]));
+                wait_cycles(8);
+            end
+        end
+
+        // Keys freed by a second pass or a MAC compare
+        // A bad-flags request follows an inserted SYN, a retransmitted SYN, an ACK that verifies and one
+        // that fails its MAC, at ten offsets that move its compare edge across the edge at which the
+        // request ahead frees the key. The model judges each from the two verdicts. For every kind some
+        // follower must read its set at that edge, and some must still be dropped.
+        begin
+            request_t stored, stateless, lead;
+            verdict_t vs;
+            logic [31:0] cookie;
+            int pair[2], seen[2], gap, start, first_offset[4], freed[4], held[4];
+            string names[4];
+            stored = fresh_in_clean_set(6, FLAG_SYN, 1);
+            expect_reason(stored, REASON_INSERTED, vs, "SYN for the retransmissions");
+            stateless = fresh_request(2, FLAG_SYN, 1);
+            expect_reason(stateless, REASON_STATELESS, vs, "SYN for the cookie ACKs");
+            cookie = ver_isn(vs);
+            names = '{"second pass", "retransmitted SYN", "cookie admit", "MAC failure"};
+            first_offset = '{22, 18, 18, 18};
+            foreach (names[kind]) begin
+                freed[kind] = 0;
+                held[kind] = 0;
+                for (int offset = 0; offset < 10; offset++) begin
+                    case (kind)
+                        0: lead = fresh_in_clean_set(6, FLAG_SYN, 1);
+                        1: lead = stored;
+                        2: lead = ack_for(stateless, cookie);
+                        default: lead = ack_for(stateless, cookie ^ 32'd1);
+                    endcase
+                    start = cycle + 4;
+                    pair[0] = push_request(lead, MODE_EXACT, 0, 1, 0, start);
+                    pair[1] = push_request(with_flags(lead, FLAG_FIN), MODE_EXACT, 0, 1, 0,
+                                           start + first_offset[kind] + offset);
+                    foreach (pair[n]) begin
+                        wait_verdict(pair[n], v);
+                        seen[n] = last_seen;
+                    end
+                    gap = seen[1] - seen[0];
+                    if (gap == 2)
+                        freed[kind]++;
+                    if (gap <= 0)
+                        held[kind]++;
+                    wait_cycles(8);
+                end
+                if (freed[kind] == 0 || held[kind] == 0)
+                    report_error($sformatf("bench: behind a %s, %0d followers read at its free edge and %0d before it",
+                                           names[kind], freed[kind], held[kind]));
+            end
+        end
 
         // Token bucket without refill
         expect_reason(fresh_in_clean_set(4, FLAG_SYN, 1), REASON_INSERTED, v, "first token");
