@@ -3235,6 +3235,71 @@ module syn_admit_tb;
                                            ver_reason(v)));
             end
         end
+
+        // Entries expired long ago
+        // The unit starts again from a core reset, with a tick of 200 cycles, cookie slots of 64 ticks and
+        // the expiry and walk period at their reset values. Tenant 9 writes one entry into every fourth set
+        // of one shard within 16 ticks. After 266 idle ticks the tick counter has wrapped past their stamps,
+        // and the walk need not have reached every set since they expired. None may admit its ACK from the
+        // table, and the cookies, four slots old, fail.
+        begin
+            request_t aged[$], base;
+            logic [31:0] aged_isn[$];
+            int shard, admitted;
+            pulse_resets(1, 0, 160.0);
+            setup_config_register.delete();
+            setup_config_value.delete();
+            setup_limits_tenant.delete();
+            setup_limits_quota.delete();
+            setup_limits_burst.delete();
+            setup_limits_rate.delete();
+            add_config(2, 64);
+            add_config(0, 200);
+            add_limits(9, 1023, 8191, 0);
+            configure(random_block(), random_block());
+            shard = random_below(SHARDS);
+            base = fresh_request(9, FLAG_SYN, shard);
+            for (int set = random_below(4); set < 256; set += 4)
+                aged.push_back(same_set_request(base, 9, shard, set));
+
+            // Four SYNs in each quiet window, one engine time apart
+            tags.delete();
+            for (int n = 0; n < aged.size(); n += 4) begin
+                wait_quiet(1 << shard, 32 + PASS_WINDOW);
+                for (int i = 0; i < 4; i++)
+                    tags.push_back(push_request(aged[n + i], MODE_EXACT, 0, 1, 0, cycle + 2 + 8 * i));
+                wait_cycles(40);
+            end
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, entry %0d before the idle ticks: reason %0d", shard, i,
+                                           ver_reason(v)));
+                aged_isn.push_back(ver_isn(v));
+            end
+
+            wait_cycles(266 * 200);
+            tags.delete();
+            for (int n = 0; n < aged.size(); n += 4) begin
+                wait_quiet(1 << shard, 32 + PASS_WINDOW);
+                for (int i = 0; i < 4; i++)
+                    tags.push_back(push_request(ack_for(aged[n + i], aged_isn[n + i]), MODE_EXACT, 0, 1, 0,
+                                                cycle + 2 + 8 * i));
+                wait_cycles(40);
+            end
+            admitted = 0;
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) == REASON_TABLE)
+                    admitted++;
+                else if (ver_reason(v) != REASON_FAILED)
+                    report_error($sformatf("shard %0d: ACK %0d after the idle ticks got reason %0d", shard, i,
+                                           ver_reason(v)));
+            end
+            if (admitted > 0)
+                report_error($sformatf("shard %0d: %0d of %0d expired entries admitted their ACKs from the table",
+                                       shard, admitted, aged.size()));
+        end
     endtask
 
     // Ring commands
@@ -3863,7 +3928,7 @@ module syn_admit_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-            watchdog_us = 60;
+            watchdog_us = (test_name == "aging") ? 100 : 60;
         verbose = $test$plusargs("verbose");
         fork
             begin
