@@ -2741,6 +2741,9 @@ module syn_admit_tb;
         add_limits(36, 1, 8191, 0);
         add_limits(38, 1023, 8191, 0);
         add_limits(40, 1023, 8191, 0);
+        add_limits(200, 1023, 8191, 0);
+        add_limits(201, 1023, 8191, 0);
+        add_limits(300, 1023, 8191, 0);
 
         // No walk visit falls due before the last step, so a skipped slot in the streams below belongs to
         // the operation under test.
@@ -2909,6 +2912,146 @@ module syn_admit_tb;
             end
             if (probe < 0)
                 report_error("every SYN of tenant 15 late in the stream was shed");
+        end
+
+        // Evictions while the decrement queue is full
+        // Tenant 200 fills 48 sets of a third shard, and tenant 300 holds three entries in each of 48 more.
+        // A request every two cycles then goes to that shard: in every eighth cycle a SYN of tenant 201
+        // with a new tuple into one of the full sets, which must evict an entry of tenant 200, and
+        // otherwise a table admit of tenant 300. The admits write both SRAM groups, so the decrements run
+        // only in forced slots and the queue fills. Every SYN of tenant 201 must still be inserted. The
+        // shard falls behind the stream and the top may shed, so what follows is judged from the verdicts.
+        begin
+            request_t fill[$], held[$], stream[$];
+            logic [31:0] fill_isn[$], held_isn[$], stream_isn[$];
+            int stream_reason[$], target, fill_set, start, tags[$], inserted, shed, admitted;
+            int owners[3];
+            target = (shard + 2) % SHARDS;
+            for (int n = 0; n < 48; n++) begin
+                fill.push_back(fresh_in_clean_set(200, FLAG_SYN, target));
+                fill_set = set_of(fill[4 * n]);
+                for (int i = 0; i < 3; i++)
+                    fill.push_back(same_set_request(fill[4 * n], 200, target, fill_set));
+            end
+            for (int n = 0; n < 48; n++) begin
+                held.push_back(fresh_in_clean_set(300, FLAG_SYN, target));
+                fill_set = set_of(held[3 * n]);
+                for (int i = 0; i < 2; i++)
+                    held.push_back(same_set_request(held[3 * n], 300, target, fill_set));
+            end
+            start = cycle + 4;
+            foreach (fill[n])
+                tags.push_back(push_request(fill[n], MODE_EXACT, 0, 1, 0, start + 10 * n));
+            foreach (held[n])
+                tags.push_back(push_request(held[n], MODE_EXACT, 0, 1, 0, start + 10 * (fill.size() + n)));
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, entry %0d before the evictions: reason %0d", target, i,
+                                           ver_reason(v)));
+                if (i < fill.size())
+                    fill_isn.push_back(ver_isn(v));
+                else
+                    held_isn.push_back(ver_isn(v));
+            end
+
+            // Stream
+            for (int i = 0; i < 192; i++)
+                if (i % 4 == 0)
+                    stream.push_back(same_set_request(fill[i], 201, target, set_of(fill[i])));
+                else
+                    stream.push_back(ack_for(held[i - i / 4 - 1], held_isn[i - i / 4 - 1]));
+            wait_cycles(20);
+            tags.delete();
+            start = cycle + 4;
+            foreach (stream[i])
+                tags.push_back(push_request(stream[i], MODE_EXACT, 1, 1, 0, start + 2 * i));
+            inserted = 0;
+            shed = 0;
+            admitted = 0;
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                stream_reason.push_back(ver_reason(v));
+                stream_isn.push_back(ver_isn(v));
+                if (ver_reason(v) == REASON_SHED)
+                    shed++;
+                else if (i % 4 == 0 && ver_reason(v) == REASON_INSERTED)
+                    inserted++;
+                else if (i % 4 != 0 && ver_reason(v) == REASON_TABLE)
+                    admitted++;
+                else
+                    report_error($sformatf("shard %0d: %s at step %0d of the stream got reason %0d", target,
+                                           (i % 4 == 0) ? "evicting SYN of tenant 201" : "table admit", i,
+                                           ver_reason(v)));
+            end
+            $display("evictions into a full decrement queue: %0d of 48 SYNs inserted, %0d requests shed, %0d admits",
+                     inserted, shed, admitted);
+            drain();
+            wait_cycles(200);
+
+            // Every entry left is admitted once more, so that the three counts must come back to zero. In
+            // a set that tenant 201 entered, one ACK of tenant 200 finds its entry evicted and verifies by
+            // its cookie instead.
+            begin
+                int ack_tags[$], ack_set[$], ack_kind[$], verified[48];
+                for (int j = 0; j < 48; j++) begin
+                    for (int i = 0; i < 4; i++) begin
+                        ack_tags.push_back(push_request(ack_for(fill[4 * j + i], fill_isn[4 * j + i]), MODE_PROBE,
+                                                        0, 1, 0, cycle + 6 * ack_tags.size()));
+                        ack_set.push_back(j);
+                        ack_kind.push_back(0);
+                    end
+                    if (stream_reason[4 * j] == REASON_INSERTED) begin
+                        ack_tags.push_back(push_request(ack_for(stream[4 * j], stream_isn[4 * j]), MODE_PROBE, 0, 1,
+                                                        0, cycle + 6 * ack_tags.size()));
+                        ack_set.push_back(j);
+                        ack_kind.push_back(1);
+                    end
+                    verified[j] = 0;
+                end
+                foreach (stream[i])
+                    if (i % 4 != 0 && stream_reason[i] == REASON_SHED) begin
+                        ack_tags.push_back(push_request(stream[i], MODE_PROBE, 0, 1, 0, cycle + 6 * ack_tags.size()));
+                        ack_set.push_back(-1);
+                        ack_kind.push_back(2);
+                    end
+                foreach (ack_tags[i]) begin
+                    wait_verdict(ack_tags[i], v);
+                    if (ack_kind[i] == 0 && ver_reason(v) == REASON_VERIFIED)
+                        verified[ack_set[i]]++;
+                    else if (ver_reason(v) != REASON_TABLE)
+                        report_error($sformatf("shard %0d: ACK of a %s entry after the stream got reason %0d", target,
+                                               (ack_kind[i] == 0) ? "tenant 200" : (ack_kind[i] == 1) ? "tenant 201" :
+                                               "tenant 300", ver_reason(v)));
+                end
+                foreach (verified[j])
+                    if (verified[j] != ((stream_reason[4 * j] == REASON_INSERTED) ? 1 : 0))
+                        report_error($sformatf("shard %0d: %0d entries of tenant 200 gone from a set that %s",
+                                               target, verified[j], (stream_reason[4 * j] == REASON_INSERTED) ?
+                                               "tenant 201 entered" : "tenant 201 did not enter"));
+            end
+
+            // Counts
+            // With quota 1, each tenant must insert exactly once more.
+            for (int n = 0; n < 48; n++) begin
+                for (int w = 0; w < 4; w++) begin
+                    entry_valid[target][set_of(fill[4 * n])][w] = 0;
+                    entry_valid[target][set_of(held[3 * n])][w] = 0;
+                end
+            end
+            owners = '{200, 201, 300};
+            foreach (owners[i]) begin
+                tenant_count[target][owners[i]] = 0;
+                tenant_dirty[target][owners[i]] = 0;
+                void'(send_limits(0, target + 1, owners[i], 1, 8191, 0));
+            end
+            ring_settle();
+            foreach (owners[i]) begin
+                expect_reason(fresh_in_clean_set(owners[i], FLAG_SYN, target), REASON_INSERTED, v,
+                              $sformatf("tenant %0d with quota 1 after its entries were admitted", owners[i]));
+                expect_reason(fresh_in_clean_set(owners[i], FLAG_SYN, target), REASON_STATELESS, v,
+                              $sformatf("tenant %0d at quota 1", owners[i]));
+            end
         end
 
         // Tenant operations in free write cycles
