@@ -3544,6 +3544,8 @@ module syn_admit_tb;
         add_limits(1, 1023, 8191, 0);
         add_limits(2, 0, 8191, 0);
         add_limits(3, 16, 16, 0);
+        for (int t = 700; t < 704; t++)
+            add_limits(t, 1023, 8191, 0);
         bg_tenants = '{0, 1, 1, 1};
         bring_up();
         start_background(60, -1);
@@ -3597,6 +3599,43 @@ module syn_admit_tb;
             end
         for (int s = 0; s < SHARDS; s++)
             full_table(s);
+
+        // SYN mix under random verdict_ready
+        // Tenants 700 to 703 each have four tuples in each of two sets of one shard, which also gets ten
+        // more tuples, the shard across the spine thirty and the other shards thirty. SYNs of these tuples
+        // go in at up to one a cycle while verdict_ready is high in 60 to 100% of cycles, a share drawn
+        // anew every 250 SYNs, so that several SYNs wait for their second pass at once. The order check
+        // of check_verdict judges every insert.
+        begin
+            request_t tuples[$], base;
+            int shard, sets[2], earlier;
+            shard = random_below(SHARDS);
+            foreach (sets[n]) begin
+                do
+                    base = fresh_request(700, FLAG_SYN, shard);
+                while (n == 1 && set_of(base) == sets[0]);
+                sets[n] = set_of(base);
+                for (int t = 700; t < 704; t++)
+                    for (int i = 0; i < 4; i++)
+                        tuples.push_back(same_set_request(base, t, shard, sets[n]));
+            end
+            for (int i = 0; i < 70; i++)
+                tuples.push_back(fresh_request(700 + random_below(4), FLAG_SYN,
+                                               (i < 10) ? shard : (i < 40) ? (shard + 4) % SHARDS : -1));
+            earlier = inserts_ordered;
+            vready_mode = 2;
+            for (int i = 0; i < 2500; i++) begin
+                if (i % 250 == 0)
+                    vready_percent = 60 + random_below(41);
+                while (send_queue.size() >= 2)
+                    @(posedge clk);
+                void'(push_request(tuples[random_below(tuples.size())], MODE_LOOSE, 1, 0));
+                @(posedge clk);
+            end
+            vready_mode = 0;
+            drain();
+            $display("SYN mix: %0d inserts in order", inserts_ordered - earlier);
+        end
         $display("req_ready low in %0d cycles", ready_low_count);
     endtask
 
