@@ -29,8 +29,9 @@ port                  dir  width  clock     note
 ====================  ===  =====  ========  ===========================================
 
 A transfer happens on a rising ``clk`` edge at which valid and ready are both
-high. ``req_ready`` may fall while ``req_valid`` is high; the two-entry skid
-buffer takes what arrives in that cycle.
+high. Only a transfer takes a request, and a request that is not taken may be
+held or withdrawn. ``verdict_valid`` stays high and ``verdict_data`` steady
+until the transfer.
 
 Ports of ``syn_shard``
 ----------------------
@@ -99,12 +100,20 @@ Config write (op 0) to a shard:
 ========  ===============  =====  =========  =========================================
 register  name             bits   reset      meaning
 ========  ===============  =====  =========  =========================================
-0         tick_period      24     0          core cycles per tick; 0 stops the tick
+0         tick_period      24     0          core cycles per tick; 0 stops the tick,
+                                             and 1 to 127 are for tests only
 1         expiry           7      64         entry lifetime in ticks
-2         slot_ticks       8      1          ticks per cookie time slot
-3         walk_period      16     256        core cycles between walk visits
+2         slot_ticks       8      1          ticks per cookie time slot; 0 stops
+                                             the slot
+3         walk_period      16     256        core cycles per timer visit of the
+                                             walk; 0 acts as 1
 ========  ===============  =====  =========  =========================================
 
-A config write to the head node, or to an unlisted register, changes
-nothing. A limits write (op 2) sets a tenant's quota, burst and rate and fills
-its bucket (tokens = burst); its count is kept.
+The aging walk makes three visits every tick besides its timer's, which
+keeps every expired entry expired when ``tick_period`` is at least 128. A
+shorter tick runs the cookie time slot fast for tests, and entries can then
+come back to life after 256 ticks. A value wider than its register is cut to
+the register's low bits. A config
+write to the head node, or to an unlisted register, changes nothing. A limits
+write (op 2) sets a tenant's quota, burst and rate and fills its bucket
+(tokens = burst); its count is kept.

@@ -108,8 +108,8 @@ reason   action  case
 0        admit   ACK hit a table entry and ack - 1 equals its ISN
 1        admit   ACK cookie verified
 2        cookie  SYN, entry inserted (or an own entry replaced)
-3        cookie  SYN, stateless (over quota with no own entry, set
-                 hit, or the decrement queue full)
+3        cookie  SYN, stateless (at or over quota with no own entry,
+                 or set hit)
 4        drop    SYN, tenant out of tokens
 5        drop    key in flight
 6        drop    shard busy (shed by the top)
@@ -125,7 +125,8 @@ Requests flow west to east. The top accepts one request per cycle.
 Ingress
    ``req_ready`` is a register. The input register takes a request when
    ``req_valid`` and ``req_ready`` are both high, and a two-entry skid buffer
-   holds the requests that arrive in the cycle after ``req_ready`` falls.
+   holds requests taken while the path ahead fills, because ``req_ready``
+   falls a cycle late.
    ``req_ready`` is low in reset, during the core sweep, until the hash key is
    loaded and every shard has a valid current secret, and whenever the path
    to the verdict output cannot take another request.
@@ -210,12 +211,22 @@ Table entries and tenant words
 Time
    A tick counter counts the coarse tick, whose period in core cycles is a
    ring register (tens of milliseconds in service, a few hundred cycles in
-   the testbench). ``now`` is the tick counter's low eight bits. An entry's
+   the testbench). ``now`` is the tick counter's low eight bits. A core
+   reset sets the tick counter and the cookie time slot to 0. An entry's
    age is ``now - stamp`` modulo 256, and it is expired when its age is
    greater than the expiry limit (a ring register, at most 127). Every pass
    treats an expired entry as free, so lookups never depend on the aging
-   walk. The walk must visit each set within ``256 - limit`` ticks, which it
-   does by a wide margin because it is also forced (below). The cookie time
+   walk. The walk must clear an expired entry before its age comes round to
+   the live window again, that is, visit each set within ``256 - limit``
+   ticks. Besides the visits of its own timer it is owed three visits at
+   every tick, which take a round of the 256 sets in 86 ticks, and a walk
+   more than eight visits behind takes slots from the requests until it has
+   caught up. While it stays less than 42 ticks behind, it visits every set
+   at least every 128 ticks, which serves every expiry up to 127. A visit
+   with its four decrements costs at most about 20 cycles in slots that it
+   takes, so any ``tick_period`` of 128 cycles or more is served under any
+   traffic. A shorter tick runs the cookie time slot fast for tests, and
+   entries are then not aged reliably. The cookie time
    slot is a 16-bit counter that advances every ``slot_ticks`` ticks.
 
 Token bucket
@@ -237,8 +248,11 @@ Slot schedule
    sit beside the SRAM pins. Forwarding compares SRAM word addresses, never
    tenant numbers, and replaces the whole 128-bit word, because two tenants
    share a tenant word and the SRAMs have no write mask. The in-flight match
-   is registered in the compare cycle, so a request one slot behind another
-   with the same key sees it.
+   is registered in the compare cycle, from the entries that matched the key
+   at issue and are still held. A request one slot behind another with the
+   same key is therefore dropped when the pass ahead keeps its entry, and
+   judged on its own when that pass was answered at its decide edge ``E+2``,
+   which is the later pass's read edge.
 
 Request handling
    - Every SYN's ISN is its own cookie, so every SYN that is not dropped
@@ -252,24 +266,29 @@ Request handling
      writes the entry into a free way (lowest numbered), else over the set's
      oldest entry (largest age, lowest way on a tie). A tenant at or over
      quota reserves nothing, and its second pass replaces the tenant's own
-     oldest entry in the set if it has one (count unchanged), else the SYN
-     stays stateless.
+     oldest entry in the set (largest age, lowest way on a tie) if it has
+     one (count unchanged), else the SYN stays stateless.
    - An ACK that hits (valid, not expired, same fingerprint and same tenant)
      is admitted when ``ack - 1`` equals the stored ISN, and the entry is
      freed and its tenant's count decremented in the same pass. An ACK that
      misses, or hits with another ISN, queues for an engine and is admitted
      if its cookie verifies, else dropped. It makes no second pass.
-   - Any request whose key matches an in-flight request is dropped at once
-     (reason 5). A later request to one key can then never overtake an
+   - A request whose key is held by an in-flight entry at its compare edge
+     is dropped (reason 5), and gives back the entry and job buffer that it
+     took at issue. A later request to one key can then never overtake an
      earlier one, and an insert never races the ACK that validates it.
      Requests to one tenant take their passes in order, and the count is
-     reserved in the first pass.
+     reserved in the first pass. Second passes follow the order of the first
+     passes, because the engines return their MACs in job order and a SYN
+     whose MAC is stored waits for its second pass in a queue.
    - Evicting or expiring another tenant's entry queues a decrement for that
-     tenant. A second pass that would evict while the decrement queue is
-     full takes the stateless path and returns its own reservation. A walk
-     visit starts only when the queue has room for five more (four ways, and
-     one more for the second pass that can decide in the slot ahead of it). The count of
-     every tenant then always equals its stored entries plus its
+     tenant. A second pass with a reservation issues only while the queue
+     has room for two more (its own eviction and that of the second pass
+     ahead of it). Until then it waits, first passes wait behind it, and
+     maintenance drains the queue. A walk visit starts only when the queue
+     has room for six more (four ways, and one each for the two second
+     passes that can still decide), so an eviction always finds room. The
+     count of every tenant then always equals its stored entries plus its
      reservations.
    - A request's checks are taken in this order: in-flight key match
      (reason 5), bad flags (8), then the SYN or ACK rules. A SYN that hits
@@ -286,6 +305,11 @@ Request handling
      first pass makes no second pass.
    - The secret, generation and time slot of a SYN's cookie are those at the
      decide edge of its first pass. The entry's stamp is ``now`` at its second pass.
+     An ACK is checked against the slot and the valid bits at the decide
+     edge of its first pass, and against the secret that its generation
+     names when its MAC job enters the engines' queue. A secret load in
+     between therefore fails an ACK whose cookie names the secret that the
+     load replaces.
    - A full in-flight table stalls the ingress until an entry is freed. An
      entry is taken when a SYN or ACK pass issues and given back at its
      decide edge when the request was answered there.
@@ -324,10 +348,12 @@ Cookie and MAC
    generation (29), MSS index (28:27), sack_ok (26), MAC bits 25:0 (25:0).
    The MSS index chooses the largest of 536, 1220, 1440 and 1460 that is not
    above the SYN's MSS (index 0 when none is). The MAC is SipHash-2-4, keyed
-   by the current secret for a SYN, over a 42-byte message: ``src_addr``
-   (bytes 0 to 15, least significant byte first), ``dst_addr`` (16 to 31),
-   ``src_port`` (32, 33), ``dst_port`` (34, 35), tenant (36, 37), the 16-bit
-   time slot (38, 39), proto (40), and ``{4'b0, v6, sack_ok, mss_index}`` (41).
+   by the current secret for a SYN, over a 42-byte message with every field
+   least significant byte first: ``src_addr`` (bytes 0 to 15), ``dst_addr``
+   (16 to 31), ``src_port`` (32, 33), ``dst_port`` (34, 35), tenant (36, 37),
+   the 16-bit time slot (38, 39), proto (40), and
+   ``{4'b0, v6, sack_ok, mss_index}`` (41). SipHash's key bytes are the
+   secret's payload bytes in the order sent, so ``k0`` is secret bits 63:0.
    That is five full blocks and a last block, so 2 x 6 compression rounds
    and 4 final rounds make 16 SipRounds. An ACK's cookie is ``ack - 1``. It
    verifies when its generation names a valid secret (the current one, or
@@ -348,14 +374,17 @@ Ring
 ----
 
 The ring carries bytes with a valid bit on ``ring_clk``. Each node registers
-the ring word and forwards it. The head node is hop 0 and shard ``n`` is hop
-``n + 1``. A command is a header byte followed by its payload, in consecutive
-valid cycles: ``header = {done, broadcast, hop[3:0], op[1:0]}``. A node that
-sees a header with ``done = 0`` and either ``broadcast = 1`` or ``hop = 0``
-takes the command if the op is one that it takes. Secrets are normally loaded
-by broadcast, so that every shard holds the same ones. A node forwards an addressed header with ``hop - 1`` until
-it is taken, and the taking node forwards it with ``done = 1``, so the command
-returns on ``ring_out`` marked as applied. A broadcast header is forwarded
+the ring word and forwards it. A word takes 10 ring cycles through the top
+(an entry register and nine nodes) and one through a shard. The head node is
+hop 0 and shard ``n`` is hop ``n + 1``. A command is a header byte followed by
+its payload, in consecutive valid cycles:
+``header = {done, broadcast, hop[3:0], op[1:0]}``. A node that sees a header
+with ``done = 0`` and either ``broadcast = 1`` or ``hop = 0`` takes the
+command if the op is one that it takes. Secrets are normally loaded by
+broadcast, so that every shard holds the same ones. A node forwards an
+addressed header with ``hop - 1`` (modulo 16) until it is taken, and the
+taking node forwards it with ``done = 1``, so the command returns on
+``ring_out`` marked as applied. A broadcast header is forwarded
 unchanged, and ``done`` stays 0.
 
 ====  ==============  =======================  ===============================
@@ -368,8 +397,9 @@ op    command         payload bytes            taken by
 3     hash key load   16, key bit 7:0 first    head node, addressed only
 ====  ==============  =======================  ===============================
 
-Multi-byte fields are sent least significant byte first. A config value
-uses bytes 1 to 3 (24 bits), and each limits field uses the low bits of its
+Multi-byte fields are sent least significant byte first. A config write's
+register is payload byte 0, its value is payload bytes 1 to 3 (bits 23:0),
+and payload byte 4 is ignored. Each limits field uses the low bits of its
 two bytes (10 for the tenant, quota and rate, 13 for the burst). The registers of
 config write are in the interface specification. A node passes a taken
 command to the core through a handshake whose data register is held while
@@ -398,8 +428,11 @@ All other flops reset synchronously or not at all, so both clocks must run
 for the whole reset. ``rst_n`` and ``ring_rst_n`` must each stay low for at
 least 16 ``ring_clk`` cycles (160 ns, 176 ``clk`` cycles), which covers the
 synchronizers, the cross-domain flops and the reset pipeline of both domains.
-After a ring reset the ring must be idle for 8 ring cycles before the first
-header.
+After the release of either reset the ring must be idle for 8 ring cycles
+before the first header. A shard's ring node refuses every command until the
+release of the core reset reaches its ring side, about 7 ring cycles after
+``rst_n`` rises, and it passes a refused broadcast on unchanged, so the echo
+does not show that the shard missed it.
 
 A core reset starts a sweep that writes every table word with zero and
 every tenant word with zero, one set and one tenant word a cycle pair, 256
@@ -1205,8 +1238,11 @@ Throughput
    limit of one at the top. With two engines a SYN flood also takes half of
    the slots of a shard, because each SYN makes a first and a second pass
    (two of the four slots in eight cycles). The other half remains for ACKs
-   and maintenance. A single shard makes one pass every two cycles (500 in
-   1,000 cycles), but it answers SYNs that need a MAC only at the rate of its
+   and maintenance once the flood runs at its steady rate. Until the engines
+   settle, a few of a shard's requests can be shed, because the first pass of
+   every SYN or ACK needs a free job buffer while the engines run at full
+   load. A single shard makes one pass every two cycles (500 in 1,000
+   cycles), but it answers SYNs that need a MAC only at the rate of its
    engines (125 in 1,000 cycles with two engines), and the top sheds the
    rest. A flood of random tuples reaches the shards unevenly. With two
    engines part of it is shed, and the testbench records that rate beside
