@@ -96,6 +96,7 @@ module syn_admit_tb;
         bit          keep;
         bit          remember;
         bit          in_flight;
+        bit          judge_later;
         bit          check_isn;
         bit          table_ok;
         logic [31:0] table_isn;
@@ -209,7 +210,7 @@ module syn_admit_tb;
     bit             tag_in_use[65536];
     int             next_tag;
     int             key_active[longint unsigned];
-    int             key_last_done[longint unsigned];
+    int             key_freed[longint unsigned];
     stored_t        stored_by_key[longint unsigned];
     bit             same_set_used[bit [66:0]];
     cookie_record_t done_syns[$];
@@ -264,6 +265,10 @@ module syn_admit_tb;
     int          tenant_last     [SHARDS][1024];
     bit          tenant_dirty    [SHARDS][1024];
     bit          tokens_unsure   [SHARDS][1024];
+
+    // Inserts of each tenant in each shard, in order of acceptance
+    int          last_insert     [SHARDS][1024];
+    int          inserts_ordered;
 
     // Ring
     ring_word_t    ring_queue[$];
@@ -339,6 +344,7 @@ module syn_admit_tb;
                 tenant_last[s][t] = 0;
                 tenant_dirty[s][t] = 0;
                 tokens_unsure[s][t] = 0;
+                last_insert[s][t] = -NEVER;
             end
             tick_period_m[s] = 0;
             tick_start_lo[s] = 0;
@@ -413,7 +419,8 @@ module syn_admit_tb;
             tag_in_use[i] = 0;
         next_tag = 0;
         key_active.delete();
-        key_last_done.delete();
+        key_freed.delete();
+        inserts_ordered = 0;
         idle_junk = '0;
         latency_run = 0;
         latency_plain_max = 0;
@@ -522,7 +529,7 @@ module syn_admit_tb;
         tick_bounds(shard, from, a, b);
         tick_bounds(shard, to, c, d);
         ok = (a == d);
-        now = a & 255;
+        now = a;
     endfunction
 
     // Secrets of the model
@@ -642,16 +649,18 @@ module syn_admit_tb;
 
     // Table of the model
 
+    // Stamps and now are whole tick counts here, not their low eight bits, so an entry that has expired
+    // stays expired however late the walk comes to its set.
     function automatic bit entry_live(int shard, int set, int way, int now);
         int age;
         if (!entry_valid[shard][set][way])
             return 0;
-        age = (now - entry_stamp[shard][set][way]) & 255;
+        age = now - entry_stamp[shard][set][way];
         return age <= expiry_m[shard];
     endfunction
 
     function automatic int entry_age(int shard, int set, int way, int now);
-        return (now - entry_stamp[shard][set][way]) & 255;
+        return now - entry_stamp[shard][set][way];
     endfunction
 
     function automatic int find_hit(int shard, int set, logic [55:0] fp, int tenant, int now);
@@ -732,10 +741,27 @@ module syn_admit_tb;
         return {8'(set), fp};
     endfunction
 
+    // Earlier requests of the key that hold an in-flight entry
     function automatic bit exact_in_flight(pending_t p);
         foreach (pending[tag])
-            if (pending[tag].in_flight && pending[tag].shard == p.shard &&
+            if (pending[tag].in_flight && pending[tag].accept < p.accept && pending[tag].shard == p.shard &&
                 pending[tag].set == p.set && pending[tag].fp == p.fp)
+                return 1;
+        return 0;
+    endfunction
+
+    // A bad-flags request behind a request of its key in flight is judged when its verdict arrives. It is
+    // dropped when the key is still held at its compare edge, three edges before its own verdict. An
+    // entry is given back two edges before the verdict that frees it, and a holder whose verdict is still
+    // to come holds the key past that compare edge. These distances hold while the verdict output is not
+    // stalled, which the steps that rely on them make sure of.
+    function automatic bit key_held(pending_t p, int seen);
+        longint unsigned key;
+        if (exact_in_flight(p))
+            return 1;
+        key = key_of(p.set, p.fp);
+        if (key_freed.exists(key))
+            if (key_freed[key] - 2 >= seen - 3)
                 return 1;
         return 0;
     endfunction
@@ -746,9 +772,36 @@ module syn_admit_tb;
         if (key_active.exists(key))
             if (key_active[key] > 0)
                 return 1;
-        if (key_last_done.exists(key))
-            if (cycle - key_last_done[key] < 24)
-                return 1;
+        return 0;
+    endfunction
+
+    // Whether an ACK's cookie names a valid secret and the current or previous slot, so that its first
+    // pass gives it to an engine. Where the window leaves both open, it counts as given.
+    function automatic bit ack_takes_engine(int shard, request_t r, int from, int to);
+        logic [31:0] cookie;
+        logic [15:0] slot16;
+        secret_state_t state;
+        int slot_lo, slot_hi;
+        bit valid;
+        cookie = req_ack(r) - 32'd1;
+        slot_bounds(shard, from, to, slot_lo, slot_hi);
+        for (int i = 0; i < secret_history[shard].size(); i++) begin
+            if (!state_overlaps(shard, i, from, to))
+                continue;
+            state = secret_history[shard][i];
+            for (int offset = 0; offset < 2; offset++) begin
+                if (gen_known && offset != int'(gen_offset))
+                    continue;
+                valid = (cookie[29] == generation_of(state, offset[0])) ? state.current_valid : state.previous_valid;
+                if (!valid)
+                    continue;
+                for (int slot = slot_lo; slot <= slot_hi; slot++) begin
+                    slot16 = 16'(slot);
+                    if (cookie[31:30] == slot16[1:0] || cookie[31:30] == 2'(slot16 - 16'd1))
+                        return 1;
+                end
+            end
+        end
         return 0;
     endfunction
 
@@ -767,7 +820,11 @@ module syn_admit_tb;
             report_error($sformatf("bench: exact request %0d on state that the model does not know",
                                    req_tag(p.req)));
         if (exact_in_flight(p)) begin
-            p.allowed = 1 << REASON_IN_FLIGHT;
+            if (p.kind == KIND_BAD) begin
+                p.judge_later = 1;
+                p.allowed = (1 << REASON_IN_FLIGHT) | (1 << REASON_BAD_FLAGS);
+            end else
+                p.allowed = 1 << REASON_IN_FLIGHT;
             return;
         end
         if (p.kind == KIND_BAD) begin
@@ -824,7 +881,7 @@ module syn_admit_tb;
             return;
         end
         p.allowed = ack_verify_mask(s, p.req, p.accept, p.accept + PASS_WINDOW);
-        p.in_flight = 1;
+        p.in_flight = ack_takes_engine(s, p.req, p.accept, p.accept + PASS_WINDOW);
     endfunction
 
     function automatic void mark_dirty(int shard, int set, int tenant);
@@ -905,6 +962,7 @@ module syn_admit_tb;
         p.keep = item.keep;
         p.remember = item.remember;
         p.in_flight = 0;
+        p.judge_later = 0;
         p.check_isn = 0;
         p.table_ok = 0;
         p.table_isn = '0;
@@ -924,10 +982,12 @@ module syn_admit_tb;
         if (item.allow_shed)
             p.allowed |= 1 << REASON_SHED;
         key = key_of(p.set, p.fp);
-        if (key_active.exists(key))
-            key_active[key]++;
-        else
-            key_active[key] = 1;
+        if (p.kind != KIND_BAD) begin
+            if (key_active.exists(key))
+                key_active[key]++;
+            else
+                key_active[key] = 1;
+        end
         if (pending.exists(tag))
             report_error($sformatf("bench: tag %0d is still pending", tag));
         pending[tag] = p;
@@ -958,6 +1018,7 @@ module syn_admit_tb;
         pending_t p;
         int tag, reason, latency;
         longint unsigned key;
+        string note;
         bit ok;
         stored_t stored;
         cookie_record_t record;
@@ -974,13 +1035,21 @@ module syn_admit_tb;
         p = pending[tag];
         reason = ver_reason(v);
         latency = seen - p.accept;
+        note = "";
+        if (p.judge_later) begin
+            key = key_of(p.set, p.fp);
+            p.allowed = key_held(p, seen) ? (1 << REASON_IN_FLIGHT) : (1 << REASON_BAD_FLAGS);
+            if (key_freed.exists(key))
+                note = $sformatf(", %0d cycles after the verdict of an earlier request of its key",
+                                 seen - key_freed[key]);
+        end
         if (verbose)
             $display("%0d: tag %0d kind %0d shard %0d set %0d tenant %0d reason %0d allowed %b isn %h ack %h", cycle,
                      tag, p.kind, p.shard, p.set, p.tenant, reason, p.allowed[8:0], ver_isn(v), req_ack(p.req));
         ok = 1;
         if (reason > REASON_BAD_FLAGS || !p.allowed[reason]) begin
-            report_error($sformatf("tag %0d: reason %0d, allowed mask %b (kind %0d shard %0d set %0d)",
-                                   tag, reason, p.allowed[8:0], p.kind, p.shard, p.set));
+            report_error($sformatf("tag %0d: reason %0d, allowed mask %b (kind %0d shard %0d set %0d)%s",
+                                   tag, reason, p.allowed[8:0], p.kind, p.shard, p.set, note));
             ok = 0;
         end
         if (reason <= REASON_BAD_FLAGS && ver_action(v) != action_of(reason)) begin
@@ -1046,6 +1115,14 @@ module syn_admit_tb;
             if (stored.isn == req_ack(p.req) - 32'd1)
                 stored_by_key.delete(key);
         end
+        if (ok && p.kind == KIND_SYN && reason == REASON_INSERTED) begin
+            if (p.accept < last_insert[p.shard][p.tenant])
+                report_error($sformatf("shard %0d tenant %0d: SYN accepted at %0d inserted after the one accepted at %0d",
+                                       p.shard, p.tenant, p.accept, last_insert[p.shard][p.tenant]));
+            else
+                last_insert[p.shard][p.tenant] = p.accept;
+            inserts_ordered++;
+        end
         if (p.remember && (reason == REASON_INSERTED || reason == REASON_STATELESS)) begin
             record.req = p.req;
             record.cookie = ver_isn(v);
@@ -1079,9 +1156,10 @@ module syn_admit_tb;
         if (hot_shard >= 0 && p.shard != hot_shard && p.allowed[REASON_SHED] == 0)
             other_latency_max = max_int(other_latency_max, latency);
 
-        if (key_active.exists(key))
+        if (p.kind != KIND_BAD && key_active.exists(key))
             key_active[key]--;
-        key_last_done[key] = transfer;
+        if (p.in_flight)
+            key_freed[key] = seen;
         if (p.keep) begin
             received[tag] = v;
             received_cycle[tag] = seen;
@@ -1151,6 +1229,7 @@ module syn_admit_tb;
             pending.delete(tags[i]);
         end
         key_active.delete();
+        key_freed.delete();
         clear_model();
         clear_secrets(core_assert_cycle, core_assert_cycle + RESET_ACTS);
         hash_key_m = '0;
@@ -2017,7 +2096,7 @@ module syn_admit_tb;
         wait_cycles(cycles);
         wait_quiet(8'hff, 200);
         for (int s = 0; s < SHARDS; s++)
-            model_walk(s, tick_now(s) & 255);
+            model_walk(s, tick_now(s));
     endtask
 
     // Evenly spread SYN flood
@@ -2225,6 +2304,7 @@ module syn_admit_tb;
         add_limits(5, 50, 500, 0);
         add_limits(6, 1023, 8191, 0);
         add_limits(7, 1, 500, 0);
+        add_limits(8, 1023, 0, 0);
         bring_up();
 
         // SYN then ACK, admitted from the table
@@ -2272,7 +2352,11 @@ module syn_admit_tb;
         tags.delete();
         tags.push_back(push_request(e, MODE_EXACT));
         tags.push_back(push_request(e, MODE_EXACT));
+        // The ACK's cookie names the current secret and slot and has a wrong MAC, so that it waits for an
+        // engine. A cookie that names neither would be dropped at decide and free its key there.
+        state = secret_history[6][secret_history[6].size() - 1];
         f = fresh_request(2, FLAG_ACK, 6);
+        f = ack_for(f, make_cookie(f, state.current, generation_of(state, gen_offset), 16'd0) ^ 32'd1);
         tags.push_back(push_request(f, MODE_EXACT));
         tags.push_back(push_request(f, MODE_EXACT));
         g = fresh_in_clean_set(1, FLAG_SYN, 7);
@@ -2284,6 +2368,93 @@ module syn_admit_tb;
                 report_error($sformatf("back-to-back request %0d: reason %0d", i, ver_reason(v)));
         end
         wait_cycles(8);
+
+        // Keys freed one slot ahead
+        // Each pair is accepted on consecutive edges, so the bad-flags request reads its set at the decide
+        // edge of the request ahead. That request gives its key back there unless it goes on to a MAC.
+        begin
+            request_t stored, lead[4];
+            verdict_t vs;
+            int lead_reason[4], follow_reason[4], pair[2], accepts[2], start;
+            string names[4];
+            stored = fresh_in_clean_set(1, FLAG_SYN, 0);
+            expect_reason(stored, REASON_INSERTED, vs, "SYN for a table admit");
+            state = secret_history[2][secret_history[2].size() - 1];
+            lead[0] = fresh_request(8, FLAG_SYN, 1);
+            lead[1] = ack_for(stored, ver_isn(vs));
+            lead[2] = fresh_request(2, FLAG_ACK, 2);
+            lead[2] = ack_for(lead[2], make_cookie(lead[2], state.current, generation_of(state, gen_offset), 16'd2));
+            lead[3] = fresh_in_clean_set(1, FLAG_SYN, 3);
+            names = '{"SYN out of tokens", "table admit", "cookie of a stale slot", "SYN with a MAC"};
+            lead_reason = '{REASON_TOKENS, REASON_TABLE, REASON_FAILED, REASON_INSERTED};
+            follow_reason = '{REASON_BAD_FLAGS, REASON_BAD_FLAGS, REASON_BAD_FLAGS, REASON_IN_FLIGHT};
+            foreach (lead[i]) begin
+                start = cycle + 4;
+                pair[0] = push_request(lead[i], MODE_EXACT, 0, 1, 0, start);
+                pair[1] = push_request(with_flags(lead[i], FLAG_FIN), MODE_EXACT, 0, 1, 0, start);
+                foreach (pair[n]) begin
+                    wait_verdict(pair[n], v);
+                    accepts[n] = last_accept;
+                    if (ver_reason(v) != ((n == 0) ? lead_reason[i] : follow_reason[i]))
+                        report_error($sformatf("%s one edge behind a %s: reason %0d, expected %0d",
+                                               (n == 0) ? "request" : "bad-flags request", names[i], ver_reason(v),
+                                               (n == 0) ? lead_reason[i] : follow_reason[i]));
+                end
+                if (accepts[1] != accepts[0] + 1)
+                    report_error($sformatf("bench: the pair behind a %s was accepted %0d edges apart", names[i],
+                                           accepts[1] - accepts[0]));
+                wait_cycles(8);
+            end
+        end
+
+        // Keys freed by a second pass or a MAC compare
+        // A bad-flags request follows an inserted SYN, a retransmitted SYN, an ACK that verifies and one
+        // that fails its MAC, at ten offsets that move its compare edge across the edge at which the
+        // request ahead frees the key. The model judges each from the two verdicts. For every kind some
+        // follower must read its set at that edge, and some must still be dropped.
+        begin
+            request_t stored, stateless, lead;
+            verdict_t vs;
+            logic [31:0] cookie;
+            int pair[2], seen[2], gap, start, first_offset[4], freed[4], held[4];
+            string names[4];
+            stored = fresh_in_clean_set(6, FLAG_SYN, 1);
+            expect_reason(stored, REASON_INSERTED, vs, "SYN for the retransmissions");
+            stateless = fresh_request(2, FLAG_SYN, 1);
+            expect_reason(stateless, REASON_STATELESS, vs, "SYN for the cookie ACKs");
+            cookie = ver_isn(vs);
+            names = '{"second pass", "retransmitted SYN", "cookie admit", "MAC failure"};
+            first_offset = '{22, 18, 18, 18};
+            foreach (names[kind]) begin
+                freed[kind] = 0;
+                held[kind] = 0;
+                for (int offset = 0; offset < 10; offset++) begin
+                    case (kind)
+                        0: lead = fresh_in_clean_set(6, FLAG_SYN, 1);
+                        1: lead = stored;
+                        2: lead = ack_for(stateless, cookie);
+                        default: lead = ack_for(stateless, cookie ^ 32'd1);
+                    endcase
+                    start = cycle + 4;
+                    pair[0] = push_request(lead, MODE_EXACT, 0, 1, 0, start);
+                    pair[1] = push_request(with_flags(lead, FLAG_FIN), MODE_EXACT, 0, 1, 0,
+                                           start + first_offset[kind] + offset);
+                    foreach (pair[n]) begin
+                        wait_verdict(pair[n], v);
+                        seen[n] = last_seen;
+                    end
+                    gap = seen[1] - seen[0];
+                    if (gap == 2)
+                        freed[kind]++;
+                    if (gap <= 0)
+                        held[kind]++;
+                    wait_cycles(8);
+                end
+                if (freed[kind] == 0 || held[kind] == 0)
+                    report_error($sformatf("bench: behind a %s, %0d followers read at its free edge and %0d before it",
+                                           names[kind], freed[kind], held[kind]));
+            end
+        end
 
         // Token bucket without refill
         expect_reason(fresh_in_clean_set(4, FLAG_SYN, 1), REASON_INSERTED, v, "first token");
@@ -2570,6 +2741,9 @@ module syn_admit_tb;
         add_limits(36, 1, 8191, 0);
         add_limits(38, 1023, 8191, 0);
         add_limits(40, 1023, 8191, 0);
+        add_limits(200, 1023, 8191, 0);
+        add_limits(201, 1023, 8191, 0);
+        add_limits(300, 1023, 8191, 0);
 
         // No walk visit falls due before the last step, so a skipped slot in the streams below belongs to
         // the operation under test.
@@ -2738,6 +2912,146 @@ module syn_admit_tb;
             end
             if (probe < 0)
                 report_error("every SYN of tenant 15 late in the stream was shed");
+        end
+
+        // Evictions while the decrement queue is full
+        // Tenant 200 fills 48 sets of a third shard, and tenant 300 holds three entries in each of 48 more.
+        // A request every two cycles then goes to that shard: in every eighth cycle a SYN of tenant 201
+        // with a new tuple into one of the full sets, which must evict an entry of tenant 200, and
+        // otherwise a table admit of tenant 300. The admits write both SRAM groups, so the decrements run
+        // only in forced slots and the queue fills. Every SYN of tenant 201 must still be inserted. The
+        // shard falls behind the stream and the top may shed, so what follows is judged from the verdicts.
+        begin
+            request_t fill[$], held[$], stream[$];
+            logic [31:0] fill_isn[$], held_isn[$], stream_isn[$];
+            int stream_reason[$], target, fill_set, start, tags[$], inserted, shed, admitted;
+            int owners[3];
+            target = (shard + 2) % SHARDS;
+            for (int n = 0; n < 48; n++) begin
+                fill.push_back(fresh_in_clean_set(200, FLAG_SYN, target));
+                fill_set = set_of(fill[4 * n]);
+                for (int i = 0; i < 3; i++)
+                    fill.push_back(same_set_request(fill[4 * n], 200, target, fill_set));
+            end
+            for (int n = 0; n < 48; n++) begin
+                held.push_back(fresh_in_clean_set(300, FLAG_SYN, target));
+                fill_set = set_of(held[3 * n]);
+                for (int i = 0; i < 2; i++)
+                    held.push_back(same_set_request(held[3 * n], 300, target, fill_set));
+            end
+            start = cycle + 4;
+            foreach (fill[n])
+                tags.push_back(push_request(fill[n], MODE_EXACT, 0, 1, 0, start + 10 * n));
+            foreach (held[n])
+                tags.push_back(push_request(held[n], MODE_EXACT, 0, 1, 0, start + 10 * (fill.size() + n)));
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, entry %0d before the evictions: reason %0d", target, i,
+                                           ver_reason(v)));
+                if (i < fill.size())
+                    fill_isn.push_back(ver_isn(v));
+                else
+                    held_isn.push_back(ver_isn(v));
+            end
+
+            // Stream
+            for (int i = 0; i < 192; i++)
+                if (i % 4 == 0)
+                    stream.push_back(same_set_request(fill[i], 201, target, set_of(fill[i])));
+                else
+                    stream.push_back(ack_for(held[i - i / 4 - 1], held_isn[i - i / 4 - 1]));
+            wait_cycles(20);
+            tags.delete();
+            start = cycle + 4;
+            foreach (stream[i])
+                tags.push_back(push_request(stream[i], MODE_EXACT, 1, 1, 0, start + 2 * i));
+            inserted = 0;
+            shed = 0;
+            admitted = 0;
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                stream_reason.push_back(ver_reason(v));
+                stream_isn.push_back(ver_isn(v));
+                if (ver_reason(v) == REASON_SHED)
+                    shed++;
+                else if (i % 4 == 0 && ver_reason(v) == REASON_INSERTED)
+                    inserted++;
+                else if (i % 4 != 0 && ver_reason(v) == REASON_TABLE)
+                    admitted++;
+                else
+                    report_error($sformatf("shard %0d: %s at step %0d of the stream got reason %0d", target,
+                                           (i % 4 == 0) ? "evicting SYN of tenant 201" : "table admit", i,
+                                           ver_reason(v)));
+            end
+            $display("evictions into a full decrement queue: %0d of 48 SYNs inserted, %0d requests shed, %0d admits",
+                     inserted, shed, admitted);
+            drain();
+            wait_cycles(200);
+
+            // Every entry left is admitted once more, so that the three counts must come back to zero. In
+            // a set that tenant 201 entered, one ACK of tenant 200 finds its entry evicted and verifies by
+            // its cookie instead.
+            begin
+                int ack_tags[$], ack_set[$], ack_kind[$], verified[48];
+                for (int j = 0; j < 48; j++) begin
+                    for (int i = 0; i < 4; i++) begin
+                        ack_tags.push_back(push_request(ack_for(fill[4 * j + i], fill_isn[4 * j + i]), MODE_PROBE,
+                                                        0, 1, 0, cycle + 6 * ack_tags.size()));
+                        ack_set.push_back(j);
+                        ack_kind.push_back(0);
+                    end
+                    if (stream_reason[4 * j] == REASON_INSERTED) begin
+                        ack_tags.push_back(push_request(ack_for(stream[4 * j], stream_isn[4 * j]), MODE_PROBE, 0, 1,
+                                                        0, cycle + 6 * ack_tags.size()));
+                        ack_set.push_back(j);
+                        ack_kind.push_back(1);
+                    end
+                    verified[j] = 0;
+                end
+                foreach (stream[i])
+                    if (i % 4 != 0 && stream_reason[i] == REASON_SHED) begin
+                        ack_tags.push_back(push_request(stream[i], MODE_PROBE, 0, 1, 0, cycle + 6 * ack_tags.size()));
+                        ack_set.push_back(-1);
+                        ack_kind.push_back(2);
+                    end
+                foreach (ack_tags[i]) begin
+                    wait_verdict(ack_tags[i], v);
+                    if (ack_kind[i] == 0 && ver_reason(v) == REASON_VERIFIED)
+                        verified[ack_set[i]]++;
+                    else if (ver_reason(v) != REASON_TABLE)
+                        report_error($sformatf("shard %0d: ACK of a %s entry after the stream got reason %0d", target,
+                                               (ack_kind[i] == 0) ? "tenant 200" : (ack_kind[i] == 1) ? "tenant 201" :
+                                               "tenant 300", ver_reason(v)));
+                end
+                foreach (verified[j])
+                    if (verified[j] != ((stream_reason[4 * j] == REASON_INSERTED) ? 1 : 0))
+                        report_error($sformatf("shard %0d: %0d entries of tenant 200 gone from a set that %s",
+                                               target, verified[j], (stream_reason[4 * j] == REASON_INSERTED) ?
+                                               "tenant 201 entered" : "tenant 201 did not enter"));
+            end
+
+            // Counts
+            // With quota 1, each tenant must insert exactly once more.
+            for (int n = 0; n < 48; n++) begin
+                for (int w = 0; w < 4; w++) begin
+                    entry_valid[target][set_of(fill[4 * n])][w] = 0;
+                    entry_valid[target][set_of(held[3 * n])][w] = 0;
+                end
+            end
+            owners = '{200, 201, 300};
+            foreach (owners[i]) begin
+                tenant_count[target][owners[i]] = 0;
+                tenant_dirty[target][owners[i]] = 0;
+                void'(send_limits(0, target + 1, owners[i], 1, 8191, 0));
+            end
+            ring_settle();
+            foreach (owners[i]) begin
+                expect_reason(fresh_in_clean_set(owners[i], FLAG_SYN, target), REASON_INSERTED, v,
+                              $sformatf("tenant %0d with quota 1 after its entries were admitted", owners[i]));
+                expect_reason(fresh_in_clean_set(owners[i], FLAG_SYN, target), REASON_STATELESS, v,
+                              $sformatf("tenant %0d at quota 1", owners[i]));
+            end
         end
 
         // Tenant operations in free write cycles
@@ -3064,6 +3378,71 @@ module syn_admit_tb;
                                            ver_reason(v)));
             end
         end
+
+        // Entries expired long ago
+        // The unit starts again from a core reset, with a tick of 200 cycles, cookie slots of 64 ticks and
+        // the expiry and walk period at their reset values. Tenant 9 writes one entry into every fourth set
+        // of one shard within 16 ticks. After 266 idle ticks the tick counter has wrapped past their stamps,
+        // and the walk need not have reached every set since they expired. None may admit its ACK from the
+        // table, and the cookies, four slots old, fail.
+        begin
+            request_t aged[$], base;
+            logic [31:0] aged_isn[$];
+            int shard, admitted;
+            pulse_resets(1, 0, 160.0);
+            setup_config_register.delete();
+            setup_config_value.delete();
+            setup_limits_tenant.delete();
+            setup_limits_quota.delete();
+            setup_limits_burst.delete();
+            setup_limits_rate.delete();
+            add_config(2, 64);
+            add_config(0, 200);
+            add_limits(9, 1023, 8191, 0);
+            configure(random_block(), random_block());
+            shard = random_below(SHARDS);
+            base = fresh_request(9, FLAG_SYN, shard);
+            for (int set = random_below(4); set < 256; set += 4)
+                aged.push_back(same_set_request(base, 9, shard, set));
+
+            // Four SYNs in each quiet window, one engine time apart
+            tags.delete();
+            for (int n = 0; n < aged.size(); n += 4) begin
+                wait_quiet(1 << shard, 32 + PASS_WINDOW);
+                for (int i = 0; i < 4; i++)
+                    tags.push_back(push_request(aged[n + i], MODE_EXACT, 0, 1, 0, cycle + 2 + 8 * i));
+                wait_cycles(40);
+            end
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != REASON_INSERTED)
+                    report_error($sformatf("shard %0d, entry %0d before the idle ticks: reason %0d", shard, i,
+                                           ver_reason(v)));
+                aged_isn.push_back(ver_isn(v));
+            end
+
+            wait_cycles(266 * 200);
+            tags.delete();
+            for (int n = 0; n < aged.size(); n += 4) begin
+                wait_quiet(1 << shard, 32 + PASS_WINDOW);
+                for (int i = 0; i < 4; i++)
+                    tags.push_back(push_request(ack_for(aged[n + i], aged_isn[n + i]), MODE_EXACT, 0, 1, 0,
+                                                cycle + 2 + 8 * i));
+                wait_cycles(40);
+            end
+            admitted = 0;
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) == REASON_TABLE)
+                    admitted++;
+                else if (ver_reason(v) != REASON_FAILED)
+                    report_error($sformatf("shard %0d: ACK %0d after the idle ticks got reason %0d", shard, i,
+                                           ver_reason(v)));
+            end
+            if (admitted > 0)
+                report_error($sformatf("shard %0d: %0d of %0d expired entries admitted their ACKs from the table",
+                                       shard, admitted, aged.size()));
+        end
     endtask
 
     // Ring commands
@@ -3165,6 +3544,8 @@ module syn_admit_tb;
         add_limits(1, 1023, 8191, 0);
         add_limits(2, 0, 8191, 0);
         add_limits(3, 16, 16, 0);
+        for (int t = 700; t < 704; t++)
+            add_limits(t, 1023, 8191, 0);
         bg_tenants = '{0, 1, 1, 1};
         bring_up();
         start_background(60, -1);
@@ -3218,6 +3599,43 @@ module syn_admit_tb;
             end
         for (int s = 0; s < SHARDS; s++)
             full_table(s);
+
+        // SYN mix under random verdict_ready
+        // Tenants 700 to 703 each have four tuples in each of two sets of one shard, which also gets ten
+        // more tuples, the shard across the spine thirty and the other shards thirty. SYNs of these tuples
+        // go in at up to one a cycle while verdict_ready is high in 60 to 100% of cycles, a share drawn
+        // anew every 250 SYNs, so that several SYNs wait for their second pass at once. The order check
+        // of check_verdict judges every insert.
+        begin
+            request_t tuples[$], base;
+            int shard, sets[2], earlier;
+            shard = random_below(SHARDS);
+            foreach (sets[n]) begin
+                do
+                    base = fresh_request(700, FLAG_SYN, shard);
+                while (n == 1 && set_of(base) == sets[0]);
+                sets[n] = set_of(base);
+                for (int t = 700; t < 704; t++)
+                    for (int i = 0; i < 4; i++)
+                        tuples.push_back(same_set_request(base, t, shard, sets[n]));
+            end
+            for (int i = 0; i < 70; i++)
+                tuples.push_back(fresh_request(700 + random_below(4), FLAG_SYN,
+                                               (i < 10) ? shard : (i < 40) ? (shard + 4) % SHARDS : -1));
+            earlier = inserts_ordered;
+            vready_mode = 2;
+            for (int i = 0; i < 2500; i++) begin
+                if (i % 250 == 0)
+                    vready_percent = 60 + random_below(41);
+                while (send_queue.size() >= 2)
+                    @(posedge clk);
+                void'(push_request(tuples[random_below(tuples.size())], MODE_LOOSE, 1, 0));
+                @(posedge clk);
+            end
+            vready_mode = 0;
+            drain();
+            $display("SYN mix: %0d inserts in order", inserts_ordered - earlier);
+        end
         $display("req_ready low in %0d cycles", ready_low_count);
     endtask
 
@@ -3561,7 +3979,7 @@ module syn_admit_tb;
             @(posedge clk);
         wait_cycles(1600);
         wait_quiet(1 << shard, 100);
-        model_walk(shard, tick_now(shard) & 255);
+        model_walk(shard, tick_now(shard));
         for (int n = 0; n < 4; n++) begin
             retry_shed(22, shard, 1, v);
             if (ver_reason(v) != ((n < 3) ? REASON_INSERTED : REASON_STATELESS))
@@ -3692,7 +4110,7 @@ module syn_admit_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-            watchdog_us = 60;
+            watchdog_us = (test_name == "aging") ? 100 : 60;
         verbose = $test$plusargs("verbose");
         fork
             begin
