@@ -17,6 +17,7 @@ module cookie_engine #(
     input  wire                       result_taken,
     output wire                       can_load,
     output reg                        finished,
+    output wire                       writing,
     output reg  [$clog2(ENTRIES)-1:0] result_id,
     output reg  [63:0]                result_mac
 );
@@ -65,6 +66,7 @@ module cookie_engine #(
     assign mac_free = ~finished | result_taken;
     assign can_load = (~running | last) & mac_free;
     assign continue_job = running & ~last;
+    assign writing = last & mac_free;
 
     siphash_round u_round (
         .v0_in  (state_v0),
@@ -138,7 +140,7 @@ module cookie_engine #(
     // MAC register
     clock_gate u_mac_gate (
         .clk         (clk),
-        .enable      (last & mac_free),
+        .enable      (writing),
         .test_enable (scan_en),
         .gated_clk   (mac_clk)
     );
@@ -154,8 +156,8 @@ module cookie_engine #(
             running <= 1'b0;
             finished <= 1'b0;
         end else begin
-            running <= load | (running & ~(last & mac_free));
-            finished <= (last & mac_free) | (finished & ~result_taken);
+            running <= load | (running & ~writing);
+            finished <= writing | (finished & ~result_taken);
         end
     end
 

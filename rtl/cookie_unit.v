@@ -1,9 +1,9 @@
 // ENGINES SipHash-2-4 cookie engines behind a two-entry job queue. The lowest
 // numbered engine that can load takes the queue head, either when idle or at the
-// end of its last round. Finished MACs are served into one result register in
-// the order in which their engines loaded, which is the job order because every
-// job takes the same number of rounds. An engine keeps its MAC until the result
-// register takes it, and it neither loads nor ends another job before then.
+// end of its last round. Each job gets a sequence number as it loads, and the
+// finished MACs are served into one result register strictly in that order. An
+// engine keeps its MAC until the result register takes it, and it can load its
+// next job meanwhile but not end it.
 module cookie_unit #(
     parameter ENGINES = 2,
     parameter ENTRIES = 9
@@ -32,7 +32,12 @@ module cookie_unit #(
     reg  [ID_BITS-1:0]    tail_id;
     reg  [127:0]          tail_key;
     reg  [335:0]          tail_message;
-    reg  [ENGINES*ENGINES-1:0] loaded_before;
+    localparam SEQUENCE_BITS = $clog2(2 * ENGINES + 1);
+
+    reg  [SEQUENCE_BITS-1:0] next_sequence;
+    reg  [SEQUENCE_BITS-1:0] serve_sequence;
+    reg  [SEQUENCE_BITS*ENGINES-1:0] job_sequence;
+    reg  [SEQUENCE_BITS*ENGINES-1:0] mac_sequence;
     reg  [ENGINES-1:0]    load;
     reg  [ENGINES-1:0]    grant;
     reg  [63:0]           grant_mac;
@@ -40,9 +45,7 @@ module cookie_unit #(
     reg                   engine_claimed;
     integer               engine;
     integer               candidate;
-    integer               other;
-    integer               loader;
-    integer               peer;
+    integer               slot;
     integer               source;
 
     wire                  accept;
@@ -53,6 +56,7 @@ module cookie_unit #(
     wire                  deliver;
     wire [ENGINES-1:0]    can_load;
     wire [ENGINES-1:0]    finished;
+    wire [ENGINES-1:0]    writing;
     wire [ENGINES-1:0]    taken;
     wire [ID_BITS*ENGINES-1:0] engine_id;
     wire [64*ENGINES-1:0] engine_mac;
@@ -135,36 +139,43 @@ module cookie_unit #(
                 .result_taken (taken[index]),
                 .can_load     (can_load[index]),
                 .finished     (finished[index]),
+                .writing      (writing[index]),
                 .result_id    (engine_id[ID_BITS*index +: ID_BITS]),
                 .result_mac   (engine_mac[64*index +: 64])
             );
         end
     endgenerate
 
-    // Load order: loaded_before[a*ENGINES+b] is set while engine a holds an
-    // older job than engine b
+    // Job order
+    // An engine holds at most a running job and a finished MAC, so the live
+    // sequence numbers are distinct, and the MAC whose number is next to serve
+    // is always finished or on its way.
     always @(posedge clk) begin
         if (!rst_n) begin
-            loaded_before <= {(ENGINES*ENGINES){1'b0}};
+            next_sequence <= {SEQUENCE_BITS{1'b0}};
+            serve_sequence <= {SEQUENCE_BITS{1'b0}};
         end else begin
-            for (loader = 0; loader < ENGINES; loader = loader + 1)
-                if (load[loader])
-                    for (peer = 0; peer < ENGINES; peer = peer + 1)
-                        if (peer != loader) begin
-                            loaded_before[peer*ENGINES + loader] <= 1'b1;
-                            loaded_before[loader*ENGINES + peer] <= 1'b0;
-                        end
+            if (pop)
+                next_sequence <= next_sequence + 1'b1;
+            if (deliver)
+                serve_sequence <= serve_sequence + 1'b1;
         end
     end
 
-    // Result arbitration, the oldest finished job first
-    always @(*) begin
-        for (candidate = 0; candidate < ENGINES; candidate = candidate + 1) begin
-            grant[candidate] = finished[candidate];
-            for (other = 0; other < ENGINES; other = other + 1)
-                if (other != candidate && finished[other] && loaded_before[other*ENGINES + candidate])
-                    grant[candidate] = 1'b0;
+    always @(posedge clk) begin
+        for (slot = 0; slot < ENGINES; slot = slot + 1) begin
+            if (load[slot])
+                job_sequence[SEQUENCE_BITS*slot +: SEQUENCE_BITS] <= next_sequence;
+            if (writing[slot])
+                mac_sequence[SEQUENCE_BITS*slot +: SEQUENCE_BITS] <= job_sequence[SEQUENCE_BITS*slot +: SEQUENCE_BITS];
         end
+    end
+
+    // Result arbitration, the finished MAC of the next job in order
+    always @(*) begin
+        for (candidate = 0; candidate < ENGINES; candidate = candidate + 1)
+            grant[candidate] = finished[candidate]
+                             && mac_sequence[SEQUENCE_BITS*candidate +: SEQUENCE_BITS] == serve_sequence;
     end
 
     always @(*) begin
@@ -179,7 +190,7 @@ module cookie_unit #(
     end
 
     assign output_free = ~result_valid | result_ready;
-    assign deliver = output_free & (|finished);
+    assign deliver = output_free & (|grant);
     assign taken = grant & {ENGINES{output_free}};
 
     // Result register
@@ -187,7 +198,7 @@ module cookie_unit #(
         if (!rst_n)
             result_valid <= 1'b0;
         else if (output_free)
-            result_valid <= |finished;
+            result_valid <= |grant;
     end
 
     clock_gate u_result_gate (
