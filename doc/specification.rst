@@ -532,6 +532,14 @@ run and step                  what it checks
 ``handshake``, high slots     a tick every cycle takes the slot counters past 16,384,
                               and an ACK in the slot after its SYN still verifies in
                               every shard
+``handshake``, keys freed     a bad-flags request one edge behind a request of its
+                              key is judged on its own behind a SYN out of tokens, a
+                              table admit and an ACK of a stale slot, and dropped
+                              behind a SYN that goes on to a MAC
+``handshake``, freed later    a bad-flags request at ten offsets behind an inserted
+                              SYN, a retransmitted SYN and ACKs that verify and fail
+                              reads its set at the edge where the key is freed, or
+                              is dropped before it
 ``quota``                     quotas and eviction, a flood of one set, tenants of the
                               second tenant SRAM, and a decrement behind a stream of
                               table admits that must take a skipped slot
@@ -541,12 +549,19 @@ run and step                  what it checks
                               can have seen it
 ``quota``, walk under writes  with a walk visit due every four cycles, table admits in
                               every slot must lose at least one slot in 150 to it
+``quota``, full queue         SYNs under quota that must evict while table admits keep
+                              the decrement queue full are all inserted, and the
+                              counts come back to zero
 ``aging``                     expiry by stamp at a short tick, cookie slots, and
                               counts returned by the walk
+``aging``, long expired       64 entries left 266 ticks at a tick of 200 cycles never
+                              admit an ACK from the table
 ``ring``                      addressed and broadcast commands, headers for no node, a
                               busy node and a new hash key
 ``backpressure``              ``verdict_ready`` patterns, the output rate after a
                               stall, and one shard behind a stalled output
+``backpressure``, SYN mix     SYNs of four tenants in few sets at up to one a cycle,
+                              with ``verdict_ready`` high in 60 to 100% of cycles
 ``backpressure``, full table  nine SYNs fill the in-flight table of each shard in
                               turn and hold back a tenth, and the ninth, whose
                               tenant is at quota 0, stays stateless after its
@@ -561,9 +576,10 @@ run and step                  what it checks
                               counts and applies a limits write to that word
 ============================  ========================================================
 
-In the ``quota`` run a walk visit falls due only every 65,535 cycles until
-its last step, so that a skipped slot in its streams belongs to the
-operation under test.
+Every run also checks that the inserts of each tenant in each shard come in
+the order in which the SYNs were accepted. In the ``quota`` run a walk
+visit falls due only every 65,535 cycles until its last step, so that a
+skipped slot in its streams belongs to the operation under test.
 
 Floorplan
 ---------
