@@ -97,6 +97,7 @@ module shard_inflight #(
     reg  [ID_BITS-1:0] ready_pick;
     reg                ready_any;
     integer k;
+    integer q;
 
     always @(*) begin
         free_pick = {ID_BITS{1'b0}};
@@ -136,7 +137,8 @@ module shard_inflight #(
     // Second-pass queue
     // The queue head is registered as the pick, so that the read port select
     // starts from flops. Every entry is queued at most once, so it never fills.
-    reg  [ID_BITS*ENTRIES-1:0] ready_queue;
+    wire [ID_BITS*ENTRIES-1:0] ready_queue;
+    reg  [ID_BITS-1:0]    queued_next;
     reg  [ID_BITS-1:0]    queue_head;
     reg  [ID_BITS-1:0]    queue_tail;
     reg  [COUNT_BITS-1:0] queue_count;
@@ -149,13 +151,27 @@ module shard_inflight #(
     assign head_next = second_take ? head_after : queue_head;
     assign count_next = queue_count + {{(COUNT_BITS-1){1'b0}}, result_store}
                       - {{(COUNT_BITS-1){1'b0}}, second_take};
-    assign pick_next = (result_store && queue_tail == head_next) ? result_id
-                                                                 : ready_queue[head_next*ID_BITS +: ID_BITS];
+    assign pick_next = (result_store && queue_tail == head_next) ? result_id : queued_next;
 
-    always @(posedge clk) begin
-        if (result_store)
-            ready_queue[queue_tail*ID_BITS +: ID_BITS] <= result_id;
+    always @(*) begin
+        queued_next = {ID_BITS{1'b0}};
+        for (q = 0; q < ENTRIES; q = q + 1)
+            if (head_next == q[ID_BITS-1:0])
+                queued_next = ready_queue[q*ID_BITS +: ID_BITS];
     end
+
+    genvar place;
+    generate
+        for (place = 0; place < ENTRIES; place = place + 1) begin : queue
+            reg [ID_BITS-1:0] id;
+
+            always @(posedge clk)
+                if (result_store && queue_tail == place)
+                    id <= result_id;
+
+            assign ready_queue[place*ID_BITS +: ID_BITS] = id;
+        end
+    endgenerate
 
     // Control bits
     always @(posedge clk) begin
