@@ -1,4 +1,10 @@
 // Self-checking testbench of syn_admit
+
+// Cookie engines of each shard, as the shard was built
+`ifndef SHARD_ENGINES
+`define SHARD_ENGINES 2
+`endif
+
 module syn_admit_tb;
     timeunit 1ns;
     timeprecision 1ps;
@@ -22,6 +28,14 @@ module syn_admit_tb;
     localparam int READY_WINDOW = 600;
     localparam int RESET_ACTS   = 10;
     localparam int SWEEP_CYCLES = 512;
+
+    // Engines of a shard
+    // A shard finishes one MAC every 16 / ENGINES cycles. SYNs that need a MAC go to one shard MAC_GAP
+    // cycles apart, a little slower than that, and ten cycles also keep eight shards within the top's one
+    // request a cycle.
+    localparam int ENGINES = `SHARD_ENGINES;
+    localparam int ENTRIES = 2 * ENGINES + 5;
+    localparam int MAC_GAP = (ENGINES == 1) ? 20 : 10;
 
     localparam int MASK_SYN = (1 << REASON_INSERTED) | (1 << REASON_STATELESS) |
                               (1 << REASON_TOKENS) | (1 << REASON_IN_FLIGHT) | (1 << REASON_SHED);
@@ -2560,12 +2574,12 @@ module syn_admit_tb;
                         pair_syn.push_back(same_set_request(other, 6, s, (n < 4) ? low_set : low_set ^ (1 << address_bit)));
                 end
 
-            // Each shard gets a SYN every ten cycles, a little below the rate of its engines.
+            // Each shard gets a SYN every MAC_GAP cycles, a little below the rate of its engines.
             start = cycle + 4;
             for (int step = 0; step < 64; step++)
                 for (int s = 0; s < SHARDS; s++)
                     pair_tags.push_back(push_request(pair_syn[((step / 8) * SHARDS + s) * 8 + step % 8], MODE_EXACT,
-                                                     0, 1, 0, start + 10 * step));
+                                                     0, 1, 0, start + MAC_GAP * step));
             foreach (pair_tags[i]) begin
                 wait_verdict(pair_tags[i], v);
                 if (ver_reason(v) != REASON_INSERTED)
@@ -2607,7 +2621,7 @@ module syn_admit_tb;
             tags.delete();
             for (int n = 0; n < 4; n++)
                 for (int s = 0; s < SHARDS; s++)
-                    tags.push_back(push_request(fill[s][n], MODE_EXACT, 0, 1, 0, start + 10 * n));
+                    tags.push_back(push_request(fill[s][n], MODE_EXACT, 0, 1, 0, start + MAC_GAP * n));
             foreach (tags[i]) begin
                 wait_verdict(tags[i], v);
                 if (ver_reason(v) != REASON_INSERTED)
@@ -2767,7 +2781,7 @@ module syn_admit_tb;
         drain();
         wait_cycles(200);
 
-        // The ACKs go one MAC time (10 cycles) apart, so that none of them is shed.
+        // The ACKs go one MAC time (MAC_GAP cycles) apart, so that none of them is shed.
         keys.delete();
         if (stored_by_key.first(key))
             do
@@ -2776,7 +2790,7 @@ module syn_admit_tb;
         foreach (keys[i]) begin
             stored = stored_by_key[keys[i]];
             void'(push_request(ack_for(stored.req, stored.isn), MODE_LOOSE, 0, 0));
-            wait_cycles(10);
+            wait_cycles(MAC_GAP);
         end
         drain();
         if (stored_by_key.size() > 0)
@@ -2801,7 +2815,8 @@ module syn_admit_tb;
 
         // Tenant 14 has quota 0
         // Each shard gets a SYN every third cycle, faster than its engines answer, so its message buffers
-        // fill and the top sheds the rest. None of them may insert.
+        // fill and the top sheds the rest. None of them may insert, and at least 8 * (ENGINES + 1) must be
+        // answered.
         for (int s = 0; s < SHARDS; s++) begin
             flood_tags.delete();
             for (int i = 0; i < 48; i++)
@@ -2816,7 +2831,7 @@ module syn_admit_tb;
                     report_error($sformatf("shard %0d: SYN of a tenant with quota 0 got reason %0d", s,
                                            ver_reason(v)));
             end
-            if (flood_answered < 24)
+            if (flood_answered < 8 * (ENGINES + 1))
                 report_error($sformatf("shard %0d: only %0d of the quota 0 flood answered", s, flood_answered));
         end
 
@@ -2873,11 +2888,11 @@ module syn_admit_tb;
             flood_tags.delete();
             for (int n = 0; n < 4; n++)
                 flood_tags.push_back(push_request((n == 0) ? full : same_set_request(full, 15, other, set),
-                                                  MODE_EXACT, 0, 1, 0, cycle + 10 * n));
+                                                  MODE_EXACT, 0, 1, 0, cycle + MAC_GAP * n));
             for (int n = 0; n < 120; n++) begin
                 syn = fresh_in_clean_set(16, FLAG_SYN, other);
                 stored.push_back(syn);
-                flood_tags.push_back(push_request(syn, MODE_EXACT, 0, 1, 0, cycle + 40 + 10 * n));
+                flood_tags.push_back(push_request(syn, MODE_EXACT, 0, 1, 0, cycle + MAC_GAP * (n + 4)));
             end
             foreach (flood_tags[i]) begin
                 wait_verdict(flood_tags[i], v);
@@ -2915,25 +2930,29 @@ module syn_admit_tb;
         end
 
         // Evictions while the decrement queue is full
-        // Tenant 200 fills 48 sets of a third shard, and tenant 300 holds three entries in each of 48 more.
-        // A request every two cycles then goes to that shard: in every eighth cycle a SYN of tenant 201
-        // with a new tuple into one of the full sets, which must evict an entry of tenant 200, and
-        // otherwise a table admit of tenant 300. The admits write both SRAM groups, so the decrements run
-        // only in forced slots and the queue fills. Every SYN of tenant 201 must still be inserted. The
-        // shard falls behind the stream and the top may shed, so what follows is judged from the verdicts.
+        // Tenant 200 fills 48 sets of a third shard. A request every two cycles then goes to that shard,
+        // in groups of four: a SYN of tenant 201 with a new tuple into one of the full sets, which must
+        // evict an entry of tenant 200, and then table admits of tenant 300, which holds three entries in
+        // each of 48 more sets. The admits write both SRAM groups, so the decrements run only in forced
+        // slots and the queue fills. Every SYN of tenant 201 must still be inserted. The shard falls behind
+        // the stream and the top may shed, so what follows is judged from the verdicts.
+        // A single engine takes 16 cycles a MAC. With a SYN in every eighth or sixteenth cycle the stream
+        // waits behind the SYNs and the slots left idle drain the queue, so at ENGINES 1 a group is ten
+        // requests and tenant 300 holds three entries in each of 144 sets.
         begin
             request_t fill[$], held[$], stream[$];
             logic [31:0] fill_isn[$], held_isn[$], stream_isn[$];
-            int stream_reason[$], target, fill_set, start, tags[$], inserted, shed, admitted;
+            int stream_reason[$], target, fill_set, start, tags[$], inserted, shed, admitted, group;
             int owners[3];
             target = (shard + 2) % SHARDS;
+            group = (ENGINES == 1) ? 10 : 4;
             for (int n = 0; n < 48; n++) begin
                 fill.push_back(fresh_in_clean_set(200, FLAG_SYN, target));
                 fill_set = set_of(fill[4 * n]);
                 for (int i = 0; i < 3; i++)
                     fill.push_back(same_set_request(fill[4 * n], 200, target, fill_set));
             end
-            for (int n = 0; n < 48; n++) begin
+            for (int n = 0; n < 16 * (group - 1); n++) begin
                 held.push_back(fresh_in_clean_set(300, FLAG_SYN, target));
                 fill_set = set_of(held[3 * n]);
                 for (int i = 0; i < 2; i++)
@@ -2941,9 +2960,9 @@ module syn_admit_tb;
             end
             start = cycle + 4;
             foreach (fill[n])
-                tags.push_back(push_request(fill[n], MODE_EXACT, 0, 1, 0, start + 10 * n));
+                tags.push_back(push_request(fill[n], MODE_EXACT, 0, 1, 0, start + MAC_GAP * n));
             foreach (held[n])
-                tags.push_back(push_request(held[n], MODE_EXACT, 0, 1, 0, start + 10 * (fill.size() + n)));
+                tags.push_back(push_request(held[n], MODE_EXACT, 0, 1, 0, start + MAC_GAP * (fill.size() + n)));
             foreach (tags[i]) begin
                 wait_verdict(tags[i], v);
                 if (ver_reason(v) != REASON_INSERTED)
@@ -2956,11 +2975,12 @@ module syn_admit_tb;
             end
 
             // Stream
-            for (int i = 0; i < 192; i++)
-                if (i % 4 == 0)
-                    stream.push_back(same_set_request(fill[i], 201, target, set_of(fill[i])));
+            for (int i = 0; i < 48 * group; i++)
+                if (i % group == 0)
+                    stream.push_back(same_set_request(fill[4 * (i / group)], 201, target,
+                                                      set_of(fill[4 * (i / group)])));
                 else
-                    stream.push_back(ack_for(held[i - i / 4 - 1], held_isn[i - i / 4 - 1]));
+                    stream.push_back(ack_for(held[i - i / group - 1], held_isn[i - i / group - 1]));
             wait_cycles(20);
             tags.delete();
             start = cycle + 4;
@@ -2975,13 +2995,13 @@ module syn_admit_tb;
                 stream_isn.push_back(ver_isn(v));
                 if (ver_reason(v) == REASON_SHED)
                     shed++;
-                else if (i % 4 == 0 && ver_reason(v) == REASON_INSERTED)
+                else if (i % group == 0 && ver_reason(v) == REASON_INSERTED)
                     inserted++;
-                else if (i % 4 != 0 && ver_reason(v) == REASON_TABLE)
+                else if (i % group != 0 && ver_reason(v) == REASON_TABLE)
                     admitted++;
                 else
                     report_error($sformatf("shard %0d: %s at step %0d of the stream got reason %0d", target,
-                                           (i % 4 == 0) ? "evicting SYN of tenant 201" : "table admit", i,
+                                           (i % group == 0) ? "evicting SYN of tenant 201" : "table admit", i,
                                            ver_reason(v)));
             end
             $display("evictions into a full decrement queue: %0d of 48 SYNs inserted, %0d requests shed, %0d admits",
@@ -3001,16 +3021,16 @@ module syn_admit_tb;
                         ack_set.push_back(j);
                         ack_kind.push_back(0);
                     end
-                    if (stream_reason[4 * j] == REASON_INSERTED) begin
-                        ack_tags.push_back(push_request(ack_for(stream[4 * j], stream_isn[4 * j]), MODE_PROBE, 0, 1,
-                                                        0, cycle + 6 * ack_tags.size()));
+                    if (stream_reason[group * j] == REASON_INSERTED) begin
+                        ack_tags.push_back(push_request(ack_for(stream[group * j], stream_isn[group * j]),
+                                                        MODE_PROBE, 0, 1, 0, cycle + 6 * ack_tags.size()));
                         ack_set.push_back(j);
                         ack_kind.push_back(1);
                     end
                     verified[j] = 0;
                 end
                 foreach (stream[i])
-                    if (i % 4 != 0 && stream_reason[i] == REASON_SHED) begin
+                    if (i % group != 0 && stream_reason[i] == REASON_SHED) begin
                         ack_tags.push_back(push_request(stream[i], MODE_PROBE, 0, 1, 0, cycle + 6 * ack_tags.size()));
                         ack_set.push_back(-1);
                         ack_kind.push_back(2);
@@ -3025,20 +3045,20 @@ module syn_admit_tb;
                                                "tenant 300", ver_reason(v)));
                 end
                 foreach (verified[j])
-                    if (verified[j] != ((stream_reason[4 * j] == REASON_INSERTED) ? 1 : 0))
+                    if (verified[j] != ((stream_reason[group * j] == REASON_INSERTED) ? 1 : 0))
                         report_error($sformatf("shard %0d: %0d entries of tenant 200 gone from a set that %s",
-                                               target, verified[j], (stream_reason[4 * j] == REASON_INSERTED) ?
+                                               target, verified[j], (stream_reason[group * j] == REASON_INSERTED) ?
                                                "tenant 201 entered" : "tenant 201 did not enter"));
             end
 
             // Counts
             // With quota 1, each tenant must insert exactly once more.
-            for (int n = 0; n < 48; n++) begin
-                for (int w = 0; w < 4; w++) begin
+            for (int n = 0; n < 48; n++)
+                for (int w = 0; w < 4; w++)
                     entry_valid[target][set_of(fill[4 * n])][w] = 0;
-                    entry_valid[target][set_of(held[3 * n])][w] = 0;
-                end
-            end
+            for (int n = 0; n < held.size(); n += 3)
+                for (int w = 0; w < 4; w++)
+                    entry_valid[target][set_of(held[n])][w] = 0;
             owners = '{200, 201, 300};
             foreach (owners[i]) begin
                 tenant_count[target][owners[i]] = 0;
@@ -3071,7 +3091,7 @@ module syn_admit_tb;
             fill_tags.push_back(push_request(full, MODE_EXACT));
             for (int n = 0; n < 3; n++)
                 fill_tags.push_back(push_request(same_set_request(full, 38, s, set), MODE_EXACT, 0, 1, 0,
-                                                 cycle + 10 * (n + 1)));
+                                                 cycle + MAC_GAP * (n + 1)));
             foreach (fill_tags[i]) begin
                 wait_verdict(fill_tags[i], v);
                 if (ver_reason(v) != REASON_INSERTED)
@@ -3139,7 +3159,7 @@ module syn_admit_tb;
                 for (int s = 0; s < SHARDS; s++) begin
                     r = fresh_request(40, FLAG_SYN, s);
                     stored[s].push_back(r);
-                    tags.push_back(push_request(r, MODE_LOOSE, 0, 1, 0, start + 10 * n));
+                    tags.push_back(push_request(r, MODE_LOOSE, 0, 1, 0, start + MAC_GAP * n));
                 end
             foreach (tags[i]) begin
                 wait_verdict(tags[i], v);
@@ -3597,8 +3617,12 @@ module syn_admit_tb;
                 vready_mode = 0;
                 drain();
             end
-        for (int s = 0; s < SHARDS; s++)
-            full_table(s);
+        if (ENGINES == 2)
+            for (int s = 0; s < SHARDS; s++)
+                full_table(s);
+        else
+            $display("full in-flight table: skipped at ENGINES %0d, because %s %0d", ENGINES,
+                     "its schedule is a trace of the in-flight model with 9 entries, and these shards have", ENTRIES);
 
         // SYN mix under random verdict_ready
         // Tenants 700 to 703 each have four tuples in each of two sets of one shard, which also gets ten
@@ -4063,7 +4087,7 @@ module syn_admit_tb;
         tags.delete();
         for (int n = 0; n < 7; n++)
             tags.push_back(push_request(fresh_in_clean_set((n < 4) ? 21 : 22, FLAG_SYN, shard), MODE_EXACT,
-                                        0, 1, 0, cycle + 10 * n));
+                                        0, 1, 0, cycle + MAC_GAP * n));
         foreach (tags[i]) begin
             wait_verdict(tags[i], v);
             if (ver_reason(v) != REASON_INSERTED)
