@@ -88,3 +88,45 @@ scan-shift-top: $(CHECK_LVT_MODELS)
 		> $(SCAN_TOP_DIR)/trace.log 2>&1 || { cat $(SCAN_TOP_DIR)/trace.log; exit 1; }
 	@grep -v 'clocks in order' $(SCAN_TOP_DIR)/trace.log
 	$(call check_run,$(SCAN_TOP_DIR),scan_shift_tb,$(CHECK_TOP_NETLIST) $(CHECK_SHARD_NETLIST) $(CHECK_NETLIST_MODELS) $(SCAN_TOP_DIR)/scan_shift_tb.sv,$(CHECK_NETLIST_OPTIONS))
+
+# Testbench at other engine counts
+# The top fixes the shard's ENGINES at 2, so each count compiles a copy of
+# the shard's RTL with another default, and the testbench gets the count
+# through the define SHARD_ENGINES. BENCH_RTL may name an export of another
+# commit's rtl/. A run passes on exit 0 with BENCH PASS as its last line,
+# and every run is made before the target fails.
+BENCH_ENGINES ?= 1 3
+BENCH_ENGINES_RUNS ?= handshake quota aging backpressure
+BENCH_RTL ?= rtl
+BENCH_ENGINES_DIR ?= $(CHECKS_BUILD)/bench_engines
+BENCH_FILES := tb/syn_admit_ref_pkg.sv tb/syn_admit_tb.sv
+BENCH_SIMULATOR := $(CHECK_SIMULATOR) --build-threads 4
+
+.PHONY: bench-engines
+
+bench-engines:
+	@status=0; \
+	for engines in $(BENCH_ENGINES); do \
+		dir=$(BENCH_ENGINES_DIR)/engines$$engines; \
+		mkdir -p $$dir; \
+		sed "s/^\( *parameter ENGINES = \)[0-9][0-9]*$$/\1$$engines/" $(BENCH_RTL)/syn_shard.v > $$dir/syn_shard.v; \
+		grep -q "^ *parameter ENGINES = $$engines$$" $$dir/syn_shard.v || \
+			{ echo "$(BENCH_RTL)/syn_shard.v: no default of ENGINES to change"; exit 1; }; \
+		printf '%s\n' $(filter-out %/syn_shard.v,$(sort $(wildcard $(BENCH_RTL)/*.v))) $$dir/syn_shard.v \
+			$(CHECK_RTL_MODELS) $(BENCH_FILES) > $$dir/files.f; \
+		for run in $(BENCH_ENGINES_RUNS); do \
+			log=$$dir/$$run.log; \
+			$(BENCH_SIMULATOR) -D SHARD_ENGINES=$$engines -f $$dir/files.f --top syn_admit_tb \
+				--seed $(CHECK_SEED) +test=$$run > $$log 2>&1; \
+			code=$$?; \
+			if [ $$code -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+				echo "ENGINES $$engines, $$run: pass"; \
+			else \
+				echo "ENGINES $$engines, $$run: FAIL (exit $$code, $$log)"; \
+				grep -m 3 -E '^ERROR|^BENCH FAIL|error:' $$log; \
+				status=1; \
+			fi; \
+			grep 'skipped at ENGINES' $$log; \
+		done; \
+	done; \
+	exit $$status
