@@ -19,8 +19,10 @@ type
   verdict_count_t: 0..DEPTH;
 
   -- A slot that starts no pass, or only a maintenance pass, is IDLE. PLAIN
-  -- is a first pass that takes no in-flight entry (bad flags, in-flight
-  -- drop), ENTRY one that does.
+  -- is a bad-flags first pass, which takes no in-flight entry. ENTRY is a
+  -- SYN or ACK first pass. It takes an entry and a job buffer at issue, also
+  -- when its key turns out to be in flight, and a pass dropped in its compare
+  -- cycle gives both back at decide like any other answered pass.
   pass_t: enum { IDLE, PLAIN, ENTRY, SECOND };
 
   engine_t: record
@@ -37,7 +39,7 @@ var
   waiting: buffer_count_t;
   jobs: job_count_t;
   engine: array[engine_index_t] of engine_t;
-  last_served: engine_index_t;
+  loaded_before: array[engine_index_t] of array[engine_index_t] of boolean;
   result_full: boolean;
   ready: count_t;
   verdicts: verdict_count_t;
@@ -129,7 +131,11 @@ ruleset limited: boolean do
       engine[e].last := false;
       engine[e].finished := false;
     end;
-    last_served := ENGINES - 1;
+    for e: engine_index_t do
+      for f: engine_index_t do
+        loaded_before[e][f] := false;
+      end;
+    end;
     result_full := false;
     ready := 0;
     verdicts := 0;
@@ -140,9 +146,12 @@ endruleset;
 -- Clock edge
 -- head is the request at the head of the input FIFO (IDLE for none, or for
 -- a slot that a forced maintenance operation takes), answered whether a
--- first pass is answered at decide, store whether a result starts a second
--- pass, and credit whether the verdict output has a credit.
-ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean do
+-- first pass is answered at decide (in-flight drops included), store whether
+-- a result starts a second pass, credit whether the verdict output has a
+-- credit, and queue_room whether the decrement queue has room for the second
+-- pass at the head of the second-pass queue.
+ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean;
+        queue_room: boolean do
   rule "clock edge"
     head != SECOND
   ==>
@@ -197,7 +206,7 @@ ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean do
       end;
     end;
 
-    -- Engines to the result register, round robin after the last served
+    -- Engines to the result register, the oldest finished job first
     output_free := !result_full | result_take;
     granted := false;
     for e: engine_index_t do
@@ -205,13 +214,10 @@ ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean do
     end;
     if output_free then
       for e: engine_index_t do
-        if !granted & engine[e].finished & e > last_served then
-          granted := true;
-          grant := e;
-        end;
-      end;
-      for e: engine_index_t do
-        if !granted & engine[e].finished then
+        if !granted & engine[e].finished
+           & !exists f: engine_index_t do
+                f != e & engine[f].finished & loaded_before[f][e]
+              endexists then
           granted := true;
           grant := e;
         end;
@@ -239,11 +245,17 @@ ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean do
     end;
 
     -- Slot
+    -- A second pass that waits for room in the decrement queue holds the
+    -- first passes back and leaves the slot to maintenance.
     next_issue := issue_stage;
     if !write_phase then
-      if ready > 0 & room then
-        next_issue := SECOND;
-        second_taken := 1;
+      if ready > 0 then
+        if room & queue_room then
+          next_issue := SECOND;
+          second_taken := 1;
+        else
+          next_issue := IDLE;
+        end;
       elsif head != IDLE & room
             & (head = PLAIN | (valid < size & busy() < BUFFERS)) then
         next_issue := head;
@@ -314,11 +326,18 @@ ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean do
       end;
       engine[e].running := load[e] | (engine[e].running & !complete);
     end;
+    for e: engine_index_t do
+      if load[e] then
+        for f: engine_index_t do
+          if f != e then
+            loaded_before[f][e] := true;
+            loaded_before[e][f] := false;
+          end;
+        end;
+      end;
+    end;
     if output_free then
       result_full := granted;
-      if granted then
-        last_served := grant;
-      end;
     end;
     ready := ready + stored - second_taken;
     if valid + allocated > size then
@@ -329,10 +348,15 @@ ruleset head: pass_t; answered: boolean; store: boolean; credit: boolean do
   end;
 endruleset;
 
--- The engine's round count reaches its last round, after at least one cycle
+-- The engine's round count reaches its last round, after at least one cycle.
+-- Every job takes the same number of rounds, so an engine never gets there
+-- before an engine that loaded ahead of it.
 ruleset e: engine_index_t do
   rule "last round"
     engine[e].running & !engine[e].last
+    & !exists f: engine_index_t do
+         f != e & engine[f].running & !engine[f].last & loaded_before[f][e]
+       endexists
   ==>
   begin
     engine[e].last := true;

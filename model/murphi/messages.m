@@ -278,9 +278,13 @@ ruleset i: slot_t do
 endruleset;
 
 -- Second pass
+-- A pass with a reservation waits until the decrement queue has room for
+-- the eviction that it may make, and then always inserts. Passes are atomic
+-- here, so no other second pass can still push ahead of it.
 ruleset i: slot_t; victim: way_t do
   rule "second pass"
     flight[i].valid & flight[i].phase = WAIT_SECOND
+    & (!flight[i].reserved | decq_len < DECQ)
   ==>
   var tenant: tenant_t;
   var target: way_t;
@@ -299,10 +303,9 @@ ruleset i: slot_t; victim: way_t do
         target := victim;
       end;
       if table[target].valid & table[target].tenant != tenant & decq_len = DECQ then
-        decrement(tenant);
-      else
-        write_entry(target, i);
+        error "a reserved second pass meets a full decrement queue";
       end;
+      write_entry(target, i);
       free_flight(i);
     elsif !has_own_entry(tenant) then
       free_flight(i);

@@ -7,12 +7,12 @@ const
   KEYS: 3;
   WAYS: 1;
   INFLIGHT: 2;
-  DECQ: 2;
-  QUOTA_MAX: 2;
+  DECQ: 3;
+  QUOTA_MAX: 3;
   COUNT_MAX: 4;
   MAC_MAX: 2;
-  FORCE: 2;
-  WAIT_MAX: 5;
+  FORCE: 3;
+  WAIT_MAX: FORCE + INFLIGHT + 2;
 
 type
   set_t: 0..SETS-1;
@@ -21,6 +21,7 @@ type
   half_t: 0..1;
   key_t: 1..KEYS;
   slot_t: 0..INFLIGHT-1;
+  job_count_t: 0..INFLIGHT;
   queue_index_t: 0..DECQ-1;
   queue_len_t: 0..DECQ;
   count_t: 0..COUNT_MAX;
@@ -29,7 +30,7 @@ type
   wait_t: 0..WAIT_MAX;
   stamp_t: 0..1;
   kind_t: enum { SYN, ACK };
-  phase_t: enum { WAIT_MAC, WAIT_SECOND, SECOND_RUN };
+  phase_t: enum { ISSUED, WAIT_MAC, WAIT_SECOND, SECOND_RUN };
   op_t: enum { NO_OP, FIRST, SECOND, MAINT };
   maint_t: enum { NO_MAINT, DEC, WALK };
   maint_state_t: enum { WAITING, STOLEN_READ, IN_PIPE };
@@ -59,11 +60,13 @@ type
     mac_age: mac_age_t;
   end;
 
+  -- match holds the in-flight entries that had the first pass's key at issue
   pass_t: record
     op: op_t;
     kind: kind_t;
     key: key_t;
     slot: slot_t;
+    match: array[slot_t] of boolean;
   end;
 
   compare_t: record
@@ -71,7 +74,7 @@ type
     kind: kind_t;
     key: key_t;
     slot: slot_t;
-    match: boolean;
+    drop: boolean;
     entry: entry_t;
     word: tenant_word_t;
   end;
@@ -109,6 +112,8 @@ var
   ingress_key: key_t;
 
   flight: array[slot_t] of flight_t;
+  jobs: array[slot_t] of slot_t;
+  job_count: job_count_t;
 
   read_stage: pass_t;
   compare_stage: compare_t;
@@ -144,11 +149,25 @@ begin
   return 0;
 end;
 
--- The pass one slot ahead of a walk that starts as a full pass can still
--- queue one decrement, so the walk needs room for one more than its ways.
-function walk_room(): boolean;
+-- A walk starts with room for its ways and for the two second passes that
+-- can still decide after its check.
+function walk_room(queued_now: queue_len_t): boolean;
 begin
-  return DECQ - decq_len >= WAYS + 1;
+  return DECQ - queued_now >= WAYS + 2;
+end;
+
+-- A second pass with a reservation needs room for its own eviction and for
+-- that of the second pass ahead of it, counting the ways of a running walk.
+function second_room(): boolean;
+var claimed: 0..DECQ + WAYS;
+begin
+  claimed := decq_len;
+  if maint.kind = WALK then
+    if maint.state != WAITING then
+      claimed := claimed + WAYS;
+    end;
+  end;
+  return claimed + 2 <= DECQ;
 end;
 
 function half_of(tenant: tenant_t): half_t;
@@ -272,21 +291,34 @@ begin
   return total;
 end;
 
-function in_flight(key: key_t): boolean;
+-- An entry past its first pass's decide
+function decided(i: slot_t): boolean;
 begin
-  return exists i: slot_t do flight[i].valid & flight[i].key = key endexists;
+  if flight[i].valid then
+    return flight[i].phase != ISSUED;
+  end;
+  return false;
 end;
 
-function free_slots(): 0..INFLIGHT;
-var total: 0..INFLIGHT;
+function held_by_other(key: key_t; own: slot_t): boolean;
 begin
-  total := 0;
-  for i: slot_t do
-    if !flight[i].valid then
-      total := total + 1;
+  return exists j: slot_t do j != own & flight[j].valid & flight[j].key = key endexists;
+end;
+
+-- Position in the job order, which is the order of the MAC results
+function job_ahead(a: slot_t; b: slot_t): boolean;
+begin
+  for n: slot_t do
+    if n < job_count then
+      if jobs[n] = b then
+        return false;
+      end;
+      if jobs[n] = a then
+        return true;
+      end;
     end;
   end;
-  return total;
+  return false;
 end;
 
 function stored_live(key: key_t): boolean;
@@ -344,6 +376,7 @@ begin
   undefine pass.kind;
   undefine pass.key;
   undefine pass.slot;
+  undefine pass.match;
 end;
 
 procedure clear_compare();
@@ -352,7 +385,7 @@ begin
   undefine compare_stage.kind;
   undefine compare_stage.key;
   undefine compare_stage.slot;
-  undefine compare_stage.match;
+  undefine compare_stage.drop;
   undefine compare_stage.entry;
   undefine compare_stage.word;
 end;
@@ -381,7 +414,23 @@ begin
 end;
 
 procedure free_flight(i: slot_t);
+var found: boolean;
 begin
+  found := false;
+  for n: slot_t do
+    if n < job_count then
+      if jobs[n] = i then
+        found := true;
+      end;
+      if found & n + 1 < job_count then
+        jobs[n] := jobs[n + 1];
+      end;
+    end;
+  end;
+  if found then
+    job_count := job_count - 1;
+    undefine jobs[job_count];
+  end;
   flight[i].valid := false;
   undefine flight[i].phase;
   undefine flight[i].kind;
@@ -448,6 +497,9 @@ begin
 end;
 
 -- Compare stage, odd edge
+-- A first pass is dropped as in flight when an entry that had its key at
+-- issue is still held. Entries are only freed between the two edges, and the
+-- only one taken then is the pass's own.
 procedure compare(pass: pass_t);
 var tenant: tenant_t;
 begin
@@ -457,7 +509,6 @@ begin
   end;
   clear_compare();
   compare_stage.op := pass.op;
-  compare_stage.match := false;
 
   if pass.op = MAINT then
     if maint_group() = TABLE then
@@ -478,9 +529,7 @@ begin
 
   compare_stage.kind := pass.kind;
   compare_stage.key := pass.key;
-  if pass.op = SECOND then
-    compare_stage.slot := pass.slot;
-  end;
+  compare_stage.slot := pass.slot;
   tenant := owner(pass.key);
   if forward_table(set_of(pass.key)) then
     compare_stage.entry := write_stage.entry;
@@ -492,8 +541,14 @@ begin
   else
     compare_stage.word := tenant_words[word_of(tenant)];
   end;
+
   if pass.op = FIRST then
-    compare_stage.match := in_flight(pass.key);
+    compare_stage.drop := exists j: slot_t do pass.match[j] & flight[j].valid endexists;
+    if compare_stage.drop & !held_by_other(pass.key, pass.slot) then
+      error "a request is dropped although no other request holds its key";
+    end;
+  else
+    compare_stage.drop := false;
   end;
 end;
 
@@ -506,8 +561,6 @@ var word: tenant_word_t;
 var hit: boolean;
 var placed: boolean;
 var i: slot_t;
-var target: slot_t;
-var found: boolean;
 begin
   clear_write();
   if compare_stage.op = NO_OP then
@@ -542,51 +595,51 @@ begin
   write_stage.set := set_of(compare_stage.key);
   write_stage.word_index := word_of(tenant);
   half := half_of(tenant);
+  i := compare_stage.slot;
   hit := false;
   if entry.valid then
     hit := entry.stamp = now & entry.key = compare_stage.key;
   end;
 
   if compare_stage.op = FIRST then
-    if compare_stage.match then
-      -- in-flight drop, nothing written
+    if !flight[i].valid then
+      error "first pass without its in-flight entry";
+    end;
+    if flight[i].phase != ISSUED | flight[i].key != compare_stage.key then
+      error "first pass with another request's in-flight entry";
+    end;
+    if compare_stage.drop then
+      -- in-flight drop, entry given back, nothing written
+      free_flight(i);
     elsif compare_stage.kind = SYN & !has_token then
       -- token drop, nothing written
+      free_flight(i);
     elsif compare_stage.kind = ACK & hit & isn_equal then
       clear_entry(entry);
       count_down(word[half]);
       write_stage.table_write := true;
       write_stage.tenant_write := true;
+      free_flight(i);
     else
-      if in_flight(compare_stage.key) then
+      if exists j: slot_t do
+           j != i & decided(j) & flight[j].key = compare_stage.key
+         endexists then
         error "a later request overtakes an earlier one to the same key";
       end;
-      found := false;
-      for j: slot_t do
-        if !found & !flight[j].valid then
-          target := j;
-          found := true;
-        end;
-      end;
-      if !found then
-        error "first pass finds the in-flight table full";
-      end;
-      flight[target].valid := true;
-      flight[target].phase := WAIT_MAC;
-      flight[target].kind := compare_stage.kind;
-      flight[target].key := compare_stage.key;
-      flight[target].mac_age := 0;
-      flight[target].second := compare_stage.kind = SYN & !hit;
-      flight[target].reserved := flight[target].second & word[half].count < word[half].quota;
-      if flight[target].reserved then
+      flight[i].phase := WAIT_MAC;
+      flight[i].mac_age := 0;
+      flight[i].second := compare_stage.kind = SYN & !hit;
+      flight[i].reserved := flight[i].second & word[half].count < word[half].quota;
+      if flight[i].reserved then
         count_up(word[half]);
       end;
       if compare_stage.kind = SYN then
         write_stage.tenant_write := true;
       end;
+      jobs[job_count] := i;
+      job_count := job_count + 1;
     end;
   else
-    i := compare_stage.slot;
     if !flight[i].valid then
       error "second pass for a free in-flight entry";
     end;
@@ -598,20 +651,18 @@ begin
     end;
     placed := false;
     if flight[i].reserved then
-      if entry.valid & owner(entry.key) != tenant & decq_len = DECQ then
-        count_down(word[half]);
-        write_stage.tenant_write := true;
-      else
-        if entry.valid then
-          if owner(entry.key) != tenant then
-            push_decrement(owner(entry.key));
-          else
-            count_down(word[half]);
-            write_stage.tenant_write := true;
+      if entry.valid then
+        if owner(entry.key) != tenant then
+          if decq_len = DECQ then
+            error "a reserved second pass meets a full decrement queue";
           end;
+          push_decrement(owner(entry.key));
+        else
+          count_down(word[half]);
+          write_stage.tenant_write := true;
         end;
-        placed := true;
       end;
+      placed := true;
     elsif entry.valid then
       placed := owner(entry.key) = tenant;
     end;
@@ -638,7 +689,31 @@ begin
   clear_compare();
 end;
 
+function group_written(group: group_t): boolean;
+begin
+  if write_stage.pending then
+    if group = TABLE then
+      return write_stage.table_write;
+    end;
+    return write_stage.tenant_write;
+  end;
+  return false;
+end;
+
+procedure stolen_read();
+begin
+  maint.state := STOLEN_READ;
+  if maint_group() = TABLE then
+    maint.entry := table[maint.set];
+  else
+    maint.word := tenant_words[word_of(maint.tenant)];
+  end;
+end;
+
 -- Maintenance write in a stolen write cycle, odd edge
+-- A cancelled operation reads again at once in the same write cycle when no
+-- pass writes its group then, and a walk does so without a new room check,
+-- because its claim on the queue has stood since its first read.
 procedure stolen_commit();
 var entry: entry_t;
 var word: tenant_word_t;
@@ -648,23 +723,23 @@ var index: 0..1;
 begin
   group := maint_group();
   index := maint_index();
-  cancel := false;
-  if write_stage.pending then
-    if group = TABLE & write_stage.table_write then
-      cancel := true;
+  if maint.kind = WALK then
+    if !expired_entry(maint.entry) then
+      clear_maint();
+      return;
     end;
-    if group = TENANT & write_stage.tenant_write then
-      cancel := true;
-    end;
-  end;
-  if write_addresses(group, index) | read_addresses(group, index) then
-    cancel := true;
   end;
 
+  cancel := group_written(group)
+            | write_addresses(group, index) | read_addresses(group, index);
   if cancel then
-    maint.state := WAITING;
     undefine maint.entry;
     undefine maint.word;
+    if !group_written(group) & maint.wait < FORCE then
+      stolen_read();
+    else
+      maint.state := WAITING;
+    end;
     return;
   end;
 
@@ -687,7 +762,7 @@ begin
   if decq_len > 0 then
     maint.kind := DEC;
     maint.tenant := decq[0];
-  elsif walk_due & walk_room() then
+  elsif walk_due & walk_room(decq_len) then
     maint.kind := WALK;
     maint.set := walk_set;
     walk_due := false;
@@ -701,16 +776,31 @@ end;
 
 -- A walk that finds no room when it would start goes back to waiting for
 -- its period, so that it never holds the unit that drains the queue.
-function walk_blocked(): boolean;
-begin
-  return maint.kind = WALK & !walk_room();
-end;
-
 procedure return_walk();
 begin
   walk_due := true;
   walk_set := maint.set;
   clear_maint();
+end;
+
+-- Stolen maintenance read, decided at an even edge for the next write cycle
+-- The room check of a walk sees the queue before the push of the pass that
+-- decides at the same edge. An operation that has waited FORCE slots is left
+-- to the slot that it forces, since passes on its word could cancel every
+-- read.
+procedure steal_start(queued_before: queue_len_t);
+begin
+  if maint.kind = NO_MAINT then
+    return;
+  end;
+  if maint.state != WAITING | maint.wait >= FORCE then
+    return;
+  end;
+  if maint.kind = WALK & !walk_room(queued_before) then
+    return_walk();
+  elsif !group_written(maint_group()) then
+    stolen_read();
+  end;
 end;
 
 startstate "reset"
@@ -726,11 +816,14 @@ begin
       tenant_words[w][h].quota := 1;
     end;
   end;
-  tenant_words[0][0].quota := 2;
+  tenant_words[0][0].quota := 3;
+  tenant_words[0][1].quota := 3;
   undefine tenant_words[1][1];
   ingress_valid := false;
   undefine ingress_kind;
   undefine ingress_key;
+  undefine jobs;
+  job_count := 0;
   for i: slot_t do
     free_flight(i);
   end;
@@ -744,18 +837,34 @@ begin
   walk_set := 0;
 end;
 
+-- The token and the ACK's number are free choices of the pass that decides,
+-- and only the one that it reads varies.
+function edge_choice(has_token: boolean; isn_equal: boolean): boolean;
+begin
+  if !odd_next & compare_stage.op = FIRST then
+    if !compare_stage.drop then
+      if compare_stage.kind = SYN then
+        return !isn_equal;
+      end;
+      return !has_token;
+    end;
+  end;
+  return !has_token & !isn_equal;
+end;
+
 -- Clock edge
 ruleset has_token: boolean; isn_equal: boolean do
   rule "clock edge"
-    forall i: slot_t do
-      !(flight[i].valid & flight[i].phase = WAIT_MAC & flight[i].mac_age = MAC_MAX)
-    endforall
+    edge_choice(has_token, isn_equal)
+    & forall i: slot_t do
+        !(flight[i].valid & flight[i].phase = WAIT_MAC & flight[i].mac_age = MAC_MAX)
+      endforall
   ==>
   var previous_read: pass_t;
-  var started: boolean;
-  var second_waiting: boolean;
+  var queued_before: queue_len_t;
+  var second_ready: boolean;
   var second_slot: slot_t;
-  var first_pending: 0..1;
+  var target: slot_t;
   begin
     for i: slot_t do
       if flight[i].valid & flight[i].phase = WAIT_MAC then
@@ -764,7 +873,9 @@ ruleset has_token: boolean; isn_equal: boolean do
     end;
 
     if !odd_next then
+      queued_before := decq_len;
       decide(has_token, isn_equal);
+      steal_start(queued_before);
       odd_next := true;
       return;
     end;
@@ -796,64 +907,62 @@ ruleset has_token: boolean; isn_equal: boolean do
       end;
     end;
 
-    second_waiting := false;
-    for i: slot_t do
-      if !second_waiting & flight[i].valid then
-        if flight[i].phase = WAIT_SECOND then
-          second_waiting := true;
-          second_slot := i;
+    -- Second passes in the order of their MAC results
+    second_ready := false;
+    for n: slot_t do
+      if !second_ready & n < job_count then
+        if flight[jobs[n]].phase = WAIT_SECOND then
+          second_ready := true;
+          second_slot := jobs[n];
         end;
       end;
     end;
-    first_pending := 0;
-    if previous_read.op = FIRST then
-      first_pending := 1;
-    end;
 
     clear_pass(read_stage);
-    started := false;
-    if second_waiting then
-      flight[second_slot].phase := SECOND_RUN;
-      read_stage.op := SECOND;
-      read_stage.kind := SYN;
-      read_stage.key := flight[second_slot].key;
-      read_stage.slot := second_slot;
-    elsif ingress_valid & free_slots() > first_pending
+    if second_ready then
+      if exists j: slot_t do
+           job_ahead(j, second_slot) & flight[j].valid & flight[j].second
+           & (flight[j].phase = WAIT_MAC | flight[j].phase = WAIT_SECOND)
+         endexists then
+        error "a second pass overtakes that of an earlier first pass";
+      end;
+      if !flight[second_slot].reserved | second_room() then
+        flight[second_slot].phase := SECOND_RUN;
+        read_stage.op := SECOND;
+        read_stage.kind := SYN;
+        read_stage.key := flight[second_slot].key;
+        read_stage.slot := second_slot;
+      end;
+    elsif ingress_valid & exists j: slot_t do !flight[j].valid endexists
           & !(maint.kind != NO_MAINT & maint.state = WAITING & maint.wait >= FORCE) then
+      for j: slot_t do
+        read_stage.match[j] := flight[j].valid & flight[j].key = ingress_key;
+      end;
+      target := 0;
+      while flight[target].valid do
+        target := target + 1;
+      end;
+      flight[target].valid := true;
+      flight[target].phase := ISSUED;
+      flight[target].kind := ingress_kind;
+      flight[target].key := ingress_key;
+      flight[target].second := false;
+      flight[target].reserved := false;
       read_stage.op := FIRST;
       read_stage.kind := ingress_kind;
       read_stage.key := ingress_key;
+      read_stage.slot := target;
       ingress_valid := false;
       undefine ingress_kind;
       undefine ingress_key;
-    elsif maint.kind != NO_MAINT then
+    end;
+    if read_stage.op = NO_OP & maint.kind != NO_MAINT then
       if maint.state = WAITING then
-        if walk_blocked() then
+        if maint.kind = WALK & !walk_room(decq_len) then
           return_walk();
         else
           maint.state := IN_PIPE;
           read_stage.op := MAINT;
-          started := true;
-        end;
-      end;
-    end;
-
-    -- Stolen maintenance read
-    -- An operation that has waited FORCE slots is left to the slot that it
-    -- forces, since passes on its word could cancel every read.
-    if maint.kind != NO_MAINT & !started & maint.wait < FORCE then
-      if maint.state = WAITING then
-        if walk_blocked() then
-          return_walk();
-        elsif !write_stage.pending
-              | (maint_group() = TABLE & !write_stage.table_write)
-              | (maint_group() = TENANT & !write_stage.tenant_write) then
-          maint.state := STOLEN_READ;
-          if maint_group() = TABLE then
-            maint.entry := table[maint.set];
-          else
-            maint.word := tenant_words[word_of(maint.tenant)];
-          end;
         end;
       end;
     end;
@@ -878,9 +987,13 @@ ruleset kind: kind_t; key: key_t do
 endruleset;
 
 -- Cookie engines
+-- Every job takes the same number of rounds, so MACs finish in job order.
 ruleset i: slot_t do
   rule "MAC finishes"
     flight[i].valid & flight[i].phase = WAIT_MAC & flight[i].mac_age >= 1
+    & !exists j: slot_t do
+         job_ahead(j, i) & flight[j].valid & flight[j].phase = WAIT_MAC
+       endexists
   ==>
   begin
     if flight[i].second then
@@ -915,15 +1028,26 @@ invariant "count equals entries, reservations and queued decrements"
 invariant "count equals entries at a quiescent point"
   quiescent() -> forall t: tenant_t do view_count(t) = stored(t) endforall;
 
-invariant "a key is in flight at most once"
+invariant "a key is held at most once past its first pass's decide"
   forall a: slot_t do forall b: slot_t do
-    (a < b & flight[a].valid & flight[b].valid) -> flight[a].key != flight[b].key
+    (a < b & decided(a) & decided(b)) -> flight[a].key != flight[b].key
   endforall endforall;
 
 invariant "a SYN that waits to insert has no live entry"
   forall i: slot_t do
     (flight[i].valid & flight[i].second) -> !stored_live(flight[i].key)
   endforall;
+
+invariant "the job order holds every entry past its decide once"
+  forall i: slot_t do
+    decided(i) -> exists n: slot_t do n < job_count & jobs[n] = i endexists
+  endforall
+  & forall n: slot_t do
+      n < job_count -> decided(jobs[n])
+    endforall
+  & forall m: slot_t do forall n: slot_t do
+      (m < n & n < job_count) -> jobs[m] != jobs[n]
+    endforall endforall;
 
 invariant "a maintenance pass stays in the pipeline"
   (maint.kind != NO_MAINT & maint.state = IN_PIPE)
