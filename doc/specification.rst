@@ -284,7 +284,8 @@ Request handling
    - Evicting or expiring another tenant's entry queues a decrement for that
      tenant. A second pass with a reservation issues only while the queue
      has room for two more (its own eviction and that of the second pass
-     ahead of it). Until then it waits, first passes wait behind it, and
+     ahead of it), counting four for a walk visit that is running. Until
+     then it waits, first passes wait behind it, and
      maintenance drains the queue. A walk visit starts only when the queue
      has room for six more (four ways, and one each for the two second
      passes that can still decide), so an eviction always finds room. The
@@ -320,7 +321,10 @@ Request handling
      decide, and one second pass. With nine entries the full table alone
      holds a first pass in some states, which the ordering model reaches
      and the backpressure run drives every shard into. Sixteen entries left seven never used.
-   - Bad-flags and in-flight drops take a slot but read and write nothing.
+   - Bad-flags drops take a slot but read and write nothing. An in-flight
+     drop of a SYN or ACK reads its set and tenant word like any first
+     pass, because the drop is only known in its compare cycle, and writes
+     nothing.
    - An ACK whose cookie names an invalid secret, or a time slot that is
      neither the current nor the previous one, is dropped (reason 7) in its
      first pass without a MAC.
