@@ -3660,6 +3660,9 @@ module syn_admit_tb;
             drain();
             $display("SYN mix: %0d inserts in order", inserts_ordered - earlier);
         end
+
+        for (int s = 0; s < SHARDS; s++)
+            queued_second_passes(s);
         $display("req_ready low in %0d cycles", ready_low_count);
     endtask
 
@@ -3734,6 +3737,67 @@ module syn_admit_tb;
         if (ver_reason(v) != REASON_SHED)
             report_error($sformatf("shard %0d took a request while nine SYNs were in flight (reason %0d)", shard,
                                    ver_reason(v)));
+    endtask
+
+    // Second passes waiting in the queue
+    // A result is taken in the issue cycle of a slot only while no second pass waits, so SYNs whose MACs
+    // come back one a slot get their second passes at once and never wait behind each other. In each
+    // round, eleven bad-flags verdicts fill the path behind the shard and two of its four verdict queue
+    // entries while verdict_ready is low. A SYN, an ACK of a stateless cookie and four more SYNs then take
+    // their first passes, and two more bad-flags verdicts take the last entries, so that all six MACs are
+    // held. Four cycles of verdict_ready free four entries. The ACK's verdict lets the next result in at
+    // an issue cycle, so the SYN behind it waits a slot while the next MAC arrives, and the SYN after that
+    // waits with no entry left until the sixth MAC has arrived. A round moves the queue tail by five
+    // places and leaves two neighbouring places waiting, so nine rounds leave every place waiting twice
+    // from any start.
+    task automatic queued_second_passes(int shard);
+        request_t syn, ack;
+        verdict_t v;
+        int tags[$], expected[$], tag, start;
+
+        // Stateless cookie for the ACKs
+        syn = fresh_request(2, FLAG_SYN, shard);
+        tag = push_request(syn, MODE_LOOSE);
+        wait_verdict(tag, v);
+        if (ver_reason(v) != REASON_STATELESS)
+            report_error($sformatf("queued second passes, shard %0d: stateless SYN got reason %0d", shard,
+                                   ver_reason(v)));
+        ack = ack_for(syn, ver_isn(v));
+
+        for (int round = 0; round < 9; round++) begin
+            tags.delete();
+            expected.delete();
+
+            // Schedule
+            vready_mode = 1;
+            start = cycle + 2;
+            for (int i = 0; i < 11; i++)
+                void'(push_request(fresh_request(2, FLAG_RST, shard), MODE_LOOSE, 0, 0, 0, start + 2 * i));
+            for (int i = 0; i < 6; i++) begin
+                tags.push_back(push_request(i == 1 ? ack : fresh_request(1, FLAG_SYN, shard), MODE_LOOSE, 0, 1,
+                                            0, start + 24 + 2 * i));
+                expected.push_back(i == 1 ? REASON_VERIFIED : REASON_INSERTED);
+            end
+            for (int i = 0; i < 2; i++)
+                void'(push_request(fresh_request(2, FLAG_RST, shard), MODE_LOOSE, 0, 0, 0, start + 36 + 2 * i));
+
+            // Four credits, then the rest
+            wait_until(start + 88);
+            vready_mode = 0;
+            wait_cycles(4);
+            vready_mode = 1;
+            wait_cycles(30);
+            vready_mode = 0;
+            drain();
+
+            // Verdicts
+            foreach (tags[i]) begin
+                wait_verdict(tags[i], v);
+                if (ver_reason(v) != expected[i])
+                    report_error($sformatf("queued second passes, shard %0d round %0d request %0d: reason %0d",
+                                           shard, round, i, ver_reason(v)));
+            end
+        end
     endtask
 
     // Resets
