@@ -566,6 +566,10 @@ run and step                  what it checks
                               turn and hold back a tenth, and the ninth, whose
                               tenant is at quota 0, stays stateless after its
                               second pass from entry 8
+``backpressure``, pass queue  in each shard, nine rounds of a SYN, a verified ACK and
+                              four SYNs whose MACs are held behind a full verdict
+                              queue, so that second passes wait in their queue while
+                              later MACs arrive, at every place twice
 ``resets``                    each reset alone and both together, in traffic and in
                               the crossing of a command
 ``maintenance``               a shard flooded with token and in-flight drops still
