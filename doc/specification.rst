@@ -576,6 +576,11 @@ run and step                  what it checks
                               returns counts and applies a limits write
 ``maintenance``, full rate    token drops in every slot while a walk visit is due
                               every four cycles, answered without a skipped slot
+``maintenance``, busy sets    token drops alternate between two sets whose entries
+                              have expired, one in every slot, so that a pass on the
+                              walk's set is in decide or just issued at every try of
+                              its visit, which must take a skipped slot and then give
+                              back the counts
 ``word_flood``                a flood of token drops on one tenant word still returns
                               counts and applies a limits write to that word
 ============================  ========================================================

@@ -4067,6 +4067,75 @@ module syn_admit_tb;
         drain();
         $display("saturated shard %0d: %0d token drops, %0d in-flight drops, %0d shed", shard,
                  reason_count[REASON_TOKENS], reason_count[REASON_IN_FLIGHT], reason_count[REASON_SHED]);
+
+        // Walk visit between passes on its set
+        // Tenant 26 holds an entry in each of two sets half the table apart, and token drops of tenant 21
+        // alternate between those two sets, one in every slot. Once the entries have expired, every try of
+        // the walk's visit to either set has a pass on that set in decide or just issued, so the visit must
+        // wait out its 64 slots and take a skipped slot. The walk must then give back both counts.
+        begin
+            request_t entry[2], drops[4];
+            int other, sets[2], stamp, expired_at, start, sent, first_latency, latency, skipped_at;
+            int tags[$];
+            other = (shard + 1 + random_below(SHARDS - 1)) % SHARDS;
+            void'(send_limits(0, other + 1, 26, 2, 8191, 0));
+            ring_settle();
+            wait_quiet(1 << other, 300);
+            stamp = tick_now(other);
+            entry[0] = fresh_in_clean_set(26, FLAG_SYN, other);
+            sets[0] = set_of(entry[0]);
+            sets[1] = sets[0] ^ 128;
+            if (set_dirty[other][sets[1]] || set_claimed[other][sets[1]] || !set_empty(other, sets[1]))
+                report_error($sformatf("bench: set %0d of shard %0d is not clean", sets[1], other));
+            set_claimed[other][sets[1]] = 1;
+            entry[1] = same_set_request(entry[0], 26, other, sets[1]);
+            foreach (entry[i])
+                expect_reason(entry[i], REASON_INSERTED, v, $sformatf("entry of tenant 26 in set %0d", sets[i]));
+            foreach (drops[i])
+                drops[i] = same_set_request(entry[i % 2], 21, other, sets[i % 2]);
+
+            // The stream starts in the entries' last live tick, and ends at the first skipped slot or
+            // 1,400 cycles after they expire. A skipped slot shows as a later verdict or a shed.
+            while (tick_now(other) < stamp + expiry_m[other])
+                @(posedge clk);
+            expired_at = -1;
+            skipped_at = -1;
+            first_latency = -1;
+            sent = 0;
+            start = cycle + 4;
+            do begin
+                if (expired_at < 0 && tick_now(other) > stamp + expiry_m[other])
+                    expired_at = cycle;
+                while (skipped_at < 0 && (expired_at < 0 || cycle < expired_at + 1400) &&
+                       start + 2 * sent < cycle + 80) begin
+                    tags.push_back(push_request(drops[sent % 4], MODE_LOOSE, 1, 1, 0, start + 2 * sent));
+                    sent++;
+                end
+                wait_verdict(tags.pop_front(), v);
+                latency = last_seen - last_accept;
+                if (first_latency < 0)
+                    first_latency = latency;
+                if (skipped_at < 0 && (ver_reason(v) == REASON_SHED || latency > first_latency + 1))
+                    skipped_at = last_seen;
+            end while (tags.size() > 0);
+            if (skipped_at < 0)
+                report_error($sformatf("shard %0d: the walk took no slot from %0d token drops on its sets", other,
+                                       sent));
+            else if (expired_at < 0 || skipped_at < expired_at)
+                report_error($sformatf("shard %0d: a slot was skipped before the entries expired", other));
+            else
+                $display("walk between passes, shard %0d: %0d token drops, skipped slot %0d cycles after expiry",
+                         other, sent, skipped_at - expired_at);
+
+            // Counts back
+            // The walk reaches the other set 128 visits after the skipped slot, some 520 cycles later.
+            wait_cycles(1200);
+            wait_quiet(1 << other, 300);
+            model_walk(other, tick_now(other));
+            for (int n = 0; n < 3; n++)
+                expect_reason(fresh_in_clean_set(26, FLAG_SYN, other), (n < 2) ? REASON_INSERTED : REASON_STATELESS,
+                              v, $sformatf("tenant 26 insert %0d after the walk", n));
+        end
     endtask
 
     // Flood of one tenant word
