@@ -79,11 +79,6 @@ set PLACE_SITE asap7sc7p5t
 set CORE_UTILIZATION 52
 set PLACE_CELL_GROWTH 19
 set CORE_ASPECT_RATIO 2.2
-# The outline of release 1.1 is kept, so the shard and the top keep their
-# footprint and pins for the chip. The core is the die less the margin on
-# each side. Without CORE_SIZE the outline is derived from the
-# utilization target as above.
-set CORE_SIZE {110.862 243.810}
 set CORE_MARGIN 1.08
 set MACRO_HALO 2.0
 set MACRO_CHANNEL 19.0

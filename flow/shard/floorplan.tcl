@@ -196,10 +196,6 @@ set core_area [expr {($placed_cell_area + $macro_area) / $target}]
 foreach attempt {first second} {
     set core_width [expr {$site_width * round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width)}]
     set core_height [expr {$row_height * round($core_width * $CORE_ASPECT_RATIO / $row_height)}]
-    if {[info exists CORE_SIZE]} {
-        lassign $CORE_SIZE core_width core_height
-        set attempt second
-    }
     set utilization [build_floorplan $core_width $core_height]
     set expected [expr {$utilization + 100.0 * ($placed_cell_area - $cell_area) / ($core_width * $core_height)}]
     puts [format "floorplan: %s try, core %.3f x %.3f um, utilization %.2f%% now and %.2f%% once placed" \
