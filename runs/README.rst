@@ -73,6 +73,18 @@ shard-s19  syn_shard  routed       +63.8      0          +14.0     0      13,918
 top-t21    syn_admit  routed       +35.6      0          +9.0      0      n/r          ``shard_route.rst``
 shard-e8   syn_shard  ECO          +54.9      0          +14.4     0      n/r          ``shard_route.rst``
 top-e8     syn_admit  ECO          +34.5      0          +11.6     0      n/r          ``shard_route.rst``
+shard-s20  syn_shard  routed       +60.6      0          +13.2     0      13,925 [4]   ``request_mends.rst``
+top-t22    syn_admit  routed       +33.6      0          +13.5     0      n/r          ``request_mends.rst``
+shard-s21  syn_shard  routed       +57.6      0          +12.0     0      n/r          ``request_mends.rst``
+top-t23    syn_admit  routed       +49.5      0          +10.5     0      n/r          ``request_mends.rst``
+shard-s22  syn_shard  routed       +63.5      0          +13.5     0      13,928 [4]   ``request_mends.rst``
+top-t24    syn_admit  routed       +50.1      0          +3.9      0      230,483 [5]  ``request_mends.rst``
+shard-e10  syn_shard  ECO          +52.9      0          +14.1     0      13,928 [4]   ``request_mends.rst``
+top-e10    syn_admit  ECO          +47.6      0          +3.3      0      n/r          ``request_mends.rst``
+shard-s23  syn_shard  routed       +62.6      0          +13.5     0      13,914 [4]   ``request_mends.rst``
+top-t25    syn_admit  routed       +35.4      0          +10.1     0      229,124 [5]  ``request_mends.rst``
+shard-e12  syn_shard  ECO          +55.0      0          +13.7     0      13,914 [4]   ``request_mends.rst``
+top-e12    syn_admit  ECO          +35.8      0          +9.9      0      n/r          ``request_mends.rst``
 =========  =========  ===========  =========  =========  ========  =====  ===========  ==========================
 
 [1] synthesized cell and SRAM area. [2] placed design area at 52%
@@ -123,3 +135,14 @@ crossing trial (shard-s17, top-t20, shard-e7, top-e7) in the trial's own
 checkout and read SIGNOFF PASS; their figures are in ``shard_route.rst``
 and not in ``signoff.csv``. No whole run judged the other trials, and
 none of these layouts is in a release.
+
+Rows shard-s20 to shard-s23, top-t22 to top-t25 and the ECO rows from
+shard-e10 and top-e10 on lay out the shard's request-handling mends with
+the shift-mode crossing budget of shard-s17 (``request_mends.rst``). The
+RTL changed twice while they were made, and shard-s23 and top-t25 tried
+release 1.1's outline. Shard-s22, top-t24 and their ECO shard-e10 and
+top-e10 are the layouts of this checkout. Whole runs: shard-r16 and
+shard-e11 (SIGNOFF PASS, on the testbench before its last two steps),
+shard-r17 (SIGNOFF FAIL on the static drop of shard-s23), and shard-r18,
+top-r20, shard-e13 and top-e13 on the final testbench, made with
+``--record`` in this checkout, whose figures ``signoff.csv`` now holds.

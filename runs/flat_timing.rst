@@ -238,3 +238,29 @@ Every session meets setup and hold, but the mean ``clk`` arrival is
 511.5 ps (523.0 ps after the ECO), and setup at SS is 24 ps lower than
 in flat-r19, because the top of top-t21 converged otherwise. These
 layouts are in no release.
+
+Runs flat-r21 and flat-e9
+-------------------------
+
+The same on the layouts of the request-handling mends, shard-s22 with
+top-t24 and their ECO shard-e10 with top-e10, on the extraction of the
+whole runs shard-r18, top-r20, shard-e13 and top-e13
+(``request_mends.rst``):
+
+=====  ======  ====================  ====================
+mode   corner  flat-r21 setup /      flat-e9 setup /
+               hold (ps)             hold (ps)
+=====  ======  ====================  ====================
+func   SS      +54.2 / +39.2         +47.6 / +40.1
+func   TT      +170.2 / +24.6        +164.7 / +25.3
+func   FF      +231.4 / +7.6         +224.5 / +7.5
+shift  SS      +3427.1 / +39.2       +3369.0 / +40.1
+shift  TT      +4272.8 / +22.4       +4234.6 / +25.3
+shift  FF      +4732.4 / +7.6        +4705.5 / +7.5
+=====  ======  ====================  ====================
+
+Every session meets setup and hold, and the shift-mode hold at FF that
+flat-e6 missed by 0.4 ps is met by +7.5 ps after the ECO. Both runs fail
+only the insertion item: the mean ``clk`` arrival is 508.2 ps over
+75,690 registers (shards 506.4 ps, top 520.8 ps) and 518.5 ps after the
+ECO, against 450 ps.

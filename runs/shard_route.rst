@@ -604,7 +604,9 @@ These runs start from release 1.1 (shard-s10) and change one cause each.
 Each took 4 to 5 minutes from synthesis to GDS and views at 4 threads, in
 a checkout of its own; the changes against release 1.1's files are in
 ``runs/trials``, as ``git diff`` wrote them in each trial's checkout
-(``git apply runs/trials/RUN.diff``, then ``make gds views``). Power is the sign-off command's power check alone (``signoff
+(``git checkout ed0d2bd``, ``git apply runs/trials/RUN.diff``, then
+``make gds views``; they are not part of the build or CI, and shard-s17's
+change is in the files since). Power is the sign-off command's power check alone (``signoff
 run signoff/syn_shard.toml --only power``) on the same workload as the
 whole runs; the other columns are ``make check-targets-shard``, the
 flow's final timing and ``scripts/hold_cells_by_endpoint.tcl``.
