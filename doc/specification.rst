@@ -597,7 +597,7 @@ skipped slot in its streams belongs to the operation under test.
 Floorplan
 ---------
 
-The top is near-square, 534.4 by 543.5 um (run top-r15). Requests flow west to east. The head column (input
+The top is near-square, 534.7 by 545.1 um (run top-t24). Requests flow west to east. The head column (input
 register, skid buffer, keyed mixer, dispatch register and ring head node)
 therefore lies along the west edge, and the tail column (east merge, verdict
 output register and its skid buffer) along the east edge. The eight shards
@@ -618,24 +618,24 @@ ring, the clocks, the resets and the test ports enter on the south edge.
                  +------+---------+--+---------+--+---------+--+---------+------+
                           ring, clocks, resets and test under the middle channel
 
-The coordinates below are those of the core of run top-r15, with shards of
-113.022 by 245.970 um.
+The coordinates below are those of the core of run top-t24, with shards of
+113.292 by 246.780 um.
 
 ==================  ================  ================
 region              x (um)            y (um)
 ==================  ================  ================
-head column         2.16 to 29.38     2.16 to 541.35
-south row           29.38 to 505.28   2.16 to 248.13
-spine               29.38 to 505.28   248.13 to 295.38
-north row           29.38 to 505.28   295.38 to 541.35
-tail column         505.28 to 532.28  2.16 to 541.35
-shards 0 and 4      29.38 to 142.40   in the rows
-channel             142.40 to 150.34  in the rows
-shards 1 and 5      150.34 to 263.36  in the rows
-channel             263.36 to 271.30  in the rows
-shards 2 and 6      271.30 to 384.32  in the rows
-channel             384.32 to 392.26  in the rows
-shards 3 and 7      392.26 to 505.28  in the rows
+head column         2.16 to 29.38     2.16 to 542.97
+south row           29.38 to 505.55   2.16 to 248.94
+spine               29.38 to 505.55   248.94 to 296.19
+north row           29.38 to 505.55   296.19 to 542.97
+tail column         505.55 to 532.55  2.16 to 542.97
+shards 0 and 4      29.38 to 142.67   in the rows
+channel             142.67 to 150.34  in the rows
+shards 1 and 5      150.34 to 263.63  in the rows
+channel             263.63 to 271.30  in the rows
+shards 2 and 6      271.30 to 384.59  in the rows
+channel             384.59 to 392.26  in the rows
+shards 3 and 7      392.26 to 505.55  in the rows
 ==================  ================  ================
 
 Top level
@@ -648,7 +648,7 @@ Top level
    a margin of 2.16 um inside the die.
 
    The channels between neighbouring shards in a row are 6.48 um wide before
-   that rounding and 7.94 um after it (run top-r15), inside the 12 um that
+   that rounding and 7.67 um after it (run top-t24), inside the 12 um that
    the requirements allow. Rows are laid only in the spine, in the head
    and tail columns within 100 um of the spine's centre line, and in the
    middle channel of the south row, which carries the wires of the south
@@ -691,9 +691,10 @@ Top level
    more.
 
 Shard
-   The shard core is 110.862 by 243.810 um (2,053 sites by 903 rows) inside a
-   margin of 1.08 um, and the outline is 113.022 by 245.970 um (run
-   shard-r11, with the in-flight table of nine entries). It
+   The shard core is 111.132 by 244.620 um (2,058 sites by 906 rows) inside a
+   margin of 1.08 um, and the outline is 113.292 by 246.780 um (run
+   shard-s22). The outline follows the synthesized area at the
+   utilization target, and it grew with the request-handling mends. It
    is described here as placed in the north row (R0), with its pin edge on the
    south. The SRAMs fill the northern part against the far wall, and the logic
    that talks to the top fills a strip along the pin edge. Coordinates are
@@ -702,12 +703,12 @@ Shard
    ==============  ===========  ================  =================
    SRAM            orientation  x (um)            y (um)
    ==============  ===========  ================  =================
-   table way 0     R180         1.08 to 17.80     76.73 to 160.73
-   table way 1     MX           36.80 to 53.52    76.73 to 160.73
-   table way 2     MY           1.08 to 17.80     160.85 to 244.85
-   table way 3     R0           36.80 to 53.52    160.85 to 244.85
-   tenant SRAM 0   MX           95.22 to 111.94   76.73 to 160.73
-   tenant SRAM 1   R0           95.22 to 111.94   160.85 to 244.85
+   table way 0     R180         1.08 to 17.80     77.54 to 161.54
+   table way 1     MX           36.80 to 53.52    77.54 to 161.54
+   table way 2     MY           1.08 to 17.80     161.66 to 245.66
+   table way 3     R0           36.80 to 53.52    161.66 to 245.66
+   tenant SRAM 0   MX           95.49 to 112.21   77.54 to 161.54
+   tenant SRAM 1   R0           95.49 to 112.21   161.66 to 245.66
    ==============  ===========  ================  =================
 
    In R0 the ``fakeram_256x128`` has all its signal pins on M4 along its west
@@ -717,18 +718,18 @@ Shard
    logic. The table SRAMs stand 2 by 2 against the west wall around a
    channel of 19 um (x 17.80 to 36.80 um). The lower pair is mirrored about
    the x axis, and the four read ports meet at the middle of the channel (y
-   123.7 to 197.9 um), where the forwarding and compare logic sits. The
+   124.5 to 198.7 um), where the forwarding and compare logic sits. The
    address registers, which all four ways share, sit in the decide region
    beside the channel at y 100 to 116 um (run shard-r11). The tenant SRAMs
    stand in a column against the east wall, mirrored in the same way, and
-   face the 41.7 um region between the cluster and the column (x 53.52 to
-   95.22 um). That region holds the decide logic,
+   face the 42.0 um region between the cluster and the column (x 53.52 to
+   95.49 um). That region holds the decide logic,
    the in-flight match, the tenant logic, the aging walk and the decrement
    queue, with the tenant logic along its east side. Each SRAM is snapped down
    onto the M4 track grid after placement, by less than one track, so that
    its pins sit on tracks in all four orientations.
 
-   The strip along the pin edge reaches up to y = 74.7 um, 2 um clear of the
+   The strip along the pin edge reaches up to y = 75.5 um, 2 um clear of the
    SRAMs. The two SRAM rows stand 0.12 um apart, three M4 pitches less the
    snap of the upper row. Ingress (the input FIFO and the credit return) sits at its west end
    under the request pins, the cookie engines in the middle, the verdict queue
@@ -740,14 +741,14 @@ Shard
    alternate between M5 and M3 tracks, and 2 um clear of the corners.
 
    ===============  =================================================================
-   x (um)           pins, west to east (run shard-r11)
+   x (um)           pins, west to east (run shard-s22)
    ===============  =================================================================
-   2.03 to 53.15    ``req_valid``, ``req_data``, ``req_credit``, ``cfg_ready``
-   55.16 to 56.39   ``ring_in_*``, ``ring_rst_n``, ``xcore_rst_n``, ``ring_clk``,
+   2.03 to 53.29    ``req_valid``, ``req_data``, ``req_credit``, ``cfg_ready``
+   55.31 to 56.53   ``ring_in_*``, ``ring_rst_n``, ``xcore_rst_n``, ``ring_clk``,
                     ``scan_in``, ``scan_en``, ``test_mode``
-   56.46            ``clk``
-   56.53 to 57.54   ``rst_n``, ``xring_rst_n``, ``scan_out``, ``ring_out_*``
-   59.55 to 110.96  ``res_credit``, ``res_valid``, ``res_data``
+   56.60            ``clk``
+   56.67 to 57.68   ``rst_n``, ``xring_rst_n``, ``scan_out``, ``ring_out_*``
+   59.70 to 111.25  ``res_credit``, ``res_valid``, ``res_data``
    ===============  =================================================================
 
 Clock structure
@@ -999,10 +1000,10 @@ Spine height
 
 Top outline
    The width is the core margin (2.16 um), the head column (27.2 um), four
-   shards (4 x 113.022 um), three channels (7.94 um each), the tail column
-   (27.0 um) and the margin again, 534.4 um in all. The height is the two
-   margins, two shards (2 x 245.97 um) and the spine (47.25 um), 543.5 um.
-   The top is 0.290 mm2 (run top-r15). The head column holds its cells
+   shards (4 x 113.292 um), three channels (7.67 um each), the tail column
+   (27.0 um) and the margin again, 534.7 um in all. The height is the two
+   margins, two shards (2 x 246.78 um) and the spine (47.25 um), 545.1 um.
+   The top is 0.291 mm2 (run top-t24). The head column holds its cells
    within about 100 um of the centre line of the spine, and rows are laid
    only there, in the spine and in the middle channel of the south row,
    which carries the wires of the south pins. The east merge and its
