@@ -1,8 +1,8 @@
 SYN-flood admission unit: integration
 =====================================
 
-The SYN-flood admission unit ``syn_admit`` is a hard macro of 534.438 by
-543.510 um on ASAP7, clocked at 1.1 GHz. It holds eight placements of the
+The SYN-flood admission unit ``syn_admit`` is a hard macro of 534.708 by
+545.130 um on ASAP7, clocked at 1.1 GHz. It holds eight placements of the
 hardened partition ``syn_shard`` in two rows of four about a central spine,
 with 48 ``fakeram_256x128`` SRAMs in all. Requests enter on the west edge,
 verdicts leave on the east edge, and every other port sits on the south
@@ -21,11 +21,12 @@ that they count from, which sign-off picks at each corner as the one
 nearest the mean clock arrival, so an SDC serves one corner. Read back
 with the set's netlist and SPEF in a fresh timing session, every SDC gives
 sign-off's worst setup and hold slack within 0.5 ps. The corners are SS (0.63 V, 100 C), TT (0.70 V) and
-FF. This note is that of release 1.1. Its figures are those of the frozen
-layouts, the shard of run shard-s10 and the top of run top-t19 (judged in
-the whole runs shard-r14 and top-r18), and of the kit-update ECO of those
-layouts (runs shard-e5 and top-e5, judged in shard-e6 and top-e6), unless
-a section says otherwise. Section "Changes since release 1.0" lists what
+FF. This note is that of the design after release 1.1, with the shard's
+request-handling mends. Its figures are those of the frozen layouts, the
+shard of run shard-s22 and the top of run top-t24 (judged in the whole
+runs shard-r18 and top-r20), and of the kit-update ECO of those layouts
+(runs shard-e10 and top-e10, judged in shard-e13 and top-e13), unless a
+section says otherwise. Section "Changes since release 1.1" lists what
 is new for the integrator.
 
 Clocks and modes
@@ -61,17 +62,17 @@ shards. Each clock pin drives a trunk up the middle channel of the south
 row to the clock muxes at the centre of the spine, and from there drivers
 halfway out along the spine feed a tap at each shard's clock pins and the
 top's own leaf groups ("SYN-flood admission unit: specification", section
-"Clock structure"). At SS the mean arrival over the unit's 75,122 ``clk``
-registers is 490.3 ps after the ``clk`` pin (487.7 ps at the shards'
-registers, 508.7 ps at the top's), and over its 1,396 ``ring_clk``
-registers 509.3 ps after the ``ring_clk`` pin (flat timing on the sign-off
-extraction of runs shard-r14 and top-r18). The floorplan allows no less
+"Clock structure"). At SS the mean arrival over the unit's 75,690 ``clk``
+registers is 508.2 ps after the ``clk`` pin (506.4 ps at the shards'
+registers, 520.8 ps at the top's), and over its 1,396 ``ring_clk``
+registers 509.7 ps after the ``ring_clk`` pin (flat timing on the sign-off
+extraction of runs shard-r18 and top-r20). The floorplan allows no less
 than about 452 ps (specification, section "Clock insertion"). Every
-register on a port path of the top lies within 10.9 ps (``clk``) and
-14.2 ps (``ring_clk``) of its clock's mean at the top's registers, and the
-clock slew at the registers is at most 34.2 ps at the top and 46.7 ps in
+register on a port path of the top lies within 22.3 ps (``clk``) and
+12.1 ps (``ring_clk``) of its clock's mean at the top's registers, and the
+clock slew at the registers is at most 34.4 ps at the top and 50.2 ps in
 the shard, at TT (``make check-targets-top check-targets-shard`` on
-top-t19 and shard-s10). The chip's clock tree should reach the unit's
+top-t24 and shard-s22). The chip's clock tree should reach the unit's
 clock pins early by the insertion above, so that its own registers and
 the unit's take the same edge. The port budgets below assume this.
 
@@ -122,8 +123,9 @@ count for anyone who times ``syn_shard`` alone, give 500 ps of input delay
 and 450 ps of output delay, counted from the mean clock arrival at the
 shard's registers. Their least delays are 40 ps on ``req_data`` and
 ``req_valid`` and 0 on every other port. The 40 ps follow from the routed
-top: the request bus reaches the nearest shards 32.7 to 39.0 ps after
-their mean at FF, and the shard's hold margin covers the rest. Flat timing
+top: the request bus reached the nearest shards 32.7 to 39.0 ps after
+their mean at FF in release 1.1's top, and the shard's hold margin covers
+the rest. Flat timing
 across the levels proves them in both modes at every corner
 (specification, section "Shard port budgets"). The top's own ports keep
 the budgets of the table above, with a least delay of 0.
@@ -233,7 +235,7 @@ synchronizers. There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. C
 ``k`` is the top's segment ``k`` followed by shard ``k``'s four chains in
 series. A shard's chains hold 2,090, 2,090, 2,090 and 2,091 flops, and its
 153 ``ring_clk`` flops end its last chain. The figures below are those of
-the scan shift check on the final netlists of runs shard-s10 and top-t19,
+the scan shift check on the final netlists of runs shard-s22 and top-t24,
 and the ECO netlists have the same chains.
 
 =====  ===========  ============  ============  ==============  =============
@@ -266,8 +268,9 @@ flops::
    9,558 cycles x 10 ns = 95.58 us
 
 The shift check passed every chain of both levels with no miscompare (the
-top's eight chains over 38,232 edges), and flat timing across the levels
-meets hold in shift mode by +1.3 ps at FF (runs shard-r14 and top-r18).
+top's eight chains over 38,516 edges), and flat timing across the levels
+meets hold in shift mode by +7.6 ps at FF (runs shard-r18 and top-r20) and by
++7.5 ps after the ECO.
 
 Power grid
 ----------
@@ -308,8 +311,8 @@ strap is fed at the pad's centre line and at its upper and lower edges.
 The chip's bumps must feed the unit at these points. A bump plan that
 differs needs a new drop analysis. The static drop is at most 3% of the
 supply on each rail, shared as 2% at the top and 1% in each shard. Run
-top-r16 reads 1.61% at the top and run shard-r12 0.62% in the shard, and
-the ECO's runs 1.61% and 0.64%.
+top-r20 reads 1.66% at the top and run shard-r18 0.82% in the shard, and
+the ECO's runs 1.67% and 0.83%.
 
 M7 reservation
 --------------
@@ -321,11 +324,11 @@ vertical stripes of whole tracks over the full height of the die, halfway
 between two pairs of M7 straps. No wire, pin or via of the unit lies in a
 stripe.
 
-The stripes follow the M7 strap pitch, a ninth of the shard pitch. In runs
-top-r15 and top-t19 the shard pitch is 113.022 + 7.938 = 120.960 um, so the period is
+The stripes follow the M7 strap pitch, a ninth of the shard pitch. In run
+top-t24 the shard pitch is 113.292 + 7.668 = 120.960 um, so the period is
 13.440 um, or 210 tracks of 0.064 um, and a stripe is a third of it,
 70 tracks or 4.480 um. The 40 stripes start at x = 2.992 um (the first
-spans 2.992 to 7.472 um) and repeat every 13.440 um. They hold 33.53% of
+spans 2.992 to 7.472 um) and repeat every 13.440 um. They hold 33.51% of
 the M7 tracks across the die. The stripes are routing blockages of the
 layout database and are not drawn in the GDS, so the chip's router must
 take them from this note.
@@ -352,71 +355,81 @@ The frozen design was closed with room for the update. The banned cells
 were kept out of synthesis and repair from the first run, and setup was
 closed with at least 30 ps of slack at SS inside each level. The ECO
 repaired every end that the new capacitance took below the frozen
-layout's worst setup slack, by sizing, Vt swaps and the removal of two
-buffers at the top, and no end needed a hold cell. The figures are those
-of the whole runs (shard-r14 and top-r18 frozen, shard-e6 and top-e6
+layout's worst setup slack, by sizing and Vt swaps at the top, and no end
+needed a hold cell. The shard needed no change. The figures are those of
+the whole runs (shard-r18 and top-r20 frozen, shard-e13 and top-e13
 after the ECO) and of the project's checks of the same layouts.
 
 ==========================================  ==================  ==================
 figure                                      frozen              ECO
 ==========================================  ==================  ==================
 shard, cells added                          n/a                 0
-shard, cells resized                        n/a                 7
-shard, cells Vt-swapped                     n/a                 2
+shard, cells resized                        n/a                 0
+shard, cells Vt-swapped                     n/a                 0
 shard, cells removed                        n/a                 0
 top, cells added                            n/a                 0
-top, cells resized                          n/a                 27
-top, cells Vt-swapped                       n/a                 2
-top, cells removed                          n/a                 2
-shard, worst setup at SS                    +63.8 ps            +57.0 ps    
-shard, worst hold at FF                     +10.9 ps            +11.7 ps   
-top, worst setup at SS                      +58.5 ps            +56.4 ps    
-top, worst hold at FF                       +13.0 ps            +13.4 ps   
-flat timing, worst hold at FF               +1.3 ps             -0.4 ps [2]
+top, cells resized                          n/a                 28
+top, cells Vt-swapped                       n/a                 5
+top, cells removed                          n/a                 0
+shard, worst setup at SS                    +72.5 ps            +62.7 ps
+shard, worst hold at FF                     +7.1 ps             +7.0 ps
+top, worst setup at SS                      +57.9 ps            +58.7 ps
+top, worst hold at FF                       +13.3 ps            +13.0 ps
+flat timing, worst hold at FF               +7.6 ps             +7.5 ps
 shard, SLVT share                           0%                  0%
 top, SLVT share                             0%                  0%
-shard, utilization                          51.37%              51.37%
+shard, utilization                          51.23%              51.23%
 top, utilization                            2.4% [1]            2.4% [1]
 ==========================================  ==================  ==================
 
 The changed cells are counted against the frozen layout
-(``make eco-change-report``). [2] Flat timing of the ECO levels misses
-hold in shift mode at FF on two paths, by 0.4 ps in shard 2 and by less
-than 0.05 ps in shard 3, from the ring node's command word into the ring
-crossing (``ring_clk`` into ``clk``). Scan shift at the unit's pins is unaffected in the frozen
-design, which meets it by +1.3 ps; the ECO design's shift at FF is not
-proved by flat timing (section "Open items"). [1] The top has no utilization target, because its core is
-set by the shards and the channels. The figure is its own cells over its
-core, as "SYN-flood admission unit: specification" gives it in section "Sizes and
-margins", under "Utilization for the kit update".
+(``make eco-change-report``). [1] The top has no utilization target,
+because its core is set by the shards and the channels. The figure is
+its own cells over its core, as "SYN-flood admission unit:
+specification" gives it in section "Sizes and margins", under
+"Utilization for the kit update".
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
 
-Release 1.1 keeps the RTL, the function, the outline, the pins and their
-order, the port budgets, the power grid, the M7 reservation and the scan
-chains' order of release 1.0. It lays both levels again with new clock
-trees.
+The shard's request handling is mended in four points, each a rule of
+"SYN-flood admission unit: specification" (sections "Slot schedule",
+"Request handling" and "Time") that release 1.1 broke at the ports with
+legal input. Both levels are laid out again.
 
-- Clock insertion: the mean arrival at the unit's registers falls from
-  571.8 to 490.3 ps after the ``clk`` pin at SS (flat timing of both
-  releases), and it is 509.3 ps after the ``ring_clk`` pin. The chip's
-  clock must now reach the unit's pins that much less early.
-- Port registers: the top's port registers lie within 10.9 ps
-  (``clk``) and 14.2 ps (``ring_clk``) of their clock's mean, against
-  19.3 and 17.4 ps.
-- Shard views: the shard's Liberty views carry a register insertion of
-  211.3 ps at SS (223.0 ps in 1.0), and the shard's request inputs now
-  have a least input delay of 40 ps, as section "Partition budgets"
-  gives. The LEF is unchanged in outline and pins.
-- Hold cells: 1,753 in each shard and 1,746 at the top, against 3,268 and
-  4,517; cells without taps fall to 33,659 in each shard and 41,986 at the
-  top, against 35,178 and 44,381.
-- Power: the unit reads 442.9       mW on the sign-off workload, against
-  429.9 mW, because each shard's clock network grew (section "Open
-  items").
-- The ECO of the kit update changes 9 cells of the shard and 31 of the
-  top, against 8 and 50 in 1.0, and still adds none.
+- In-flight drops: a request is dropped (reason 5) only when a request
+  of its key still holds its in-flight entry at the later request's
+  compare edge. A request one slot behind a pass that was answered at its
+  decide edge (a SYN without tokens, a table admit, an ACK of a stale
+  slot) is judged on its own.
+- Aging: the walk is owed three visits at every tick, so an expired entry
+  stays expired for any ``tick_period`` of 128 cycles or more, which is
+  the limit the interface states. A shorter tick runs the cookie time
+  slot fast for tests only.
+- Full decrement queue: a SYN under quota that misses is always inserted
+  (reason 2). Its second pass waits while the decrement queue has no room
+  for its eviction, and first passes wait behind it while maintenance
+  drains the queue, so such a SYN can answer later than 36 or 37 edges
+  under that load. Reason 3 now means only a tenant at quota with no
+  entry of its own in the set, or a set hit.
+- Order: the inserts of one tenant in one shard follow the order in which
+  the SYNs were accepted.
+- Outline and pins: the shard's outline follows its synthesized area and
+  grew to 113.292 by 246.780 um, so the unit is 534.708 by 545.130 um
+  (534.438 by 543.510 um in release 1.1). The pins keep their edges and
+  order, and their positions follow the new die, so the chip needs this
+  LEF and GDS. The M7 stripes and the bump feed points are unchanged.
+- Clock insertion: the mean arrival at the unit's registers is
+  508.2 ps after the ``clk`` pin at SS (490.3 ps in release 1.1). The
+  shard's Liberty views carry a register insertion of 218.1 ps at SS
+  (211.3 ps), and the least input delay of 40 ps on the request inputs
+  is kept.
+- Sizes and power: each shard holds 33,821 cells without taps, 2,143 of
+  them hold cells (33,659 and 1,753), and the top 42,235 and 1,758
+  (41,986 and 1,746). The unit reads 443.7 mW on the sign-off workload
+  (442.9 mW).
+- The kit update's ECO changes no cell of the shard and 33 of the top,
+  and adds none.
 
 Open items
 ----------
@@ -425,59 +438,46 @@ These are the items of ``signoff/pending`` in the commit that carries
 this note. None of them fails a sign-off check.
 
 ``clock_insertion``
-   The mean ``clk`` arrival at the unit's registers is 490.3 ps at SS,
-   against the release's target of 450 ps and the floor of about 452 ps
-   that the floorplan allows. The trunk reaches the clock muxes on its
-   floor; the loss is a buffer behind each mux, the drivers and taps
-   along the spine and the shard's two branching levels.
-
-``eco_flat_hold``
-   Flat timing of the ECO levels misses hold in shift mode at FF by
-   0.4 ps in shard 2 and by less than 0.05 ps in shard 3, on the command
-   word from the ring node into the ring crossing. Sign-off of each ECO
-   level passes, and the frozen levels meet the same paths by +1.3 ps.
-   The ECO design's shift mode at FF is therefore not proved clean
-   across the levels. The cause is in the shard's repair constraints,
-   which allow the two clock pins 10 ps apart, where the top brings
-   ``clk`` up to 42 ps after ``ring_clk`` at FF, late against early. A
-   trial layout with 30 ps there met these paths by +7.1 ps (frozen) and
-   +8.0 ps (ECO) in flat timing; it is not in this release.
+   The mean ``clk`` arrival at the unit's registers is 508.2 ps at SS
+   (518.5 ps after the ECO), against release 1.1's target of 450 ps and
+   the floor of about 452 ps that the floorplan allows. The trunk reaches
+   the clock muxes on its floor; the loss is a buffer behind each mux,
+   the drivers and taps along the spine and the shard's two branching
+   levels.
 
 ``shard_hold_cells``
-   Each shard holds 1,753 hold cells against the release's target of
-   1,634 (half of 1.0's 3,268): 613 on scan hops between the tree's
-   leaves, 404 on ports, 87 at SRAM inputs and 638 on other paths.
+   Each shard holds 2,143 hold cells against release 1.1's target of
+   1,634: 573 on scan hops between the tree's leaves, 536 on ports, 117 at
+   SRAM inputs and 917 on other paths, of them 295 into the ring crossing,
+   which the shard's shift-mode crossing budget of 30 ps needs, and 438
+   into the cookie unit.
 
 ``shard_power`` and ``top_power``
-   The shard reads 52.95 mW and the unit 442.9 mW on the
-   sign-off workload, against 51.39 and 429.9 mW in 1.0, because the
-   shard's clock network grew from 453 to 673 cells (gate copies and
-   region buffers) while its hold cells fell by 1,515: it takes 3.38 mW
-   against 1.77 mW, since the tree above the gate copies switches on
-   every cycle. Five trial layouts of the shard reached at best
-   52.02 mW; none is in this release.
+   The shard reads 53.12 mW and the unit 443.7 mW on the sign-off
+   workload, against 51.39 and 429.9 mW in release 1.0, because the
+   shard's clock network grew (gate copies and region buffers, whose tree
+   switches on every cycle). Five trial layouts of the shard after release
+   1.1 reached at best 52.02 mW; none is in this design.
 
 ``request_bus_plan``
-   The request bus is still built by setup repair (2,855 repair buffers);
+   The request bus is still built by setup repair (2,762 repair buffers);
    a planned chain with one repeater per shard column overflowed global
    routing and was not kept.
 
 ``shard_size``
-   The routed shard holds 33,659 cells without taps against the 26,000 of
+   The routed shard holds 33,821 cells without taps against the 26,000 of
    the first estimate, because synthesis with the two cookie engines that
    the flood rate needs gives about 30,000. The ceiling of 52,000 is met.
 
 ``top_size``
-   The top holds 41,986 cells without taps against the 17,000 of the
+   The top holds 42,235 cells without taps against the 17,000 of the
    first estimate, because synthesis with the keyed mixer gives about
    31,500. The synthesized netlist is within the ceiling of 34,000.
 
 ``mutant_survivors``
-   The shard's own mutant draw catches 27 of 30 and 19 of 20 control
-   mutants. Two survivors are equivalent, one changes the order of the
-   cookie unit's round robin, which the specification leaves open, and the
-   control survivor needs about 2,500 cycles of traffic a shard. The
-   top's draw catches all 30.
+   The shard's own mutant draw catches 28 of 30 and all 20 control
+   mutants. The two survivors are equivalent. The top's draw catches all
+   30 and all 20 control mutants.
 
-The ECO added no cell and removed two buffers at the top, so the sizes
-above are those of the frozen design.
+The ECO added and removed no cell, so the sizes above are those of the
+frozen design.
