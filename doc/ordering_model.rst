@@ -308,10 +308,6 @@ The models use these rules, which the specification does not state.
 
 * A SYN or ACK first pass issues only when an in-flight entry is free. There
   is no verdict for a full in-flight table, so the ingress holds the request.
-* A dropped first pass reads its set and tenant word, because the drop is
-  known only at its compare edge, and that read counts for the cancel rule.
-  "Request handling" says that an in-flight drop reads nothing, and the RTL
-  reads as the models do.
 * A SYN that hits (valid, not expired, same fingerprint and tenant) still
   needs its MAC but makes no second pass. Its entry is freed at the MAC
   compare.
