@@ -131,13 +131,15 @@ visits. Deadlock detection is on.
 Results
 -------
 
-Runs with four threads:
+The figures come from one run of ``make model`` (four threads) at commit
+``07b5ee0``, whose models are those of commit ``1bd5709``. An earlier run of
+the same models gave the same state and rule counts; the times vary.
 
 ===============  ==========  ============  =======  ====================
 model            states      rules fired   time     result
 ===============  ==========  ============  =======  ====================
-``messages.m``   56,216      620,216       2 s      no error
-``pipeline.m``   6,818,578   16,575,308    116 s    no error
+``messages.m``   56,216      620,216       1 s      no error
+``pipeline.m``   6,818,578   16,575,308    137 s    no error
 ``inflight.m``   108,892     5,286,348     31 s     no error
 ===============  ==========  ============  =======  ====================
 
